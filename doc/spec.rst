@@ -1,0 +1,334 @@
+.. -----------------------------------------------------------------------------
+.. spec.rst : Mordenite-GAB specification
+.. -----------------------------------------------------------------------------
+
+===========================================
+Mordenite-GAB gradient accumulation buffer
+===========================================
+
+1. Design
+=========
+
+Mordenite-GAB is a gradient accumulation buffer tile for a training accelerator, built in ASAP7 for a
+core clock of 800 MHz. It holds FP32 weight-gradient shards across the microbatches of a pipelined
+training step. Four accumulate ports from the array quadrants send 256-bit beats of eight FP32 values
+with a 10-bit word address. A 4x4 crossbar steers each beat to one of four accumulation slices, which
+add it into the stored sum. A drain engine counts the contributions to 64 buckets, reads and clears
+every ready bucket through the slices, and streams it to the reduce-scatter engine as 256-bit flits
+with a 16-bit header. An AXI4-Lite slave programs the buckets.
+
+The tile has two levels. The top level ``gab_tile`` holds the port registers, the crossbar, the drain
+request registers, the return and commit paths, the AXI4-Lite slave, the register bridge and the reset
+registers. It places two hardened partitions, ``gab_slice`` four times (``u_slice0`` to ``u_slice3``)
+and ``gab_drain`` once (``u_drain``).
+
+The main figures are given in the following table.
+
+============================== ===================================================
+Item                           Value
+============================== ===================================================
+Core clock                     800 MHz (1.25 ns), closed at SS 0.63 V 100 C
+AXI4-Lite clock                400 MHz, divided from the core source, in phase
+Accumulate ports               4, each 256 bits data and 10 bits word address
+Stored words                   1,024 words of 256 bits (4 slices x 256)
+Lanes per slice                8 FP32 adders (``LANES`` = 8)
+Peak throughput                4 operations per cycle, 32 FP32 per cycle
+Accumulate latency bound       written at most 10 cycles after acceptance
+Buckets                        64
+Drain output                   256 data bits and 16 header bits per cycle
+Memories                       32 fakeregfile_128x64 and 2 fakeram7_64x256
+============================== ===================================================
+
+2. Data format and address map
+==============================
+
+2.1 Address map
+---------------
+
+A tile word address ``a[9:0]`` selects one 256-bit word. Bits ``a[1:0]`` select the slice and bits
+``a[9:2]`` are the slice word ``w``. Slice word bit ``w[7]`` selects the memory bank and ``w[6:0]`` is
+the row. Lane ``k`` of a word is bits ``[32k+31:32k]``.
+
+2.2 FP32 addition
+-----------------
+
+Each lane adds two IEEE 754 binary32 values with round to nearest, ties to even. Subnormal numbers are
+not supported, and the rules below make the result bit exact, so the reference model and the RTL agree
+on every input.
+
+================================ ====================================================================
+Case                             Result
+================================ ====================================================================
+Subnormal operand                taken as zero of the same sign
+Both operands finite             exact sum rounded to 24 significant bits (round to nearest even) with
+                                 an unbounded exponent
+Rounded magnitude below 2^-126   zero with the sign of the exact sum
+Rounded magnitude 2^128 or more  infinity with the sign of the exact sum
+Exact sum zero                   +0, except -0 + -0 = -0
+NaN operand                      canonical NaN 0x7FC00000
++inf + -inf                      canonical NaN 0x7FC00000
+Infinity and a finite value      the infinity
+================================ ====================================================================
+
+Every stored word is +0 after the memory clear that follows a core reset.
+
+3. Top level
+============
+
+3.1 Accumulate ports and port registers
+---------------------------------------
+
+Each accumulate port ``accq`` (q = 0 to 3) carries valid, ready, a 10-bit word address and 256 bits of
+data. A beat is transferred at a rising edge of ``core_clk`` at which ``accq_valid`` and ``accq_ready``
+are both high. It then occupies port register P\ :sub:`q` next to the pins. The port is ready when the
+core is open, no drain hold is active, and P\ :sub:`q` is empty or is granted in the current cycle.
+Ready is computed from registered state only and never depends on the beat being offered.
+
+The core is open when the core reset is over and all four slices have finished their memory clear.
+
+3.2 Drain request registers
+---------------------------
+
+The drain engine sends read-and-clear requests to the top over four request channels, one per slice.
+Each channel fills drain request register DR\ :sub:`s`. Its ready ``drqN_ready`` is the registered
+value of "DR\ :sub:`s` is empty". A granted DR is therefore empty in the next cycle and can be loaded
+at the end of that cycle.
+
+3.3 Crossbar and arbitration
+----------------------------
+
+The crossbar keeps one arbiter per slice. Its requesters are the port registers whose address selects
+that slice, and the slice's DR. A grant drives the slice's operation, read address and data in the same
+cycle (stage G). The arbiters follow four rules.
+
+1. Ports are served round robin. The arbiter scans the ports from its pointer and grants the first
+   port whose beat is not barred by rule 2. If a port ahead of the granted one in the scan was barred,
+   the pointer stays, so the barred port keeps its turn. Otherwise the pointer moves past the granted
+   port.
+2. No operation, accumulate or drain, is granted to the slice word that received an accumulate in the
+   previous cycle, because that sum is still in the adder.
+3. A DR is eligible when it is not barred by rule 2 and either no port beat for the slice can be
+   granted, or it has waited at least 4 cycles and every port beat waiting for the slice entered its
+   port register in this cycle. At most one DR is granted per cycle over the whole tile, the eligible DR
+   that has waited longest first, with ties to the lower slice number. A granted DR takes the slice's
+   grant from the ports.
+4. When a DR has waited 16 cycles, the drain hold is set and every accumulate port holds ready low
+   until no DR has waited 16 cycles. The port registers then empty and the DR is granted.
+
+Nothing is granted to a slice that has not finished its memory clear.
+
+Rule 4 closes a case in which two ports stream different words to one slice. One beat is granted and
+the other waits in every cycle, so a port beat can always be granted and the waiting beat is never new,
+and without the hold the DR would wait as long as the traffic lasts.
+
+3.4 Return and commit paths
+---------------------------
+
+At most one drain is granted per cycle and the slice latency is fixed, so at most one slice returns a
+drained word in any cycle. The top merges the four returns by AND-OR into one registered 256-bit bus to
+the drain engine, tagged with the slice number. The commit notices of the four slices (valid and slice
+word) are registered at the top and passed to the drain engine.
+
+3.5 AXI4-Lite slave and register bridge
+---------------------------------------
+
+The AXI4-Lite slave runs on ``axi_clk`` and handles one access at a time. The write address and write
+data channels may arrive in either order, and each is accepted while the slave is idle and that channel
+has not been taken yet. A read is accepted only while the slave is idle and neither write channel is
+valid or taken, so a write presented together with a read goes first. The responses are OKAY (``2'b00``)
+and SLVERR (``2'b10``). Read data is zero with SLVERR.
+
+A bridge in the ``core_clk`` domain turns each access into one request on the register bus of the drain
+engine. The two clocks come from one source and are in phase, so the crossing is timed as synchronous
+and has no synchronizers. The bridge uses a toggle handshake with the request data held stable, so
+neither side needs to know the phase of the 2:1 ratio.
+
+The AXI side holds ``req_toggle`` and the request. The core side holds ``seen_toggle``, a busy flag and
+the response.
+
+- The AXI side hands an access over only when ``seen_toggle`` equals ``req_toggle`` and the core side is
+  not busy. It then inverts ``req_toggle``.
+- The core side starts a register-bus request when it is not busy, the toggles differ and the core is
+  not held in reset. It copies ``req_toggle`` into ``seen_toggle`` and sets busy in the same cycle.
+- The AXI side takes the response when the toggles are equal again and busy has fallen.
+
+4. Accumulation slice
+=====================
+
+4.1 Pipeline
+------------
+
+The slice performs one operation per cycle, an accumulate or a drain read-and-clear. Its stages are
+given in the following table for an operation granted in cycle t.
+
+======= ======= ==============================================================================
+Stage   Cycle   Work
+======= ======= ==============================================================================
+G       t       grant at the top, bank decode and read address to the memories, beat data
+                registered at the slice input, address matches against the operations in X and A
+X       t+1     memory read data, operand select, exponent compare, swap and alignment shift
+A       t+2     mantissa add, normalize, round and pack; result written to the memories at the end
+                of the cycle and into register S
+S       t+3     holds the written sum for forwarding and drives the commit notice
+======= ======= ==============================================================================
+
+A drain returns its operand at the end of X, so the slice drives ``ret_valid`` in cycle t+2, and it
+writes zero in A. An accumulate is written at the end of cycle t+2 and its commit notice is driven in
+cycle t+3.
+
+4.2 Forwarding
+--------------
+
+The memory captures the read address at the end of G and returns the value stored before any write on
+the same edge. The operand in X is selected from three sources, in priority order.
+
+1. The operation granted one cycle earlier to the same word. Rule 2 allows only a drain there, whose
+   result is zero, so the operand is zero.
+2. The operation granted two cycles earlier to the same word. Its result is written on the edge that
+   captured this operation's read address, so the operand is taken from S.
+3. Otherwise the memory read data. Operations granted three or more cycles earlier are in the memory.
+
+The address comparisons are made in G against the operations then in X and A, and registered, so stage
+X holds only the select behind the memory's clock-to-output delay.
+
+4.3 Memory clear
+----------------
+
+After a core reset each slice writes zero to all 256 words, both banks together, one row per cycle, in
+128 cycles. It then raises ``ready``. The top grants nothing to a slice until its ready is high.
+
+5. Drain engine
+===============
+
+5.1 Scoreboard
+--------------
+
+The scoreboard holds for each of the 64 buckets a first and last word address, a microbatch count, an
+enable bit, a target of (last - first + 1) x microbatches and a contribution counter. A commit notice of
+slice N for slice word w refers to tile word {w, N}. It increments the counter of the enabled bucket
+whose range holds that word. Enabled ranges never overlap, so a notice counts for at most one bucket.
+Up to four notices are counted per cycle. A bucket is pending when it is enabled, its counter is at
+least its target, and it is not draining.
+
+5.2 Walker
+----------
+
+The walker takes the lowest-numbered pending bucket, subtracts the target from its counter and marks
+it draining. It then issues one read-and-clear per word, in address order, to the request channel of
+the word's slice. A request is issued only when a staging entry has been reserved for its return. The
+bucket stays enabled for the next step. It stops draining when the return of its last word has been
+written to the staging buffer.
+
+5.3 Overrun
+-----------
+
+A commit notice that reaches the scoreboard while its bucket is pending or draining is an overrun. It
+sets the bucket's sticky overrun bit and still counts toward the next step. Its value leaves with this
+drain if the word had not yet been read and cleared at the slice, and stays for the next step
+otherwise. Software reads the sticky bit to learn that both steps' sums of that bucket are unreliable.
+
+5.4 Staging buffer and flit output
+----------------------------------
+
+The staging buffer holds 128 flits in two single-port 64x256 memories. Flit entry k is in bank k mod 2.
+Entries are reserved in order when requests are issued, and each return is written to its reserved
+entry, so flits leave in address order even when slices return out of order. A write buffer takes a
+return that meets a read on the same bank. No return is ever dropped, because a return can't be
+stalled and its word has already been cleared in the slice. Where the write buffer is full and both it
+and the arriving return need the bank that is being read, the write wins and the read waits one cycle.
+
+The flit outputs come straight from registers. They load when ``drn_ready`` is high or ``drn_valid`` is
+low, so an empty output register loads whatever the state of ``drn_ready``. A two-entry skid buffer
+behind them runs from the registered ready. The header holds the bucket in bits [15:10] and the word
+address in bits [9:0].
+
+6. Latency and throughput
+=========================
+
+6.1 Latency bound
+-----------------
+
+A port beat accepted at the edge that ends cycle 0 is in its port register from cycle 1. Ahead of it
+stand at most three grants to other ports (rule 1). A gap can come before each of these grants and its
+own when they go to the same word (rule 2), and cycle 1 can be lost either to the bar after the
+accumulate that freed its port, or to a drain (rule 3, which takes a grant only in a beat's first cycle
+in P). The worst case is grants in cycles 2, 4, 6 and 8 with a lost cycle 1 and gaps in cycles 3, 5 and
+7. The beat is therefore granted by cycle 8, is in X in cycle 9 and in A in cycle 10, and is written at
+the end of cycle 10. An uncontended beat is granted in cycle 1 and written at the end of cycle 3. The
+drain hold of rule 4 only stops new beats, so it does not lengthen the wait of a beat that is already
+in P.
+
+6.2 Throughput
+--------------
+
+The peak is one operation per slice per cycle, four beats or 32 FP32 values per cycle, accumulate and
+drain combined, when the four ports address four different slices and no slice sees one word in
+consecutive cycles. A slice that receives one word in consecutive cycles runs at one beat in two cycles,
+because an FP32 add does not fit in one cycle at SS.
+
+Under full accumulate load a DR is granted after 4 cycles of waiting, by taking the grant of a beat in
+its first cycle in P. A granted DR is refilled one cycle later, because the request channel's ready is
+registered to keep the partition boundary path short. Each DR therefore serves one word in 6 cycles,
+and four loaded DRs give the drain engine about four words in six cycles.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are given in the following table.
+
+=========== =============================== ========== ==========================================
+Clock       Port                            Period     Domain
+=========== =============================== ========== ==========================================
+core_clk    ``core_clk`` (top), ``clk``     1.25 ns    everything but the AXI4-Lite slave
+axi_clk     ``axi_clk`` (top only)          2.5 ns     AXI4-Lite slave and the AXI side of the
+                                                       bridge
+=========== =============================== ========== ==========================================
+
+Setup uncertainty is 40 ps and hold uncertainty 10 ps. Setup is closed at SS (0.63 V, 100 C) and hold
+at SS and FF, with 5% on-chip variation. The memory macros have typical views only and carry a 10%
+derate, so figures that rest on them are estimates.
+
+7.2 Resets
+----------
+
+Both resets are active low and synchronous to their clocks, because the ASAP7 scan flop has no reset
+pin. The top registers each reset once before use, and each partition registers its ``rst_n`` again.
+After power-up both resets must be asserted together. Afterwards either can be asserted alone. A clock
+gate opens while its domain is in reset, so every gated register takes its reset value. Valid and
+control bits use ungated clocks.
+
+A core reset alone clears the core domain, including the bucket registers and the counters, and starts
+the memory clear in every slice. The port behaviour is as follows.
+
+- The accumulate ports hold ready low during the reset and the memory clear.
+- The drain output holds ``drn_valid`` low. Flits not yet delivered are lost.
+- The AXI slave holds its ready outputs low while the core is held in reset. Every access it has already
+  accepted, handed over or not, is answered with SLVERR and is not performed. Its toggle is cleared
+  together with the core side's, so no old request is repeated and no pending one is lost.
+
+An AXI reset alone returns the slave and the AXI side of the bridge to idle and drops any response they
+owe. The bucket registers are kept. A request that the bridge had already handed to the core side is
+performed, and its response is discarded. The next access is accepted as usual and waits in the bridge
+until the core side has finished the old request.
+
+7.3 Modes
+---------
+
+The functional mode ``func`` uses both clocks. In the scan shift mode ``shift`` both clock ports carry
+the 100 MHz shift clock and ``scan_en`` is high.
+
+8. Memories
+===========
+
+Each macro sits behind a wrapper module with a behavioural model of the project's own, because the kit
+ships none with these ports. The memories are listed in the following table.
+
+======================= ===== ================================= =================
+Macro                   Count Use                               Size (um)
+======================= ===== ================================= =================
+fakeregfile_128x64      32    slice banks, 2 banks x 4 columns  8.36 x 33.60
+fakeram7_64x256         2     flit staging                      33.25 x 46.80
+======================= ===== ================================= =================

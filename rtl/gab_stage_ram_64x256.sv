@@ -1,0 +1,22 @@
+// -----------------------------------------------------------------------------
+// gab_stage_ram_64x256.sv : wrapper for one 64x256 single-port macro
+// -----------------------------------------------------------------------------
+module gab_stage_ram_64x256 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   row,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_64x256 u_macro (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write),
+    .addr_in(row),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule

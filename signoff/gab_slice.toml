@@ -1,0 +1,32 @@
+# -----------------------------------------------------------------------------
+# gab_slice.toml : sign-off configuration of the gab_slice partition
+# -----------------------------------------------------------------------------
+include = "signoff/gab_slice.limits.toml"
+design  = "designs/gab_slice.json"
+
+[files]
+synth = "build/gab_slice/1_synth.v"
+odb   = "build/gab_slice/6_final.odb"
+gds   = "build/gab_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gab_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gab_slice.shift.sdc"]
+
+# Memory
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by placement after synthesis"

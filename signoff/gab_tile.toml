@@ -1,0 +1,53 @@
+# -----------------------------------------------------------------------------
+# gab_tile.toml : sign-off configuration of the tile top level
+# -----------------------------------------------------------------------------
+include = "signoff/gab_tile.limits.toml"
+design  = "design.json"
+
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/gab_tile/1_synth.v"
+odb   = "build/gab_tile/6_final.odb"
+gds   = "build/gab_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gab_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gab_tile.shift.sdc"]
+
+# Memories
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# Hardened partitions
+[[macro]]
+name = "gab_slice"
+lef  = "build/gab_slice/views/gab_slice.lef"
+gds  = "build/gab_slice/6_final.gds"
+lib  = { slow = "build/gab_slice/views/gab_slice_slow.lib", typical = "build/gab_slice/views/gab_slice_typical.lib", fast = "build/gab_slice/views/gab_slice_fast.lib" }
+
+[[macro]]
+name = "gab_drain"
+lef  = "build/gab_drain/views/gab_drain.lef"
+gds  = "build/gab_drain/6_final.gds"
+lib  = { slow = "build/gab_drain/views/gab_drain_slow.lib", typical = "build/gab_drain/views/gab_drain_typical.lib", fast = "build/gab_drain/views/gab_drain_fast.lib" }
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by placement after synthesis"
