@@ -2,30 +2,91 @@
   "top": "gab_tile",
   "files": [
     "rtl/gab_pkg.sv",
+    "rtl/gab_axi_bridge.sv",
+    "rtl/gab_axi_slave.sv",
     "rtl/gab_clock_gate.sv",
+    "rtl/gab_drain.sv",
+    "rtl/gab_drain_output.sv",
+    "rtl/gab_drain_regs.sv",
+    "rtl/gab_drain_scoreboard.sv",
+    "rtl/gab_drain_select.sv",
+    "rtl/gab_drain_staging.sv",
+    "rtl/gab_drain_walker.sv",
+    "rtl/gab_fp32_add.sv",
+    "rtl/gab_fp32_align.sv",
+    "rtl/gab_fp32_leading_zeros.sv",
+    "rtl/gab_fp32_prefix_adder.sv",
     "rtl/gab_regfile_128x64.sv",
-    "rtl/gab_stage_ram_64x256.sv"
+    "rtl/gab_reset_reg.sv",
+    "rtl/gab_return_merge.sv",
+    "rtl/gab_slice.sv",
+    "rtl/gab_stage_ram_64x256.sv",
+    "rtl/gab_tile.sv",
+    "rtl/gab_xbar.sv",
+    "rtl/gab_xbar_arbiter.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "axi_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "gab_tile_tb",
-    "files": ["tb/gab_tile_tb.sv"],
+    "files": [
+      "tb/gab_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gab_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "gab_slice", "gab_drain"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "gab_slice",
+    "gab_drain"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/gab_tile.func.sdc"]},
-  "goal": {"figure": "throughput_ratio", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Efficient FFT Engine with Reduced Addressing Logic"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gab_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_ratio",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Efficient FFT Engine with Reduced Addressing Logic"
+    ]
+  }
 }

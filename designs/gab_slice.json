@@ -3,24 +3,56 @@
   "files": [
     "rtl/gab_pkg.sv",
     "rtl/gab_clock_gate.sv",
-    "rtl/gab_regfile_128x64.sv"
+    "rtl/gab_regfile_128x64.sv",
+    "rtl/gab_fp32_add.sv",
+    "rtl/gab_fp32_align.sv",
+    "rtl/gab_fp32_leading_zeros.sv",
+    "rtl/gab_fp32_prefix_adder.sv",
+    "rtl/gab_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "gab_slice_tb",
-    "files": ["tb/gab_slice_tb.sv"],
+    "files": [
+      "tb/gab_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=timing"]
+    "plusargs": [
+      "+test=timing"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gab_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/gab_slice.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gab_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
