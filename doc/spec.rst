@@ -204,43 +204,62 @@ After a core reset each slice writes zero to all 256 words, both banks together,
 --------------
 
 The scoreboard holds for each of the 64 buckets a first and last word address, a microbatch count, an
-enable bit, a target of (last - first + 1) x microbatches and a contribution counter. A commit notice of
-slice N for slice word w refers to tile word {w, N}. It increments the counter of the enabled bucket
-whose range holds that word. Enabled ranges never overlap, so a notice counts for at most one bucket.
-Up to four notices are counted per cycle. A bucket is pending when it is enabled, its counter is at
-least its target, and it is not draining.
+enable bit and a remaining count. The target of a bucket is (last - first + 1) x microbatches. Enabling
+a bucket loads the target into the remaining count, and every contribution decrements it, so the
+counter that software reads is the target less the remaining count. Storing the remaining count instead
+of the target and the counter saves about 1,900 cells, and the target is computed again by a small
+multiplier whenever the walker takes the bucket or STATUS is read.
+
+A commit notice of slice N for slice word w refers to tile word {w, N}. It counts for the enabled bucket
+whose range holds that word. Enabled ranges never overlap, so a notice counts for at most one bucket. Up
+to four notices are counted per cycle, as if taken one at a time. A notice seen at the drain engine's
+port in cycle c is counted at the end of cycle c+2. A bucket is pending when it is enabled, its counter
+has reached its target, and it is not draining. Counting stops once the counter is more than 131,072
+above the target, which only a bucket that is never drained can reach.
 
 5.2 Walker
 ----------
 
-The walker takes the lowest-numbered pending bucket, subtracts the target from its counter and marks
-it draining. It then issues one read-and-clear per word, in address order, to the request channel of
-the word's slice. A request is issued only when a staging entry has been reserved for its return. The
-bucket stays enabled for the next step. It stops draining when the return of its last word has been
-written to the staging buffer.
+The walker takes the lowest-numbered pending bucket and marks it draining. Three cycles later the
+target has been subtracted from its counter. It then issues one read-and-clear per word, in address
+order, to the request channel of the word's slice. A request is issued only when a staging entry has
+been reserved for its return, and a request register is refilled only after it has emptied, which
+matches the top's drain request register. The bucket stays enabled for the next step. It stops
+draining when every return of this bucket and of every earlier bucket has been written to the staging
+buffer.
+
+Disabling a pending bucket means it is never taken. Disabling a bucket that is being walked lets the
+walk complete, and every issued word leaves with its header. The bucket's range stays occupied until
+draining falls, so an enable of any bucket whose range overlaps it is refused until then, because the
+walk would otherwise clear that bucket's words.
 
 5.3 Overrun
 -----------
 
-A commit notice that reaches the scoreboard while its bucket is pending or draining is an overrun. It
-sets the bucket's sticky overrun bit and still counts toward the next step. Its value leaves with this
+A commit notice that reaches the scoreboard while its bucket is pending or draining is an overrun, and
+so is each notice of a group that arrives in one cycle after the group has carried the counter to the
+target. It sets the bucket's sticky overrun bit and still counts toward the next step. Its value leaves with this
 drain if the word had not yet been read and cleared at the slice, and stays for the next step
 otherwise. Software reads the sticky bit to learn that both steps' sums of that bucket are unreliable.
 
 5.4 Staging buffer and flit output
 ----------------------------------
 
-The staging buffer holds 128 flits in two single-port 64x256 memories. Flit entry k is in bank k mod 2.
-Entries are reserved in order when requests are issued, and each return is written to its reserved
-entry, so flits leave in address order even when slices return out of order. A write buffer takes a
-return that meets a read on the same bank. No return is ever dropped, because a return can't be
-stalled and its word has already been cleared in the slice. Where the write buffer is full and both it
-and the arriving return need the bank that is being read, the write wins and the read waits one cycle.
+The staging buffer holds 128 flits in two single-port 64x256 memories. Flit entry k is in bank k mod 2,
+row k/2. Entries are reserved in order when requests are issued, and each return is written to its
+reserved entry, so flits leave in address order even when slices return out of order. A return can't
+be stalled and its word has already been cleared in the slice, so no return may ever be dropped. A
+return seen at the port in cycle r is therefore written at the end of cycle r+1 in every case, and a
+read of the same bank in that cycle waits one cycle. The walker stops issuing when all 128 entries are
+reserved.
 
 The flit outputs come straight from registers. They load when ``drn_ready`` is high or ``drn_valid`` is
-low, so an empty output register loads whatever the state of ``drn_ready``. A two-entry skid buffer
-behind them runs from the registered ready. The header holds the bucket in bits [15:10] and the word
-address in bits [9:0].
+low, so an empty output register loads whatever the state of ``drn_ready``. The two banks' read data
+serve as the two entries of the skid buffer. A bank's output holds its flit until that bank is read
+again, and a bank is read again only after its flit has moved on, so the skid buffer runs from the
+registered ready without registers of its own. This relies on the memory holding its read data through
+a write and while it is not enabled. The header holds the bucket in bits [15:10] and the word address
+in bits [9:0]. A return reaches the drain port 5 cycles later at the earliest.
 
 6. Latency and throughput
 =========================
@@ -303,11 +322,18 @@ control bits use ungated clocks.
 A core reset alone clears the core domain, including the bucket registers and the counters, and starts
 the memory clear in every slice. The port behaviour is as follows.
 
-- The accumulate ports hold ready low during the reset and the memory clear.
-- The drain output holds ``drn_valid`` low. Flits not yet delivered are lost.
-- The AXI slave holds its ready outputs low while the core is held in reset. Every access it has already
-  accepted, handed over or not, is answered with SLVERR and is not performed. Its toggle is cleared
-  together with the core side's, so no old request is repeated and no pending one is lost.
+- The accumulate ports hold ready low from the cycle after the first edge that samples the reset low
+  until the memory clear is over. A beat transferred at that first edge is discarded, because the reset
+  is registered before use. Ready can first be high 131 cycles after the first edge that samples
+  ``core_rst_n`` high.
+- The drain output holds ``drn_valid`` low from the third cycle of the reset, after the partition's two
+  reset registers. Flits not yet delivered are lost.
+- The AXI slave holds its ready outputs low from the first AXI edge that sees the core held in reset.
+  A transfer can still complete in the AXI cycle before that edge. Every access already accepted, handed
+  over or not, is answered with SLVERR and is not performed. Its toggle is cleared together with the
+  core side's, so no old request is repeated and no pending one is lost. The core hold lasts at least
+  three core cycles, so an AXI edge always sees it, and the AXI readys rise again 4 or 5 core cycles
+  after the first edge that samples ``core_rst_n`` high.
 
 An AXI reset alone returns the slave and the AXI side of the bridge to idle and drops any response they
 owe. The bucket registers are kept. A request that the bridge had already handed to the core side is

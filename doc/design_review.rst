@@ -1,0 +1,151 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst : review findings and the checks that cover them
+.. -----------------------------------------------------------------------------
+
+==============
+Design review
+==============
+
+1. Plan review
+==============
+
+The plan was reviewed before design work against the requirements alone. Each finding was worked as a
+concrete case through the plan, and the plan was changed where the case failed. The findings are given
+in the following table with the test or run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A round-robin pointer that moves past a port barred by the same-word rule starves it. With P1
+       always on word W and P0 on other words of the slice, P2 and P3 on W are never granted.
+     - serious
+     - A barred port keeps its turn, and other ports may be granted out of turn meanwhile (rule 1).
+     - crossbar bench ``starve``, wait assertion in the crossbar, pipeline model
+   * - 2
+     - With a separate write stage the worst beat was written 11 cycles after acceptance, one more than
+       the array sequencer allows.
+     - serious
+     - The memories capture the result at the end of stage A, and S only forwards. Bound: granted by
+       cycle 8, written at the end of cycle 10.
+     - slice bench ``timing``, crossbar wait assertion, top bench ``hammer``
+   * - 3
+     - A drain granted the cycle after an accumulate to the same word reads the memory while the sum is
+       still in A. The beat is lost from both steps while its commit is counted.
+     - serious
+     - The same-word bar applies to every operation after an accumulate (rule 2).
+     - slice bench ``forward``, pipeline model
+   * - 4
+     - A forced drain that held all ports won one slot in 18 cycles at peak load, a drain rate of 0.056
+       words per cycle, which made overruns the normal case.
+     - serious
+     - One DR per slice. A drain uses idle and barred cycles, and after 4 cycles may take the grant of a
+       beat in its first cycle in P, so each beat loses at most one cycle. At most one drain per cycle.
+     - top bench ``workload`` (combined throughput), pipeline model
+   * - 5
+     - With ``drn_ready`` only registered, a flit is dropped or sent twice when ready falls, or the
+       drain runs at half rate.
+     - serious
+     - The flit outputs come from registers loaded by ready, with a two-entry skid buffer behind them
+       that runs from the registered ready.
+     - top bench ``drain_ready``
+   * - 6
+     - Clearing the counter after the last drain request loses next-step commits that arrived during the
+       drain. An equality test misses a counter that passes the target by several notices in one cycle.
+     - serious
+     - A bucket is ready when its counter is at least the target, and the walker subtracts the target.
+     - top bench ``overrun`` and ``corners``
+   * - 7
+     - A zero target drains forever, last below first walks 1,023 other words, and overlapping buckets
+       count a word twice.
+     - serious
+     - Such an enable is refused with SLVERR. Bounds and count are written only while disabled, and
+       disabling clears the counter.
+     - top bench ``axi``
+   * - 8
+     - The scan flop has no reset pin, so a gated register whose gate stays shut keeps its power-up
+       value through reset.
+     - serious
+     - A clock gate opens while its domain is in reset. Valid and control bits use ungated clocks.
+     - gate-level runs from random and all-ones starts, four-state simulation after reset
+   * - 9
+     - The AXI slave answered during a core reset, an AXI reset left a response for the next access,
+       and a one-cycle core reset pulse could fall between AXI edges.
+     - serious
+     - AXI readys fall at the first AXI edge that sees the core reset, which is stretched so that an AXI
+       edge always sees it, and accesses accepted before are answered with SLVERR. The AXI reset returns
+       the bridge to idle. The toggle handshake holds the data stable.
+     - top bench ``core_reset`` and ``axi_reset``
+   * - 10
+     - One word arriving at a slice in consecutive cycles halves that slice's rate.
+     - serious
+     - No design change, because an FP32 add does not fit one cycle at SS. The peak is stated for
+       different words in consecutive cycles.
+     - top bench ``workload`` and ``same_word``
+   * - 11
+     - Four stacked 128x64 macros took 134.4 um of a 134.5 um slice, and the two partitions assumed
+       different cell densities.
+     - minor
+     - Slice about 61 x 140 um and drain about 80 x 140 um at one density, with taps counted.
+     - first synthesis and floorplan with the utilization check
+
+2. Second review
+================
+
+A second reading of the plan found six further cases. Each is given in the following table with its
+outcome in this design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A receiver that raises ``drn_ready`` only after it sees ``drn_valid`` hangs the drain, because
+       an output register that loads only on ready never becomes valid.
+     - serious
+     - The output register loads when ready is high or it is empty.
+     - top bench ``drain_ready`` with a receiver that waits for valid
+   * - 13
+     - Three returns for one staging bank in consecutive cycles while the output reads that bank
+       overflow a one-entry write buffer, and a cleared sum is lost.
+     - serious
+     - The write buffer is removed. Every return is written in the cycle after it arrives, and a read of
+       the same bank waits one cycle.
+     - top bench ``corners``, assertion that no return is dropped
+   * - 14
+     - Two ports streaming different words to one slice can keep its DR waiting for as long as the
+       traffic lasts.
+     - serious
+     - A DR that has waited 16 cycles holds every accumulate ready low until it is granted (rule 4).
+     - crossbar bench ``drain_starve``, top bench ``corners``, pipeline model
+   * - 15
+     - A core reset alone clears one side of the AXI toggle handshake, so an old write is repeated or a
+       pending one is lost.
+     - serious
+     - A core reset clears both toggles and answers every accepted access with SLVERR.
+     - top bench ``core_reset`` after odd and even access counts
+   * - 16
+     - After an AXI reset, the response of a long request that was still running completes the next
+       access.
+     - serious
+     - The core side's busy flag is not cleared by an AXI reset, and the next access waits in the bridge
+       until it falls.
+     - top bench ``axi_reset`` during an enable
+   * - 17
+     - A beat that commits to a bucket between reaching its target and the start of its drain corrupts
+       both steps unreported.
+     - serious
+     - An overrun is any commit from the moment the counter reaches the target until the last word of
+       the drain has returned.
+     - top bench ``overrun``
