@@ -26,7 +26,8 @@ in the following table with the test or run that covers each one.
      - A round-robin pointer that moves past a port barred by the same-word rule starves it. With P1
        always on word W and P0 on other words of the slice, P2 and P3 on W are never granted.
      - serious
-     - A barred port keeps its turn, and other ports may be granted out of turn meanwhile (rule 1).
+     - A barred port keeps its turn, and other ports may be granted out of turn meanwhile. Replaced by
+       the oldest-beat rule of finding 18, which also serves this case.
      - crossbar bench ``starve``, wait assertion in the crossbar, pipeline model
    * - 2
      - With a separate write stage the worst beat was written 11 cycles after acceptance, one more than
@@ -149,3 +150,26 @@ outcome in this design.
      - An overrun is any commit from the moment the counter reaches the target until the last word of
        the drain has returned.
      - top bench ``overrun``
+
+3. Changes after model checking
+===============================
+
+The pipeline model found one further case in the plan's arbitration, and the rule was changed. It is
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - With four ports, a round robin that keeps a barred port's turn lets another port be granted out of
+       turn and then again in its own turn. A beat then waits until its 9th cycle in P and is written at
+       the end of cycle 11, one cycle beyond the bound.
+     - serious
+     - Rule 1 grants the oldest waiting beat that is not barred, with ties in port order.
+     - pipeline model at four ports, crossbar bench with the model's trace, crossbar wait assertion

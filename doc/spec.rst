@@ -101,10 +101,9 @@ The crossbar keeps one arbiter per slice. Its requesters are the port registers 
 that slice, and the slice's DR. A grant drives the slice's operation, read address and data in the same
 cycle (stage G). The arbiters follow four rules.
 
-1. Ports are served round robin. The arbiter scans the ports from its pointer and grants the first
-   port whose beat is not barred by rule 2. If a port ahead of the granted one in the scan was barred,
-   the pointer stays, so the barred port keeps its turn. Otherwise the pointer moves past the granted
-   port.
+1. Of the port beats waiting for the slice that are not barred by rule 2, the one that has waited
+   longest in its port register is granted. Beats that entered their port registers in the same cycle
+   are served in port order, lowest first.
 2. No operation, accumulate or drain, is granted to the slice word that received an accumulate in the
    previous cycle, because that sum is still in the adder.
 3. A DR is eligible when it is not barred by rule 2 and either no port beat for the slice can be
@@ -117,9 +116,15 @@ cycle (stage G). The arbiters follow four rules.
 
 Nothing is granted to a slice that has not finished its memory clear.
 
-Rule 4 closes a case in which two ports stream different words to one slice. One beat is granted and
-the other waits in every cycle, so a port beat can always be granted and the waiting beat is never new,
-and without the hold the DR would wait as long as the traffic lasts.
+Rule 4 closes two cases in which a DR would otherwise wait as long as the traffic lasts. In the first,
+two ports stream different words to one slice. One beat is granted and the other waits in every cycle,
+so a port beat can always be granted and the waiting beat is never new. In the second, one port streams
+the DR's own word, so the DR is barred by rule 2 in every cycle in which it could take a grant.
+
+Rule 1 was first a round robin in which a barred port kept its turn. The pipeline model showed that
+with four ports this lets a port be granted once out of turn and again in its own turn, so a beat could
+wait until its 9th cycle in P and be written at the end of cycle 11. Granting the oldest beat bounds the
+wait at 8 cycles.
 
 3.4 Return and commit paths
 ---------------------------
@@ -240,7 +245,14 @@ A commit notice that reaches the scoreboard while its bucket is pending or drain
 so is each notice of a group that arrives in one cycle after the group has carried the counter to the
 target. It sets the bucket's sticky overrun bit and still counts toward the next step. Its value leaves with this
 drain if the word had not yet been read and cleared at the slice, and stays for the next step
-otherwise. Software reads the sticky bit to learn that both steps' sums of that bucket are unreliable.
+otherwise. When the bit is set, every drain of the bucket up to the one that takes the overrun
+notice's count is unreliable. If two further steps commit while the bucket waits for the walker, the
+first drain carries all three steps and the next two carry zeros, so software must keep treating the
+bucket's drains as unreliable until one has completed after it cleared the bit.
+
+The accumulate sources must start step s+1 of a bucket only after every beat of step s to it has been
+written, which is 10 cycles after the last one was accepted. Otherwise a beat of step s+1 can be counted
+ahead of a late beat of step s and the steps mix without an overrun.
 
 5.4 Staging buffer and flit output
 ----------------------------------
@@ -268,7 +280,8 @@ in bits [9:0]. A return reaches the drain port 5 cycles later at the earliest.
 -----------------
 
 A port beat accepted at the edge that ends cycle 0 is in its port register from cycle 1. Ahead of it
-stand at most three grants to other ports (rule 1). A gap can come before each of these grants and its
+stand at most the three beats that are older than it (rule 1), since a beat that arrives later is
+younger and waits behind it. A gap can come before each of these grants and its
 own when they go to the same word (rule 2), and cycle 1 can be lost either to the bar after the
 accumulate that freed its port, or to a drain (rule 3, which takes a grant only in a beat's first cycle
 in P). The worst case is grants in cycles 2, 4, 6 and 8 with a lost cycle 1 and gaps in cycles 3, 5 and
