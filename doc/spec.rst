@@ -114,7 +114,8 @@ cycle (stage G). The arbiters follow four rules.
 4. When a DR has waited 16 cycles, the drain hold is set and every accumulate port holds ready low
    until no DR has waited 16 cycles. The port registers then empty and the DR is granted.
 
-Nothing is granted to a slice that has not finished its memory clear.
+Nothing is granted to any slice until all four slices have finished their memory clear. The slices
+leave reset together, so this differs from a per-slice condition in no reachable state.
 
 Rule 4 closes two cases in which a DR would otherwise wait as long as the traffic lasts. In the first,
 two ports stream different words to one slice. One beat is granted and the other waits in every cycle,

@@ -22,7 +22,8 @@ module gab_xbar
   input  logic                                scan_en = 1'b0
 );
 
-  localparam int PAIRS = SLICES * (SLICES - 1) / 2;
+  localparam int PAIRS      = SLICES * (SLICES - 1) / 2;
+  localparam int PORT_PAIRS = PORTS * (PORTS - 1) / 2;
 
   // Port registers
   logic [PORTS-1:0]        port_valid;
@@ -32,6 +33,9 @@ module gab_xbar
   logic [PORTS-1:0]        port_granted;
   logic [PORTS-1:0]        port_valid_next;
   logic                    accept_open;
+  logic [PORT_PAIRS-1:0]   port_order;
+  logic [PORT_PAIRS-1:0]   port_order_next;
+  logic [PORTS-1:0]        port_ahead [PORTS];
 
   // Drain request registers
   logic [SLICES-1:0]       drain_valid;
@@ -80,9 +84,11 @@ module gab_xbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid  <= '0;
+      port_order  <= '0;
       accept_open <= 1'b0;
     end else begin
       port_valid  <= port_valid_next;
+      port_order  <= port_order_next;
       accept_open <= &slice_ready && !(|drain_overdue);
     end
   end
@@ -136,6 +142,18 @@ module gab_xbar
     // A candidate implies its request, so only the port's own slice can take
     // its grant for a drain.
     assign port_granted[port] = |candidate_by_port[port] && !(|chosen_by_port[port]);
+  end
+
+  // Oldest beat first, ties to the lower port. A beat that loads goes behind
+  // every beat already waiting, and beats that load together keep port order.
+  for (genvar low = 0; low < PORTS; low++) begin : port_order_row
+    assign port_ahead[low][low] = 1'b1;
+    for (genvar high = low + 1; high < PORTS; high++) begin : port_order_pair
+      localparam int PAIR = low * (2 * PORTS - low - 1) / 2 + high - low - 1;
+      assign port_ahead[low][high] = port_order[PAIR];
+      assign port_ahead[high][low] = !port_order[PAIR];
+      assign port_order_next[PAIR] = port_load[high] || (port_order[PAIR] && !port_load[low]);
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -237,6 +255,7 @@ module gab_xbar
       .rst_n          (rst_n),
       .port_request   (request[slice]),
       .port_open      (open[slice]),
+      .port_ahead     (port_ahead),
       .port_any       (port_any[slice]),
       .drain_request  (drain_request[slice]),
       .drain_take     (drain_take[slice]),

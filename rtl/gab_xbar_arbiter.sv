@@ -8,6 +8,7 @@ module gab_xbar_arbiter
   input  logic             rst_n,
   input  logic [PORTS-1:0] port_request,
   input  logic [PORTS-1:0] port_open,
+  input  logic [PORTS-1:0] port_ahead [PORTS],
   input  logic             port_any,
   input  logic             drain_request,
   input  logic             drain_take,
@@ -17,30 +18,15 @@ module gab_xbar_arbiter
   output logic [PORTS-1:0] port_grant
 );
 
-  logic [PORTS-1:0] scan_mask;
-  logic [PORTS-1:0] open_masked;
-  logic [PORTS-1:0] first_masked;
-  logic [PORTS-1:0] first_open;
-  logic             masked_hit;
-  logic [PORTS-1:0] below_candidate;
-  logic [PORTS-1:0] ahead_in_scan;
-  logic             turn_kept;
-
   // ---------------------------------------------------------------------------
-  // Round robin from the turn
+  // Oldest open port
   // ---------------------------------------------------------------------------
-  // The scan mask holds the ports at or after the turn. The first open port in
-  // it wins, else the first open port overall.
-  assign open_masked    = port_open & scan_mask;
-  assign first_masked   = open_masked & (~open_masked + 1'b1);
-  assign first_open     = port_open & (~port_open + 1'b1);
-  assign masked_hit     = |open_masked;
-  assign port_candidate = masked_hit ? first_masked : first_open;
-
-  // Barred port ahead keeps the turn
-  assign below_candidate = port_candidate - 1'b1;
-  assign ahead_in_scan   = masked_hit ? (scan_mask & below_candidate) : (scan_mask | below_candidate);
-  assign turn_kept       = |(port_request & ahead_in_scan);
+  // Bit j of port_ahead[port] is set when the beat in that port register
+  // waits ahead of the beat of port j, so the oldest open port has no open
+  // port ahead of it.
+  for (genvar port = 0; port < PORTS; port++) begin : oldest
+    assign port_candidate[port] = port_open[port] && !(|(port_open & ~port_ahead[port]));
+  end
 
   // ---------------------------------------------------------------------------
   // Drain request
@@ -49,23 +35,13 @@ module gab_xbar_arbiter
   assign port_grant     = port_candidate & {PORTS{!drain_chosen}};
 
   // ---------------------------------------------------------------------------
-  // Turn update
-  // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scan_mask <= '1;
-    end else if (port_any && !drain_chosen && !turn_kept) begin
-      scan_mask <= port_candidate[PORTS-1] ? '1 : ~(port_candidate | below_candidate);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst_n) begin
       open_summary_matches : assert (port_any == |port_open);
       open_within_request : assert ((port_open & ~port_request) == '0);
+      one_candidate : assert ((port_candidate & (port_candidate - 1'b1)) == '0);
     end
   end
 
