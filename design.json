@@ -53,16 +53,28 @@
   "bench": {
     "top": "gab_tile_tb",
     "files": [
+      "tb/gab_tb_pkg.sv",
       "tb/gab_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tb/vectors"
     ],
-    "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=one_word",
+      "+test=same_word",
+      "+test=drain",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=overrun",
+      "+test=fp32",
+      "+test=drain_corner",
+      "+test=soak +seed=7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/gab_model.py",

@@ -28,17 +28,42 @@
   "bench": {
     "top": "gab_tile_tb",
     "files": [
+      "rtl/gab_axi_bridge.sv",
+      "rtl/gab_axi_slave.sv",
+      "rtl/gab_fp32_add.sv",
+      "rtl/gab_fp32_align.sv",
+      "rtl/gab_fp32_leading_zeros.sv",
+      "rtl/gab_fp32_prefix_adder.sv",
+      "rtl/gab_regfile_128x64.sv",
+      "rtl/gab_reset_reg.sv",
+      "rtl/gab_return_merge.sv",
+      "rtl/gab_slice.sv",
+      "rtl/gab_tile.sv",
+      "rtl/gab_xbar.sv",
+      "rtl/gab_xbar_arbiter.sv",
+      "tb/gab_tb_pkg.sv",
       "tb/gab_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tb/vectors"
     ],
-    "seconds": 40,
     "instance": "dut.u_drain",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=one_word",
+      "+test=same_word",
+      "+test=drain",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=overrun",
+      "+test=fp32",
+      "+test=drain_corner",
+      "+test=soak +seed=7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/gab_model.py",

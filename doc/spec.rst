@@ -281,8 +281,8 @@ in bits [9:0]. A return reaches the drain port 5 cycles later at the earliest.
 -----------------
 
 A port beat accepted at the edge that ends cycle 0 is in its port register from cycle 1. Ahead of it
-stand at most the three beats that are older than it (rule 1), since a beat that arrives later is
-younger and waits behind it. A gap can come before each of these grants and its
+stand at most the three beats that are older than it (rule 1). A younger beat is granted ahead of it
+only in a cycle in which it is barred, which costs it nothing. A gap can come before each of these grants and its
 own when they go to the same word (rule 2), and cycle 1 can be lost either to the bar after the
 accumulate that freed its port, or to a drain (rule 3, which takes a grant only in a beat's first cycle
 in P). The worst case is grants in cycles 2, 4, 6 and 8 with a lost cycle 1 and gaps in cycles 3, 5 and
@@ -303,6 +303,10 @@ Under full accumulate load a DR is granted after 4 cycles of waiting, by taking 
 its first cycle in P. A granted DR is refilled one cycle later, because the request channel's ready is
 registered to keep the partition boundary path short. Each DR therefore serves one word in 6 cycles,
 and four loaded DRs give the drain engine about four words in six cycles.
+
+Under any accumulate traffic, the pipeline model grants a lone DR by its 24th cycle with three ports
+and by its 26th with four. The model holds one DR, so with four DRs competing for the one drain grant
+per cycle the wait can be longer. The top bench measures it under traffic that shares a slice.
 
 7. Clocks, resets and modes
 ===========================
