@@ -29,11 +29,20 @@
       "tb/gab_slice_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tb/vectors"
+    ],
     "plusargs": [
-      "+test=timing"
-    ]
+      "+test=timing",
+      "+test=forward",
+      "+test=fp32",
+      "+test=vectors",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/gab_model.py",

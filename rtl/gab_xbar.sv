@@ -33,6 +33,8 @@ module gab_xbar
   logic [PORTS-1:0]        port_granted;
   logic [PORTS-1:0]        port_valid_next;
   logic                    accept_open;
+  logic                    rst_n_prev;
+  logic                    slices_open;
   logic [PORT_PAIRS-1:0]   port_order;
   logic [PORT_PAIRS-1:0]   port_order_next;
   logic [PORTS-1:0]        port_ahead [PORTS];
@@ -80,6 +82,14 @@ module gab_xbar
   // ---------------------------------------------------------------------------
   assign port_valid_next = port_load | (port_valid & ~port_granted);
 
+  // The slices register the reset once more, so their ready falls a cycle after
+  // ours. A one-cycle reset would otherwise leave a stale ready for one cycle.
+  always_ff @(posedge clk) begin
+    rst_n_prev <= rst_n;
+  end
+
+  assign slices_open = rst_n_prev && &slice_ready;
+
   // Accept only with every slice ready and no drain request overdue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +99,7 @@ module gab_xbar
     end else begin
       port_valid  <= port_valid_next;
       port_order  <= port_order_next;
-      accept_open <= &slice_ready && !(|drain_overdue);
+      accept_open <= slices_open && !(|drain_overdue);
     end
   end
 
@@ -196,7 +206,7 @@ module gab_xbar
     // Every port beat waiting for the slice is new in its port register
     assign fresh_next = &(~request_next[slice] | port_load);
 
-    assign request_drain_next = drain_valid_next[slice] && !barred_next && &slice_ready;
+    assign request_drain_next = drain_valid_next[slice] && !barred_next && slices_open;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
