@@ -1,20 +1,48 @@
 # -----------------------------------------------------------------------------
 # Makefile : build, test and sign-off entry points of the tile
 # -----------------------------------------------------------------------------
-SHELL   := /bin/bash
-ROOT    := $(CURDIR)
-BUILD   := build
-LEVELS  := gab_slice gab_drain gab_tile
+SHELL      := /bin/bash
+ROOT       := $(CURDIR)
+BUILD      := build
+PYTHON     ?= /usr/bin/python3
+SIGNOFF_J  ?= 8
 
-.PHONY: all test model synth place signoff clean
+.PHONY: all test test-model ci ci-bench ci-early signoff clean
 
-all: place
+all: place-gab_tile
 
--include flow/platform.mk
--include flow/synth.mk
--include flow/pnr.mk
--include tb/tb.mk
--include model/murphi/model.mk
+include flow/platform.mk
+include flow/synth.mk
+include flow/pnr.mk
+include tb/tb.mk
+include model/murphi/model.mk
+
+# -----------------------------------------------------------------------------
+# Tests
+# -----------------------------------------------------------------------------
+test: test-model test-units
+
+test-model:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# Bench and mutants of the tile, then every level's constraints on its
+# synthesized netlist, and the slice's placement with its floorplan check.
+ci: ci-bench test synth ci-place ci-early
+
+ci-bench:
+	signoff run signoff/gab_tile.toml --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ci_gab_tile -j $(SIGNOFF_J)
+
+ci-early: synth ci-place
+	signoff run signoff/gab_slice.toml --early $(BUILD)/gab_slice/4_place.odb \
+	  --out $(BUILD)/signoff/early_gab_slice -j $(SIGNOFF_J)
+	signoff run signoff/gab_drain.toml --early $(BUILD)/gab_drain/1_synth_scan.v \
+	  --out $(BUILD)/signoff/early_gab_drain -j $(SIGNOFF_J)
+	signoff run signoff/gab_tile.toml --early $(BUILD)/gab_tile/1_synth_scan.v \
+	  --out $(BUILD)/signoff/early_gab_tile -j $(SIGNOFF_J)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -17,6 +17,46 @@ sdc  = ["constraints/gab_drain.func.sdc"]
 name = "shift"
 sdc  = ["constraints/gab_drain.shift.sdc"]
 
+# Partition port budgets, derived from the tile's paths (see the partition SDC)
+[[timing.port]]
+name      = "drn_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 # Memory
 [[macro]]
 name  = "fakeram7_64x256"

@@ -17,6 +17,45 @@ sdc  = ["constraints/gab_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/gab_slice.shift.sdc"]
 
+# Partition port budgets, derived from the tile's paths (see the partition SDC)
+[[timing.port]]
+name      = "in_data*"
+modes     = ["func"]
+input_ns  = [0.05, 0.95]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["func"]
+input_ns  = [0.05, 0.9]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.825]
+output_ns = [0.0, 0.825]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 # Memory
 [[macro]]
 name  = "fakeregfile_128x64"

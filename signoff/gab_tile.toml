@@ -37,12 +37,14 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 name = "gab_slice"
 lef  = "build/gab_slice/views/gab_slice.lef"
 gds  = "build/gab_slice/6_final.gds"
+model = ["rtl/gab_pkg.sv", "rtl/gab_clock_gate.sv", "rtl/gab_regfile_128x64.sv", "rtl/gab_fp32_add.sv", "rtl/gab_fp32_align.sv", "rtl/gab_fp32_leading_zeros.sv", "rtl/gab_fp32_prefix_adder.sv", "rtl/gab_slice.sv"]
 lib  = { slow = "build/gab_slice/views/gab_slice_slow.lib", typical = "build/gab_slice/views/gab_slice_typical.lib", fast = "build/gab_slice/views/gab_slice_fast.lib" }
 
 [[macro]]
 name = "gab_drain"
 lef  = "build/gab_drain/views/gab_drain.lef"
 gds  = "build/gab_drain/6_final.gds"
+model = ["rtl/gab_pkg.sv", "rtl/gab_clock_gate.sv", "rtl/gab_stage_ram_64x256.sv", "rtl/gab_drain.sv", "rtl/gab_drain_output.sv", "rtl/gab_drain_regs.sv", "rtl/gab_drain_scoreboard.sv", "rtl/gab_drain_select.sv", "rtl/gab_drain_staging.sv", "rtl/gab_drain_walker.sv"]
 lib  = { slow = "build/gab_drain/views/gab_drain_slow.lib", typical = "build/gab_drain/views/gab_drain_typical.lib", fast = "build/gab_drain/views/gab_drain_fast.lib" }
 
 # Scan

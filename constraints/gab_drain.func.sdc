@@ -1,0 +1,115 @@
+# -----------------------------------------------------------------------------
+# gab_drain.func.sdc : drain engine constraints in functional mode
+# -----------------------------------------------------------------------------
+# Times in ps and loads in fF, the units of the ASAP7 Liberty.
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+create_clock -name core_clk -period 1250 [get_ports clk]
+
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# Test mode
+# -----------------------------------------------------------------------------
+# Scan enable is held low, as in mission mode. The flow sets ::scan_en_free to
+# leave it free, so that repair also sees the shift paths.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+# Views of the drain engine are written with ::views_without_drivers set,
+# because the timing model would add the clock driver to every arc.
+if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The staging memories have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# The drain engine sits at the east end of the partition row. Budgets hold for
+# the farthest slice: its drain request register in the north band is about
+# 290 um away, and the tile's commit registers may sit beside the slices.
+# Estimates at SS, out of 1210 (period less setup uncertainty):
+#
+#   Ports                         Tile part  Drain part  Budget  Tile margin  Drain margin
+#   drq*_ready                          220         100     600          380           510
+#   ret_valid ret_slice ret_data        150         150     600          450           460
+#   cmt*_valid cmt*_addr                205          60     600          395           550
+#   reg_req reg_write reg_addr          110         150     600          490           460
+#   reg_wdata reg_wstrb                 110         150     600          490           460
+#   drn_ready                           540         200     560           20           450
+#   drq*_valid drq*_addr                215         110     600          385           500
+#   reg_ack reg_err reg_rdata           110         110     600          490           500
+#   drn_valid drn_header drn_data       540         100     560           20           550
+#   rst_n                               260          50     625          365           535
+#   scan_en scan_in scan_out            825         100     850           25           260
+#
+# Inputs from tile registers count clock to output 60 and their wire; request
+# ready 290 um, returns 90 um, commits 260 um, register bus 50 um. Inside, the
+# returns and the register bus feed clock gate enables, whose clocks arrive
+# about 100 earlier than the flops'. The drn_* ports carry the tile's own 500
+# plus its port buffer and about 10 um to the east edge. Test ports carry the
+# tile's own 625 plus up to 350 um of wire to its west edge.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Drain requests to the crossbar
+set request_outputs [get_ports {drq*_valid drq*_addr*}]
+set_input_delay  {*}$outside -max 600 [get_ports drq*_ready]
+set_input_delay  {*}$outside -min 0   [get_ports drq*_ready]
+set_output_delay {*}$outside -max 600 $request_outputs
+set_output_delay {*}$outside -min 0   $request_outputs
+
+# Returns and commits
+set result_inputs [get_ports {ret_valid ret_slice* ret_data* cmt*_valid cmt*_addr*}]
+set_input_delay {*}$outside -max 600 $result_inputs
+set_input_delay {*}$outside -min 0   $result_inputs
+
+# Register bus
+set register_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata* reg_wstrb*}]
+set register_outputs [get_ports {reg_ack reg_err reg_rdata*}]
+set_input_delay  {*}$outside -max 600 $register_inputs
+set_input_delay  {*}$outside -min 0   $register_inputs
+set_output_delay {*}$outside -max 600 $register_outputs
+set_output_delay {*}$outside -min 0   $register_outputs
+
+# Flit output to the tile's east edge
+set flit_outputs [get_ports {drn_valid drn_header* drn_data*}]
+set_input_delay  {*}$outside -max 560 [get_ports drn_ready]
+set_input_delay  {*}$outside -min 0   [get_ports drn_ready]
+set_output_delay {*}$outside -max 560 $flit_outputs
+set_output_delay {*}$outside -min 0   $flit_outputs
+
+# Reset
+set_input_delay {*}$outside -max 625 [get_ports rst_n]
+set_input_delay {*}$outside -min 0   [get_ports rst_n]
+
+# Test
+set test_inputs [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -max 850 $test_inputs
+set_input_delay  {*}$outside -min 0   $test_inputs
+set_output_delay {*}$outside -max 850 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0   [get_ports scan_out*]
