@@ -61,7 +61,7 @@
       "+test=overrun",
       "+test=fp32",
       "+test=drain_corner",
-      "+test=soak +seed=7"
+      "+test=model_traces"
     ],
     "timescale": "1ns/1ps"
   },

@@ -35,7 +35,7 @@ in the following table with the test or run that covers each one.
      - serious
      - The memories capture the result at the end of stage A, and S only forwards. Bound: granted by
        cycle 8, written at the end of cycle 10.
-     - slice bench ``timing``, crossbar wait assertion, top bench ``hammer``
+     - slice bench ``timing``, crossbar wait assertion, top bench ``one_word``
    * - 3
      - A drain granted the cycle after an accumulate to the same word reads the memory while the sum is
        still in A. The beat is lost from both steps while its commit is counted.
@@ -55,13 +55,13 @@ in the following table with the test or run that covers each one.
      - serious
      - The flit outputs come from registers loaded by ready, with a two-entry skid buffer behind them
        that runs from the registered ready.
-     - top bench ``drain_ready``
+     - top bench ``drain``
    * - 6
      - Clearing the counter after the last drain request loses next-step commits that arrived during the
        drain. An equality test misses a counter that passes the target by several notices in one cycle.
      - serious
      - A bucket is ready when its counter is at least the target, and the walker subtracts the target.
-     - top bench ``overrun`` and ``corners``
+     - top bench ``overrun`` and ``drain_corner``
    * - 7
      - A zero target drains forever, last below first walks 1,023 other words, and overlapping buckets
        count a word twice.
@@ -116,20 +116,20 @@ outcome in this design.
        an output register that loads only on ready never becomes valid.
      - serious
      - The output register loads when ready is high or it is empty.
-     - top bench ``drain_ready`` with a receiver that waits for valid
+     - top bench ``drain`` with a receiver that waits for valid
    * - 13
      - Three returns for one staging bank in consecutive cycles while the output reads that bank
        overflow a one-entry write buffer, and a cleared sum is lost.
      - serious
      - The write buffer is removed. Every return is written in the cycle after it arrives, and a read of
        the same bank waits one cycle.
-     - top bench ``corners``, assertion that no return is dropped
+     - top bench ``drain_corner``, assertion that no return is dropped
    * - 14
      - Two ports streaming different words to one slice can keep its DR waiting for as long as the
        traffic lasts.
      - serious
      - A DR that has waited 16 cycles holds every accumulate ready low until it is granted (rule 4).
-     - crossbar bench ``drain_starve``, top bench ``corners``, pipeline model
+     - crossbar bench ``hold``, top bench ``drain_corner``, pipeline model
    * - 15
      - A core reset alone clears one side of the AXI toggle handshake, so an old write is repeated or a
        pending one is lost.
@@ -172,4 +172,4 @@ given in the following table.
        the end of cycle 11, one cycle beyond the bound.
      - serious
      - Rule 1 grants the oldest waiting beat that is not barred, with ties in port order.
-     - pipeline model at four ports, crossbar bench with the model's trace, crossbar wait assertion
+     - pipeline model at four ports, crossbar bench ``trace``, top bench ``model_traces``, crossbar wait assertion

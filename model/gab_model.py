@@ -481,12 +481,14 @@ class Tile:
 class Crossbar:
     """Port registers, drain request registers and the four arbiters. Each call
     of cycle() is one core cycle: it takes the inputs sampled at the edge that
-    ends the cycle and returns the ready outputs, the grants and acceptances."""
+    ends the cycle and returns the ready outputs, the grants and acceptances.
+    core_open is registered: every slice reported ready in the previous cycle,
+    and that cycle was not the first after a reset."""
 
     def __init__(self):
         self.core_open = True
+        self.reset_before = False
         self.drain_hold = False
-        self.slice_ready = [True] * SLICES
         self.port_valid = [False] * PORTS
         self.port_address = [0] * PORTS
         self.port_tag = [None] * PORTS
@@ -509,7 +511,7 @@ class Crossbar:
         candidates = [None] * SLICES
         eligible = []
         for slice_number in range(SLICES):
-            if not self.slice_ready[slice_number]:
+            if not self.core_open:
                 continue
             requesting = [q for q in range(PORTS)
                           if self.port_valid[q] and slice_of(self.port_address[q]) == slice_number]
@@ -535,11 +537,21 @@ class Crossbar:
         return [self.core_open and not self.drain_hold
                 and (not self.port_valid[q] or q in granted_ports) for q in range(PORTS)]
 
-    def cycle(self, offers, drain_offers=None):
-        """offers[q] is None or (address, tag); drain_offers[s] is None or a word.
+    def reset(self):
+        """One cycle with the reset input low: every register empties, and
+        nothing is accepted or granted."""
+        self.__init__()
+        self.core_open = False
+        self.reset_before = True
+        return [False] * PORTS, [], [], None, [True] * SLICES
+
+    def cycle(self, offers, drain_offers=None, slice_ready=None):
+        """offers[q] is None or (address, tag); drain_offers[s] is None or a word;
+        slice_ready[s] is the slice's ready in this cycle (all high if None).
         Returns (ready, accepted ports, port grants [(slice, port, address, tag, age)],
         drain grant (slice, word) or None, drain request readys)."""
         drain_offers = drain_offers or [None] * SLICES
+        slice_ready = slice_ready or [True] * SLICES
         port_grant, drain_grant = self.arbitrate()
         ready = self.ready(port_grant)
         drain_ready = [not valid for valid in self.drain_valid]
@@ -594,6 +606,8 @@ class Crossbar:
                 self.drain_word[slice_number] = drain_offers[slice_number]
                 self.drain_wait[slice_number] = 0
         self.drain_hold = hold_next
+        self.core_open = all(slice_ready) and not self.reset_before
+        self.reset_before = False
         return ready, accepted, grants, drain_result, drain_ready
 
 

@@ -172,6 +172,72 @@ def write_same_word_trace():
 
 
 # -----------------------------------------------------------------------------
+# Counterexamples of the protocol model check
+# -----------------------------------------------------------------------------
+# Trace cycle 0 of each round is model cycle 2 after the round's start. A and
+# B are two words of one slice (slice 1, then slice 2 with B in the other
+# bank), and F is a word of another slice that follows the tracked beat on its
+# port, so that its transfer shows the tracked grant.
+FOUR_PORT_ROUNDS = [
+    # A           B                   F
+    (4 * 40 + 1,  4 * 41 + 1,         4 * 200 + 2),
+    (4 * 50 + 2,  4 * (50 + 128) + 2, 4 * 210 + 3),
+]
+FOUR_PORT_SPACING  = 60
+FOUR_PORT_TRACKED  = 3
+WORST_CASE_WORDS   = (4 * 60 + 3, 4 * 61 + 3, 4 * 220)
+WORST_CASE_TRACKED = 0
+
+
+def four_port_streams(word_a, word_b, follow, start):
+    """Protocol model check, section 4.1. Trace cycle 0 grants port 3's beat
+    to A. At edge 0 port 1 takes A, ahead by port order of the beats to B that
+    ports 2 and 3 take, so the beat to A is barred in trace cycle 1. The beat
+    of port 3 is tracked."""
+    return [
+        [(word_b, start + 3)],
+        [(word_a, start + 2), (word_b, start + 5)],
+        [(word_b, start + 2), (word_a, start + 3), (word_b, start + 8)],
+        [(word_a, start + 1), (word_b, start + 2), (follow, start + 3)],
+    ]
+
+
+def worst_case_streams(word_a, word_b, follow):
+    """Worst case of the latency bound. The tracked beat to B enters port 0 at
+    edge 0 behind older beats to B in ports 1 to 3, each grant bars B in the
+    next cycle, and younger beats to A are granted in the barred cycles."""
+    return [
+        [(word_b, 1), (word_b, 2), (follow, 3)],
+        [(word_b, 1), (word_a, 4)],
+        [(word_b, 1), (word_a, 6)],
+        [(word_b, 1), (word_a, 8)],
+    ]
+
+
+def tracked_age(streams, port, position, cycles):
+    _, grants = gm.drive_ports(streams, cycles)
+    for _, _, granted_port, _, tag, age in grants:
+        if granted_port == port and tag == (port, position):
+            return age
+    return None
+
+
+def write_model_traces():
+    streams = [[] for _ in range(gm.PORTS)]
+    for index, (word_a, word_b, follow) in enumerate(FOUR_PORT_ROUNDS):
+        round_streams = four_port_streams(word_a, word_b, follow, index * FOUR_PORT_SPACING)
+        for q in range(gm.PORTS):
+            streams[q] += round_streams[q]
+    for index in range(len(FOUR_PORT_ROUNDS)):
+        assert tracked_age(streams, FOUR_PORT_TRACKED, 3 * index + 1, 200) == 3
+    write_hex("trace_four_port.hex", trace_lines(streams, 200), 12)
+
+    streams = worst_case_streams(*WORST_CASE_WORDS)
+    assert tracked_age(streams, WORST_CASE_TRACKED, 1, 100) == gm.GRANT_BOUND
+    write_hex("trace_worst_case.hex", trace_lines(streams, 100), 12)
+
+
+# -----------------------------------------------------------------------------
 # AXI register script
 # -----------------------------------------------------------------------------
 OP_END          = 0x0
@@ -357,6 +423,7 @@ def main():
     write_fp32(rng)
     write_one_word_trace(rng)
     write_same_word_trace()
+    write_model_traces()
     write_axi_script(rng)
     return 0
 

@@ -1,6 +1,7 @@
 # -----------------------------------------------------------------------------
 # test_model.py : tests of the reference model
 # -----------------------------------------------------------------------------
+import os
 import random
 import struct
 from fractions import Fraction
@@ -8,6 +9,7 @@ from fractions import Fraction
 import pytest
 
 import gab_model as gm
+import gen_vectors as gv
 
 
 def bits_of(value):
@@ -333,6 +335,21 @@ def test_disable_while_pending_is_not_drained_and_keeps_overrun():
     assert tile.registers.read(gm.REG_OVERRUN_LO) == (gm.OKAY, 1)
 
 
+def test_overrun_across_three_steps():
+    # Steps 1 to 3 are written while the bucket waits for the walker
+    tile = gm.Tile()
+    configure(tile.registers, 0, 0, 1, 1)
+    for step in range(3):
+        tile.accumulate(0, one_beat(1 << step))
+        tile.accumulate(1, one_beat(8 << step))
+    status = tile.registers.read(gm.REG_STATUS)[1]
+    assert status == gm.STATUS_PENDING | gm.STATUS_OVERRUN | 6
+    flits = tile.drain_all()
+    assert [data for _, data in flits] == [one_beat(7), one_beat(56)] + [[0] * gm.LANES] * 4
+    assert [header for header, _ in flits] == [gm.header(0, 0), gm.header(0, 1)] * 3
+    assert tile.registers.read(gm.REG_STATUS)[1] == gm.STATUS_OVERRUN
+
+
 def test_core_reset_clears_core_domain_and_axi_reset_keeps_registers():
     tile = gm.Tile()
     configure(tile.registers, 4, 0, 9, 3)
@@ -443,3 +460,60 @@ def test_two_ports_on_one_slice_still_drain():
             drained.append(cycle)
     gaps = [later - earlier for earlier, later in zip(drained, drained[1:])]
     assert len(drained) > 10 and max(gaps) <= 24
+
+
+def test_four_port_trace_meets_the_bound():
+    # Protocol model check, section 4.1: oldest first grants the tracked beat
+    # in its third cycle in P
+    for word_a, word_b, follow in gv.FOUR_PORT_ROUNDS:
+        streams = gv.four_port_streams(word_a, word_b, follow, 0)
+        assert gv.tracked_age(streams, gv.FOUR_PORT_TRACKED, 1, 60) == 3
+
+
+def test_worst_case_trace_reaches_the_bound():
+    streams = gv.worst_case_streams(*gv.WORST_CASE_WORDS)
+    assert gv.tracked_age(streams, gv.WORST_CASE_TRACKED, 1, 60) == gm.GRANT_BOUND
+
+
+def test_one_port_streaming_the_drained_word_still_drains():
+    # Protocol model check, section 4.5: the request is barred whenever rule 3
+    # would let it in, and the drain hold of rule 4 grants it
+    crossbar = gm.Crossbar()
+    waits = []
+    requested = None
+    for cycle in range(400):
+        drain = 0 if requested is None and cycle % 50 == 5 else None
+        _, _, _, granted, drain_ready = crossbar.cycle([(0, cycle), None, None, None], [drain, None, None, None])
+        if drain is not None and drain_ready[0]:
+            requested = cycle
+        if granted is not None:
+            waits.append(cycle - requested)
+            requested = None
+    assert len(waits) == 8
+    assert max(waits) <= 26
+    assert min(waits) > gm.DR_WAIT_HOLD
+
+
+def test_one_cycle_reset_keeps_ports_closed():
+    # The slices register the reset once more, so their ready falls one cycle
+    # late. The crossbar opens in the second cycle after every slice is ready.
+    crossbar = gm.Crossbar()
+    offers = [(4 * q + q, q) for q in range(gm.PORTS)]
+    crossbar.cycle(offers)
+    ready, accepted, grants, _, _ = crossbar.reset()
+    assert not any(ready) and accepted == [] and grants == []
+    slice_ready = [True, False, False, False, True, True, True]
+    history = []
+    for value in slice_ready:
+        ready, *_ = crossbar.cycle(offers, slice_ready=[value] * gm.SLICES)
+        history.append(any(ready))
+    assert history == [False, False, False, False, False, True, True]
+
+
+def test_vectors_are_current(tmp_path, monkeypatch):
+    monkeypatch.setattr(gv, "OUTPUT", str(tmp_path))
+    assert gv.main() == 0
+    committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "vectors")
+    for name in sorted(os.listdir(tmp_path)):
+        with open(os.path.join(tmp_path, name)) as fresh, open(os.path.join(committed, name)) as stored:
+            assert fresh.read() == stored.read(), name

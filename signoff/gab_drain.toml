@@ -64,6 +64,13 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["tb/macros/fakeram7_64x256.sv"]
 
+# Slice memory, for the tile bench that tests the drain engine where it stands
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

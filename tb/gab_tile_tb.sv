@@ -274,6 +274,13 @@ module gab_tile_tb;
   int unsigned window_idle;
   int unsigned window_stall;
   int          shared_counter;
+  int          shared_slice;
+
+  // ---------------------------------------------------------------------------
+  // Transfer log of the model traces
+  // ---------------------------------------------------------------------------
+  bit          accept_logging;
+  int unsigned accept_log [PORTS][$];
 
   // ---------------------------------------------------------------------------
   // Checker functions
@@ -736,7 +743,7 @@ module gab_tile_tb;
         GEN_SHARED: begin
           if (q < 2) begin
             shared_counter++;
-            offer[q] = make_request(512 + 4 * (shared_counter % 120) + 2, FLAG_FREE);
+            offer[q] = make_request(512 + 4 * (shared_counter % 120) + shared_slice, FLAG_FREE);
             offer_valid[q] = 1'b1;
             offer_since[q] = cycle + 1;
           end
@@ -880,6 +887,9 @@ module gab_tile_tb;
                            q, last_accept_edge[q], cycle - last_accept_edge[q]));
           end
           last_accept_edge[q] = cycle;
+          if (accept_logging) begin
+            accept_log[q].push_back(cycle);
+          end
           record_beat(q, offer[q]);
           if (port_beats[q] == 2) begin
             second_accept_edge[q] = cycle;
@@ -1408,6 +1418,19 @@ module gab_tile_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("%0d flits missing", target - flits_seen));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_port_taken(input int q, input int limit);
+    int waited;
+    waited = 0;
+    while (offer_valid[q] || port_queue[q].size() != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("accumulate port %0d did not take its beats", q));
         return;
       end
     end
@@ -2207,6 +2230,274 @@ module gab_tile_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run 12: counterexamples of the protocol model check at the ports
+  // ---------------------------------------------------------------------------
+  // Each task below is one trace of Protocol model check, section 4.
+  // Words A and B of the two rounds of the four-port trace file, and word B of
+  // the worst-case trace file
+  localparam int FOUR_PORT_A [2] = '{161, 202};
+  localparam int FOUR_PORT_B [2] = '{165, 714};
+  localparam int WORST_CASE_B    = 247;
+
+  task automatic read_overrun(input int b, output bit value);
+    logic [31:0] data;
+    logic [1:0]  response;
+    axi_read((b < 32) ? 12'h400 : 12'h404, data, response);
+    if (response !== OKAY) begin
+      fail("OVERRUN read refused");
+    end
+    value = data[b % 32];
+  endtask
+
+  task automatic clear_overrun(input int b);
+    write_expect((b < 32) ? 12'h400 : 12'h404, 32'd1 << (b % 32), OKAY);
+  endtask
+
+  // Section 4.1. Port 3's beat to B is the tracked one. The next beat on port 3
+  // goes to another slice and transfers in the cycle of the tracked grant. The
+  // buckets over A and B reach their targets with the trace's last beats, so
+  // they drain right after it, and every beat must leave with them.
+  task automatic trace_four_port();
+    for (int round = 0; round < 2; round++) begin
+      configure(20 + 2 * round, FOUR_PORT_A[round], FOUR_PORT_A[round], 3);
+      configure(21 + 2 * round, FOUR_PORT_B[round], FOUR_PORT_B[round], 5);
+    end
+    for (int q = 0; q < PORTS; q++) begin
+      accept_log[q].delete();
+    end
+    accept_logging = 1'b1;
+    check_grant_bound = 1'b1;
+    load_trace("tb/vectors/trace_four_port.hex");
+    wait_ports_idle(500);
+    check_grant_bound = 1'b0;
+    accept_logging = 1'b0;
+    wait_quiet(64, 2000);
+    for (int round = 0; round < 2; round++) begin
+      int granted_in;
+      granted_in = int'(accept_log[3][3 * round + 2]) - int'(accept_log[3][3 * round + 1]);
+      $display("four-port trace round %0d: tracked beat granted in its cycle %0d in P", round, granted_in);
+      if (granted_in > GRANT_BOUND) begin
+        fail($sformatf("four-port trace round %0d: tracked beat granted in its cycle %0d in P", round, granted_in));
+      end
+    end
+    for (int b = 20; b < 24; b++) begin
+      if (bucket_runs[b] != 1) begin
+        fail($sformatf("four-port trace: bucket %0d drained %0d times after the trace, expected once", b, bucket_runs[b]));
+      end
+    end
+    read_expect(12'h400, 32'h0, 32'hFFFF_FFFF);
+    for (int b = 20; b < 24; b++) begin
+      disable_bucket(b);
+    end
+  endtask
+
+  // Section 4.2. Words 80 and 81 lie in slices 0 and 1. Ports 0 and 1 stream
+  // other words to slice 0, so the read of word 80 waits for the drain hold
+  // while word 81 is read at once. A step 2 beat to word 80 that leaves with
+  // the step 1 drain must set OVERRUN. Its start moves later in each round.
+  task automatic trace_drain_end();
+    int taken_rounds;
+    int kept_rounds;
+    configure(24, 80, 81, 1);
+    taken_rounds = 0;
+    kept_rounds = 0;
+    shared_slice = 0;
+    gen_mode = GEN_SHARED;
+    for (int round = 0; round < 8; round++) begin
+      request_t    request;
+      int unsigned step_edge;
+      bit          overrun;
+      bit          left;
+      wait_core(20);
+      send_value(2, 80, FLAG_MUST);
+      send_value(3, 81, FLAG_MUST);
+      wait_port_taken(2, 200);
+      wait_port_taken(3, 200);
+      step_edge = (last_accept_edge[2] > last_accept_edge[3]) ? last_accept_edge[2] : last_accept_edge[3];
+      request = make_request(80, FLAG_FREE);
+      request.not_before = step_edge + 10 + 3 * round;
+      send(2, request);
+      wait_flits(2, 600);
+      wait_port_taken(2, 600);
+      left = outstanding[80*PORTS+2].size() == 0;
+      wait_core(20);
+      read_overrun(24, overrun);
+      if (left) begin
+        taken_rounds++;
+        if (!overrun) begin
+          fail("drain end with two slices: a step 2 beat left with the step 1 drain and OVERRUN is clear");
+        end
+      end else begin
+        kept_rounds++;
+      end
+      if (overrun) begin
+        clear_overrun(24);
+      end
+      send_value(3, 81, FLAG_FREE);
+      wait_flits(2, 600);
+    end
+    gen_mode = GEN_OFF;
+    shared_slice = 2;
+    $display("drain end with two slices: the step 2 beat left with the step 1 drain in %0d rounds and stayed in %0d",
+             taken_rounds, kept_rounds);
+    if (taken_rounds == 0) begin
+      fail("drain end with two slices: no step 2 beat was granted ahead of the read of its word");
+    end
+    wait_ports_idle(1000);
+    wait_quiet(64, 4000);
+    disable_bucket(24);
+  endtask
+
+  // Section 4.3. The last step 1 beat to word 247 is granted in its eighth
+  // cycle in P (worst-case trace), and step 2 starts 10 to 40 cycles after that
+  // beat transferred, 10 being the earliest that the source rule allows. Every
+  // step 1 beat must leave with the first drain, and a step 2 beat may join it
+  // only with OVERRUN set.
+  task automatic trace_source_rule();
+    int offsets [5] = '{10, 13, 16, 20, 40};
+    configure(25, WORST_CASE_B, WORST_CASE_B, 5);
+    for (int round = 0; round < 5; round++) begin
+      int unsigned tracked_edge;
+      int unsigned drained_before;
+      int          joined;
+      int          granted_in;
+      bit          overrun;
+      for (int q = 0; q < PORTS; q++) begin
+        accept_log[q].delete();
+      end
+      accept_logging = 1'b1;
+      check_grant_bound = 1'b1;
+      load_trace("tb/vectors/trace_worst_case.hex");
+      tracked_edge = trace_first_edge[0] + 2;
+      for (int index = 0; index < 5; index++) begin
+        request_t request;
+        request = make_request(WORST_CASE_B, FLAG_FREE);
+        request.not_before = tracked_edge + offsets[round];
+        send(index % PORTS, request);
+      end
+      drained_before = beats_drained;
+
+      // Beats that follow a transfer at once are held by the drain hold
+      // from here, so the grant bound is no longer read from the transfers.
+      wait (cycle >= tracked_edge + 9);
+      check_grant_bound = 1'b0;
+      wait_flits(1, 600);
+      joined = int'(beats_drained - drained_before) - 5;
+      wait_ports_idle(600);
+      accept_logging = 1'b0;
+      wait_quiet(64, 2000);
+      granted_in = int'(accept_log[0][2]) - int'(accept_log[0][1]);
+      read_overrun(25, overrun);
+      $display("source rule, step 2 after %0d cycles: last step 1 beat granted in its cycle %0d in P, %0d step 2 beats joined the first drain, OVERRUN %0d",
+               offsets[round], granted_in, joined, overrun);
+      if (granted_in != GRANT_BOUND) begin
+        fail($sformatf("source rule: the last step 1 beat was granted in its cycle %0d in P, the trace gives %0d", granted_in, GRANT_BOUND));
+      end
+      if (joined > 0 && !overrun) begin
+        fail("source rule: step 2 beats left with the step 1 drain and OVERRUN is clear");
+      end
+      if (overrun) begin
+        clear_overrun(25);
+      end
+      if (bucket_runs[25] != 2 * (round + 1)) begin
+        fail($sformatf("source rule: bucket 25 drained %0d times, expected %0d", bucket_runs[25], 2 * (round + 1)));
+      end
+    end
+    disable_bucket(25);
+  endtask
+
+  // Section 4.4. Bucket 27 (words 600 and 601, one microbatch) takes steps 1, 2
+  // and 3 while the walker is held in the long drain of bucket 26 by drn_ready.
+  // Its first drain carries all three steps and the next two carry zeros.
+  task automatic trace_three_steps();
+    int expected_order [$];
+    configure(26, 300, 499, 1);
+    configure(27, 600, 601, 1);
+    drn_mode = DRN_LOW;
+    fill_range(300, 499, FLAG_MUST);
+    wait_ports_idle(1000);
+    wait_core(300);
+    read_expect(12'h1AC, 32'h4000_0000, 32'hFFFF_FFFF);
+    for (int step = 0; step < 3; step++) begin
+      send_value(0, 600, FLAG_MUST);
+      send_value(1, 601, FLAG_MUST);
+      wait_ports_idle(100);
+      wait_core(12);
+    end
+    wait_core(40);
+    read_expect(12'h1BC, 32'hA000_0006, 32'hFFFF_FFFF);
+    run_order.delete();
+    drn_mode = DRN_HIGH;
+    wait_quiet(64, 4000);
+    expected_order = '{26, 27, 27, 27};
+    if (run_order != expected_order) begin
+      fail($sformatf("three steps: buckets drained in order %p, expected 26 then 27 three times", run_order));
+    end
+    read_expect(12'h1BC, 32'h2000_0000, 32'hFFFF_FFFF);
+    read_expect(12'h400, 32'h0800_0000, 32'hFFFF_FFFF);
+    clear_overrun(27);
+    disable_bucket(26);
+    disable_bucket(27);
+  endtask
+
+  // Section 4.5. Port 0 alone streams word 700, the word of the bucket's drain
+  // request, so the request is barred in every cycle in which rule 3 would let
+  // it in. Rule 4 must still drain the bucket while the stream runs. The bucket
+  // reaches its target every 16 beats, and at least one drain per 32 beats,
+  // half that pace, must leave while the stream runs.
+  localparam int STREAM_BEATS = 200;
+
+  task automatic trace_one_port_stream();
+    int unsigned last_flit_edge;
+    int unsigned longest_gap;
+    int unsigned flits_before;
+    int unsigned stream_start;
+    int          stream_flits;
+    bit          overrun;
+    configure(28, 700, 700, 16);
+    stream_flits = 0;
+    for (int index = 0; index < STREAM_BEATS; index++) begin
+      send_value(0, 700, FLAG_FREE);
+    end
+    flits_before = flits_seen;
+    stream_start = cycle;
+    last_flit_edge = cycle;
+    longest_gap = 0;
+    while (port_queue[0].size() != 0) begin
+      @(posedge core_clk);
+      if (flits_seen != flits_before) begin
+        longest_gap = (cycle - last_flit_edge > longest_gap) ? cycle - last_flit_edge : longest_gap;
+        last_flit_edge = cycle;
+        flits_before = flits_seen;
+        stream_flits++;
+      end
+    end
+    $display("one port streaming the drained word: %0d drains in the %0d cycles of the stream, at most %0d cycles apart",
+             stream_flits, cycle - stream_start, longest_gap);
+    if (stream_flits < STREAM_BEATS / 32) begin
+      fail($sformatf("one port streaming the drained word: only %0d drains while it streamed %0d beats", stream_flits, STREAM_BEATS));
+    end
+    wait_ports_idle(100);
+    wait_quiet(64, 2000);
+    read_overrun(28, overrun);
+    if (!overrun) begin
+      fail("one port streaming the drained word: beats counted while the bucket drained left OVERRUN clear");
+    end
+    clear_overrun(28);
+    disable_bucket(28);
+  endtask
+
+  task automatic test_model_traces();
+    drn_mode = DRN_HIGH;
+    trace_four_port();
+    trace_drain_end();
+    trace_source_rule();
+    trace_three_steps();
+    trace_one_port_stream();
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
   initial begin
@@ -2281,6 +2572,8 @@ module gab_tile_tb;
     workload_closing = 1'b0;
     workload_active_limit = 0;
     shared_counter = 0;
+    shared_slice = 2;
+    accept_logging = 1'b0;
     axi_longest = 0;
     axi_slow_ready = 1'b0;
     aw_taken = 1'b0;
@@ -2321,7 +2614,7 @@ module gab_tile_tb;
     power_up();
     case (test_name)
       "workload":     test_workload();
-      "random":       test_random(3000, 1'b0);
+      "random":       test_random(6000, 1'b1);
       "one_word":     test_one_word();
       "same_word":    test_same_word();
       "drain":        test_drain();
@@ -2331,7 +2624,7 @@ module gab_tile_tb;
       "overrun":      test_overrun();
       "fp32":         test_fp32();
       "drain_corner": test_drain_corner();
-      "soak":         test_random(8000, 1'b1);
+      "model_traces": test_model_traces();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

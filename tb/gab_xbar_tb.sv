@@ -351,11 +351,13 @@ module gab_xbar_tb;
       end
     endfunction
 
-    // Model check counterexample 4.1: words A and B of one slice. In cycle 1
-    // port 1 holds an older beat to A, cycle 0 granted an accumulate to A,
-    // and ports 2 and 3 took B at edge 0. The beat of port 3 is tracked.
-    // Beats enter port 0 (B) and port 2 (A) at edge 1, port 1 (B) at edge 3
-    // and port 2 (B) at edge 6.
+    // Protocol model check, section 4.1: words A and B of one slice. Cycle 0
+    // grants port 3's beat to A. At edge 0 port 1 takes A and ports 2 and 3
+    // take B, so in cycle 1 the beat to A waits first in port order and is
+    // barred. The beat of port 3 is tracked. Beats enter port 0 (B) and port
+    // 2 (A) at edge 1, port 1 (B) at edge 3 and port 2 (B) at edge 6. A round
+    // robin with its pointer at 0 after cycle 0 grants the tracked beat in
+    // its ninth cycle in P.
     function void plan_trace();
       for (int round = 0; round < 8; round++) begin
         add(PHASE_TRACE, 30, 0, 0, 1, round % 4, round);
