@@ -14,6 +14,7 @@ all: place-gab_tile
 include flow/platform.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/route.mk
 include tb/tb.mk
 include model/murphi/model.mk
 
@@ -33,7 +34,7 @@ test-model:
 ci: ci-bench test synth ci-place ci-early
 
 ci-bench:
-	signoff run signoff/gab_tile.toml --only lock,design,bench,mutants \
+	signoff run signoff/gab_tile.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci_gab_tile -j $(SIGNOFF_J)
 
 ci-early: synth ci-place

@@ -376,3 +376,48 @@ Macro                   Count Use                               Size (um)
 fakeregfile_128x64      32    slice banks, 2 banks x 4 columns  8.36 x 33.60
 fakeram7_64x256         2     flit staging                      33.25 x 46.80
 ======================= ===== ================================= =================
+
+9. Floorplan
+============
+
+9.1 Slice
+---------
+
+The slice is 65.664 um wide and 139.860 um tall. The eight 128x64 register files stand in two columns
+of four. Bank 0 runs down the west edge, mirrored so that its pins face east, and bank 1 down the east
+edge with its pins facing west. Column pair k of a lane pair sits in row k, and the lanes' adders fill
+the column of about 44 um between the banks. The height is set by four register files of 33.60 um with
+gaps of 1.08 um, which hold the macro grid, and a margin of 1.08 um at each end for the pins and the
+halo. The operation inputs and the beat data enter on the north edge, and the returns and commit
+notices leave on the south edge, so data flows from north to south as it does at the top.
+
+9.2 Drain engine
+----------------
+
+The drain engine is 110.592 um wide and 139.860 um tall. Its two staging memories are stacked on the
+east side with their pins facing west toward the logic. The request channels leave on the north edge,
+the return bus, the commit notices and the register bus enter on the south edge, and the flit outputs
+leave on the east edge across the memories on M6.
+
+9.3 Derived sizes
+-----------------
+
+Each partition's width follows from its synthesized area at its required starting utilization, with
+the height fixed by the slice's memory column. Starting utilization counts standard cells with scan
+flops, taps and macros over the core area at the floorplan. The figures are given in the following
+table, from the first placement runs.
+
+=============================== ============ ============
+Figure                          gab_slice    gab_drain
+=============================== ============ ============
+Standard cells and taps (um2)   2,492.9      4,634.9
+Macros (um2)                    2,247.2      3,112.2
+Core (um)                       63.504 x     108.432 x
+                                137.700      137.700
+Starting utilization            54.2 %       51.9 %
+Required                        54 %         52 %
+=============================== ============ ============
+
+The synthesized logic cell averages 0.102 um2, 28% above the plan's estimate of 0.08 um2, and the drain
+engine holds 1.8 times its estimated cells, so both partitions are wider than the plan's 61 um and
+80 um.

@@ -1,0 +1,378 @@
+# -----------------------------------------------------------------------------
+# 5_cts.tcl : clock tree, memory clocks and post-tree timing repair
+# -----------------------------------------------------------------------------
+set level      $::env(LEVEL)
+set out_dir    $::env(LEVEL_DIR)
+set report_dir $out_dir/reports
+set_thread_count $::env(ROUTE_THREADS)
+
+proc fail {message} {
+  puts "CTS-ERROR $message"
+  exit 1
+}
+
+proc report_slack {label} {
+  set wns       [worst_slack -corner slow -max]
+  set tns       [total_negative_slack -corner slow -max]
+  set hold_slow [worst_slack -corner slow -min]
+  set hold_fast [worst_slack -corner fast -min]
+  puts [format "CTS %-24s WNS %7.1f ps  TNS %9.1f ps  hold SS %7.1f ps  FF %7.1f ps" \
+    $label $wns $tns $hold_slow $hold_fast]
+}
+
+# Register clock pins by the clock net at the root of their branch: the
+# output of their clock gate, or the clock port for ungated registers.
+proc register_branches {} {
+  set branches {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    while {[set driver [net_driver $net]] ne "" && ![string match ICG* [[$driver getMaster] getName]]} {
+      set net [[input_of $driver] getNet]
+    }
+    dict lappend branches [$net getName] $pin
+  }
+  return $branches
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Mean clock arrival of a set of pins at one corner, in ps, midway between
+# early and late as sign-off measures it.
+proc mean_arrival {pins corner} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    dict for {clock corners} $times {
+      if {[dict exists $corners $corner]} {
+        set sum [expr {$sum + [dict get $corners $corner]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return 0.0
+  }
+  return [expr {1e12 * $sum / $count}]
+}
+
+proc report_tree {label} {
+  global report_dir
+  set branches [register_branches]
+  set table [open $report_dir/5_cts_tree_$label.rpt w]
+  puts $table [format "%-28s %6s %10s %10s %10s %10s" Branch Pins "Mean SS" "Skew SS" "Mean FF" "Skew FF"]
+  set all {}
+  dict for {branch pins} $branches {
+    lappend all {*}$pins
+    set row [list $branch [llength $pins]]
+    foreach corner {slow fast} {
+      set arrivals [lmap pin $pins {mean_arrival [list $pin] $corner}]
+      lappend row [mean_arrival $pins $corner] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    }
+    puts $table [format "%-28s %6d %10.1f %10.1f %10.1f %10.1f" {*}$row]
+  }
+  foreach corner {slow fast} {
+    set arrivals [lmap pin $all {mean_arrival [list $pin] $corner}]
+    set mean     [mean_arrival $all $corner]
+    set skew     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    set apart    [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
+    puts [format "CTS %-24s %s registers: insertion %6.1f ps  skew %5.1f ps  farthest from mean %5.1f ps" \
+      "$label tree" [string toupper [string index $corner 0]][string index $corner 0] $mean $skew $apart]
+  }
+  foreach {memory pins} [memory_clock_pins] {
+    puts $table [format "%-28s %6d %10.1f %10s %10.1f" $memory [llength $pins] \
+      [mean_arrival $pins slow] "" [mean_arrival $pins fast]]
+  }
+  close $table
+}
+
+# Worst setup path of each port bus and memory pin bus, and between registers
+proc report_paths {label} {
+  global report_dir
+  set groups {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    regsub {\[[0-9]+\]$} [get_full_name $port] {} bus
+    dict lappend groups "[expr {[get_property $port direction] eq "input" ? "from" : "to"}] $bus" $port
+  }
+  foreach memory [dict keys [memory_clock_pins]] {
+    foreach pin [get_pins -of_objects [get_cells $memory]] {
+      regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] {} bus
+      set direction [expr {[get_property $pin direction] eq "input" ? "to" : "from"}]
+      dict lappend groups "$direction [get_property [get_cells $memory] ref_name]/$bus" $pin
+    }
+  }
+  set table [open $report_dir/5_cts_${label}_paths.rpt w]
+  puts $table [format "%-40s %9s  %s" Group "Slack ps" "Worst path"]
+  foreach group [lsort [dict keys $groups]] {
+    if {[lindex $group 0] eq "from"} {
+      set ends [find_timing_paths -path_delay max -corner slow -from [dict get $groups $group]]
+    } else {
+      set ends [find_timing_paths -path_delay max -corner slow -to [dict get $groups $group]]
+    }
+    foreach path_end $ends {
+      puts $table [format "%-40s %9.1f  %s -> %s" $group [get_property $path_end slack] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  set ends [find_timing_paths -path_delay max -corner slow \
+    -from [all_registers -edge_triggered -clock_pins] -to [all_registers -edge_triggered -data_pins]]
+  foreach path_end $ends {
+    puts $table [format "%-40s %9.1f  %s -> %s" "between registers" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  close $table
+  report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout input_pin} -digits 1 > $report_dir/5_cts_${label}_setup.rpt
+}
+
+# -----------------------------------------------------------------------------
+# Design and constraints
+# -----------------------------------------------------------------------------
+read_db $out_dir/4_place.odb
+define_corners slow fast
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
+
+# Scan enable is held low, as in sign-off's functional mode. The shift paths
+# between neighbouring flops of a chain are still timed through SI, and the
+# tree is the same in both modes, so hold repair covers shift too.
+proc read_constraints {} {
+  utl::teeStringBegin
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING STA-[0-9]+\].*} $messages line]} {
+    fail "constraint warning: $line"
+  }
+}
+read_constraints
+
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-$::env(ROUTE_TOP_LAYER)
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+# A clock gate's enable must arrive a gate and two buffers ahead of its
+# registers' clock, so each gate sits at the centre of its registers and
+# takes the clock buffers' flavour, whose enable setup is 45 ps against 67.
+set block [ord::get_db_block]
+foreach gate [get_cells -filter "is_clock_gate == 1"] {
+  set inst   [sta::sta_to_db_inst $gate]
+  set master [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$inst getMaster] getName] _$::env(CLOCK_VT)]]
+  if {$master ne "NULL"} {
+    $inst swapMaster $master
+  }
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [[$iterm getInst] getBBox]
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap box $sinks {$box xMin}]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap box $sinks {$box yMin}]] / [llength $sinks]}]
+  $inst setLocation $x $y
+  puts [format "CTS clock gate %-24s %-20s %4d registers, centre %6.2f %6.2f um" [$inst getName] \
+    [[$inst getMaster] getName] [llength $sinks] \
+    [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Memory clock buffers
+# -----------------------------------------------------------------------------
+# The tree builder would put the memories on a macro tree of their own and
+# clock them well before the registers. Their clock pins leave the clock net
+# for a leaf net of their own, driven by one buffer beside the pins. The tree
+# builder balances that buffer with the register branches and, told to skip
+# the leaf net, adds nothing below it. The two pins take 50 fF, four times a
+# register cluster, so the buffer is the trunk's BUFx12f.
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
+set dbu           [$block getDbUnitsPerMicron]
+set memory_pins   {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(MEMORY_CELLS)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ni $clock_nets} {
+      continue
+    }
+    set clock_net [$iterm getNet]
+    set pin_box   [$iterm getBBox]
+    dict lappend memory_pins [$inst getName] [[$iterm getMTerm] getName]
+  }
+  if {![dict exists $memory_pins [$inst getName]]} {
+    continue
+  }
+
+  # Buffer in the rows beside the memory's pin edge
+  set index   [expr {[dict size $memory_pins] - 1}]
+  set outline [$inst getBBox]
+  if {2 * [$pin_box xMin] > [$outline xMin] + [$outline xMax]} {
+    set x [expr {[$outline xMax] + 2 * $dbu}]
+  } else {
+    set x [expr {[$outline xMin] - 3 * $dbu}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$index]
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block memory_clock_$index]
+  $leaf setSigType CLOCK
+  foreach pin [dict get $memory_pins [$inst getName]] {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm Y] connect $leaf
+  [input_of $buffer] connect $clock_net
+}
+detailed_placement
+puts "CTS memory clock buffers: [dict size $memory_pins]"
+
+proc memory_clock_pins {} {
+  global memory_pins
+  set found {}
+  dict for {memory pins} $memory_pins {
+    dict set found $memory [lmap pin $pins {get_pins "$memory/$pin"}]
+  }
+  return $found
+}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the tree is routed, instead of the
+# platform's average of all layers (51 against 19 ohm/um). BUFx12f drives
+# the trunk from the north pin to the clock gates, about 100 um, and BUFx6f
+# drives clusters of up to 16 flops within 15 um, which keeps the clock slew
+# near 40 ps at SS. Dummy loads are left out: with two corners loaded the
+# tree builder finds no master for them (CTS-0118).
+set_wire_rc -clock -layer M5
+set_cts_config -skip_nets [lmap memory [dict keys $memory_pins] {[[[$block findInst $memory] findITerm [lindex [dict get $memory_pins $memory] 0]] getNet] getName}]
+clock_tree_synthesis \
+  -buf_list                     [list $::env(CTS_LEAF_BUFFER) $::env(CTS_ROOT_BUFFER)] \
+  -root_buf                     $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable \
+  -sink_clustering_buffer       $::env(CTS_LEAF_BUFFER) \
+  -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_tree built
+
+# -----------------------------------------------------------------------------
+# Clock gate skew
+# -----------------------------------------------------------------------------
+# A gate whose enable still misses its setup gets its clock one buffer later,
+# which moves its registers by the same amount. This is the case of the beat
+# gate, whose enable is in_valid, and it is repeated at most twice a gate.
+foreach gate [get_cells -filter "is_clock_gate == 1"] {
+  set name [get_full_name $gate]
+  for {set step 0} {$step < 2} {incr step} {
+    set path [find_timing_paths -path_delay max -corner slow -to [get_pins $name/ENA]]
+    if {$path eq ""} {
+      break
+    }
+    set slack [get_property $path slack]
+    if {$slack >= 0} {
+      break
+    }
+    puts [format "CTS clock gate %-24s enable slack %6.1f ps, clock one buffer later" $name $slack]
+    set clock_pin [get_pins $name/CLK]
+    insert_buffer -load_pins $clock_pin -buffer_cell $::env(CTS_LEAF_BUFFER) \
+      -buffer_name [regsub -all {\W} $name _]_skew_buffer_$step -net_name [regsub -all {\W} $name _]_skew_$step
+    estimate_parasitics -placement
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+report_slack "tree built"
+report_paths built
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
+report_slack "setup repaired"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+report_slack "hold repaired"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_slack "legalized"
+
+# -----------------------------------------------------------------------------
+# Supplies of new cells
+# -----------------------------------------------------------------------------
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      fail "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+report_tree repaired
+report_paths repaired
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $report_dir/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_cts_electrical.rpt
+report_design_area
+
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match memory_clock_buffer* [$inst getName]]} {
+    incr buffers
+  }
+}
+puts "CTS clock buffers $buffers"
+
+write_db $out_dir/5_cts.odb

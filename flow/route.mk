@@ -1,0 +1,108 @@
+# -----------------------------------------------------------------------------
+# route.mk : clock tree, routing, final layout and views
+# -----------------------------------------------------------------------------
+include flow/platform.mk
+
+# Four threads while other runs share the machine, eight when it is free.
+ROUTE_THREADS        ?= 4
+OPENROAD             ?= openroad
+PYTHON_EXE           ?= python3
+SDC_DIR              ?= constraints
+RC_TCL               := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES            := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH         := $(PLATFORM_DIR)/KLayout/asap7.lyt
+MEMORY_CELLS         := $(MACRO_CELLS)
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+CTS_ROOT_BUFFER      := BUFx12f_ASAP7_75t_$(VT_PRIMARY)
+CTS_LEAF_BUFFER      := BUFx6f_ASAP7_75t_$(VT_PRIMARY)
+CTS_CLUSTER_SIZE     := 16
+CTS_CLUSTER_DIAMETER := 15
+MEMORY_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_$(VT_PRIMARY)
+CLOCK_VT             := $(VT_PRIMARY)
+SETUP_MARGIN_PS      := 10
+HOLD_MARGIN_PS       := 15
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+ROUTE_TOP_gab_slice  := M6
+ROUTE_TOP_gab_drain  := M6
+ROUTE_TOP_gab_tile   := M7
+GRT_ADJUSTMENTS      := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+DROUTE_MAX_WNS_PS    := -25
+FINAL_FILL_CELLS     := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# -----------------------------------------------------------------------------
+# Libraries by level and corner
+# -----------------------------------------------------------------------------
+ROUTE_MACRO_LEFS_gab_slice       := $(MACRO_LEF_REGFILE)
+ROUTE_MACRO_LEFS_gab_drain       := $(MACRO_LEF_STAGE)
+ROUTE_MACRO_LEFS_gab_tile        := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level).lef)
+ROUTE_MACRO_GDS_gab_tile         := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/6_final.gds)
+route_macro_libs                  = $(if $(filter gab_tile,$(1)), \
+                                      $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_$(2).lib), \
+                                      $(if $(filter gab_slice,$(1)),$(MACRO_LIB_REGFILE),$(MACRO_LIB_STAGE)))
+
+# -----------------------------------------------------------------------------
+# One OpenROAD stage: level, script, extra variables
+# -----------------------------------------------------------------------------
+define route_stage
+	@mkdir -p $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports
+	@echo "$(2) $(1): log in $(BUILD_DIR)/$(1)/logs/$(2)$(4).log"
+	@start=$$(date +%s); \
+	LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) FLOW_DIR=flow ROUTE_THREADS=$(ROUTE_THREADS) \
+	TECH_LEF="$(TECH_LEF)" SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(ROUTE_MACRO_LEFS_$(1))" \
+	LIBS_SLOW="$(LIB_SS) $(call route_macro_libs,$(1),slow)" \
+	LIBS_TYPICAL="$(LIB_TT) $(call route_macro_libs,$(1),typical)" \
+	LIBS_FAST="$(LIB_FF) $(call route_macro_libs,$(1),fast)" \
+	SDC_FILES="$(SDC_DIR)/$(1).func.sdc" RC_TCL="$(RC_TCL)" RCX_RULES="$(RCX_RULES)" \
+	DONT_USE="$(DONT_USE_CELLS)" MEMORY_CELLS="$(MEMORY_CELLS)" ROUTE_TOP_LAYER=$(ROUTE_TOP_$(1)) \
+	CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) \
+	CLOCK_VT=$(CLOCK_VT) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) \
+	FILL_CELLS="$(FINAL_FILL_CELLS)" KLAYOUT_TECH="$(KLAYOUT_TECH)" PYTHON_EXE=$(PYTHON_EXE) \
+	SC_GDS="$(SC_GDS)" MACRO_GDS="$(ROUTE_MACRO_GDS_$(1))" OPENROAD=$(OPENROAD) $(3) \
+	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2)$(4).log 2>&1 \
+	  || { tail -n 40 $(BUILD_DIR)/$(1)/logs/$(2)$(4).log; exit 1; }; \
+	echo "$(2)$(4) $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) final-$(level) views-$(level))
+.PRECIOUS: $(BUILD_DIR)/%/5_cts.odb $(BUILD_DIR)/%/6_groute.odb $(BUILD_DIR)/%/7_droute.odb $(BUILD_DIR)/%/6_final.odb
+
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD_DIR)/$(level)/5_cts.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD_DIR)/$(level)/7_droute.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD_DIR)/$(level)/6_final.gds))
+$(foreach level,$(PARTITIONS),$(eval views-$(level): $(BUILD_DIR)/$(level)/views/$(level)_fast.lib))
+
+$(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/4_place.odb flow/5_cts.tcl $(SDC_DIR)/%.func.sdc
+	$(call route_stage,$*,5_cts)
+
+$(BUILD_DIR)/%/6_groute.odb: $(BUILD_DIR)/%/5_cts.odb flow/6_groute.tcl
+	$(call route_stage,$*,6_groute)
+
+$(BUILD_DIR)/%/7_droute.odb: $(BUILD_DIR)/%/6_groute.odb flow/7_droute.tcl
+	$(call route_stage,$*,7_droute)
+
+$(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/7_droute.odb flow/8_final.tcl
+	$(call route_stage,$*,8_final)
+
+# Each corner's view comes from a session of its own, because with several
+# corners loaded every view gets the slow corner's clock to output.
+define views_rule
+$(BUILD_DIR)/$(1)/views/$(1)_fast.lib: $(BUILD_DIR)/$(1)/6_final.odb flow/9_views.tcl $(SDC_DIR)/$(1).func.sdc
+	$$(call route_stage,$(1),9_views,VIEW_CORNER=slow,_slow)
+	$$(call route_stage,$(1),9_views,VIEW_CORNER=typical,_typical)
+	$$(call route_stage,$(1),9_views,VIEW_CORNER=fast,_fast)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call views_rule,$(level))))
+
+# The top routes over hardened partitions, so it needs their final views.
+$(BUILD_DIR)/gab_tile/5_cts.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib)
