@@ -462,6 +462,40 @@ def test_two_ports_on_one_slice_still_drain():
     assert len(drained) > 10 and max(gaps) <= 24
 
 
+def stream_with_drains(crossbar, beats, drains):
+    """Port 0 streams other words of slice 0 while slice 0's drain request
+    register is refilled whenever it is empty. Returns the cycles in which the
+    port's beat was refused and the cycles of the drain grants."""
+    stalls = []
+    granted = []
+    position = 0
+    issued = 0
+    cycle = 0
+    while position < beats:
+        cycle += 1
+        offer = (gm.word_address(0, 128 + position % 64), position)
+        drain = issued if 20 <= cycle and issued < drains else None
+        _, accepted, _, drain_grant, drain_ready = crossbar.cycle([offer, None, None, None], [drain, None, None, None])
+        if drain is not None and drain_ready[0]:
+            issued += 1
+        if drain_grant is not None:
+            granted.append(cycle)
+        if 0 in accepted:
+            position += 1
+        else:
+            stalls.append(cycle)
+    return stalls, granted
+
+
+def test_drain_take_costs_a_streaming_port_one_cycle():
+    # Each read takes the grant of a beat in its first cycle in P, and that
+    # beat is granted in the next cycle, so the port loses one cycle per read
+    stalls, granted = stream_with_drains(gm.Crossbar(), 400, 32)
+    assert len(granted) == 32
+    assert stalls == granted
+    assert all(later - earlier > 1 for earlier, later in zip(stalls, stalls[1:]))
+
+
 def test_four_port_trace_meets_the_bound():
     # Protocol model check, section 4.1: oldest first grants the tracked beat
     # in its third cycle in P

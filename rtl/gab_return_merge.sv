@@ -18,6 +18,7 @@ module gab_return_merge
   output logic [SLICES-1:0][SLICE_BITS-1:0]  cmt_addr
 );
 
+  logic                 rst_n_prev;
   logic                 return_clock;
   logic [WORD_BITS-1:0] merged_data;
   logic [1:0]           merged_slice;
@@ -25,6 +26,13 @@ module gab_return_merge
   // ---------------------------------------------------------------------------
   // Return merge
   // ---------------------------------------------------------------------------
+  // The slices register the reset once more, so in the first cycle after ours
+  // their outputs still hold operations from before the reset. Those are
+  // dropped here.
+  always_ff @(posedge clk) begin
+    rst_n_prev <= rst_n;
+  end
+
   always_comb begin
     merged_data  = '0;
     merged_slice = '0;
@@ -38,7 +46,7 @@ module gab_return_merge
     if (!rst_n) begin
       ret_valid <= 1'b0;
     end else begin
-      ret_valid <= |slice_ret_valid;
+      ret_valid <= rst_n_prev && |slice_ret_valid;
     end
   end
 
@@ -64,7 +72,7 @@ module gab_return_merge
     if (!rst_n) begin
       cmt_valid <= '0;
     end else begin
-      cmt_valid <= slice_cmt_valid;
+      cmt_valid <= slice_cmt_valid & {SLICES{rst_n_prev}};
     end
   end
 

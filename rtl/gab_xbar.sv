@@ -169,8 +169,10 @@ module gab_xbar
   // ---------------------------------------------------------------------------
   // Drain request registers
   // ---------------------------------------------------------------------------
-  assign drq_ready  = ~drain_valid;
-  assign drain_load = drq_valid & ~drain_valid;
+  // The drain engine leaves reset a cycle after the crossbar, so its requests
+  // are refused in that cycle.
+  assign drq_ready  = ~drain_valid & {SLICES{rst_n_prev}};
+  assign drain_load = drq_valid & drq_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

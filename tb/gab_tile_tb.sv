@@ -26,12 +26,14 @@ module gab_tile_tb;
   // its target was accepted: grant by cycle 8, commit notice and scoreboard.
   localparam int ORDER_MARGIN    = 24;
   localparam int WATCHDOG_CYCLES = 300000;
+  localparam int COUNT_STOP      = 131072;
 
   localparam int GEN_OFF         = 0;
   localparam int GEN_WORKLOAD    = 1;
   localparam int GEN_RANDOM      = 2;
   localparam int GEN_SHARED      = 3;
   localparam int GEN_ODD_SLICES  = 4;
+  localparam int GEN_FLOOD       = 5;
 
   localparam int DRN_HIGH        = 0;
   localparam int DRN_LOW         = 1;
@@ -247,6 +249,7 @@ module gab_tile_tb;
   // ---------------------------------------------------------------------------
   int unsigned core_low_edges;
   int unsigned core_high_edges;
+  int unsigned reset_edges;
   bit          core_judge;
   bit          open_armed;
   bit [3:0]    open_accepted;
@@ -275,6 +278,16 @@ module gab_tile_tb;
   int unsigned window_stall;
   int          shared_counter;
   int          shared_slice;
+  int          flood_base;
+  int          flood_left;
+
+  // ---------------------------------------------------------------------------
+  // Port 0 stalls while it streams to one slice
+  // ---------------------------------------------------------------------------
+  bit          stall_watch;
+  int unsigned stall_stretch;
+  int unsigned stall_count;
+  int unsigned stall_longest;
 
   // ---------------------------------------------------------------------------
   // Transfer log of the model traces
@@ -755,6 +768,17 @@ module gab_tile_tb;
             offer_since[q] = cycle + 1;
           end
         end
+        // Zero beats, each port alternating between two words of its slice
+        GEN_FLOOD: begin
+          if (flood_left > 0) begin
+            flood_left--;
+            offer[q] = '0;
+            offer[q].raw = 1'b1;
+            offer[q].address = 10'(flood_base + q + 4 * (flood_left % 2));
+            offer_valid[q] = 1'b1;
+            offer_since[q] = cycle + 1;
+          end
+        end
         default: ;
       endcase
     end
@@ -796,7 +820,7 @@ module gab_tile_tb;
     end
     case (hold_state)
       HOLD_IDLE: begin
-        if (!core_rst_n && core_low_edges < 3) begin
+        if (reset_edges != 0 && reset_edges < 3) begin
           hold_state = HOLD_WAIT_H;
         end
       end
@@ -804,14 +828,14 @@ module gab_tile_tb;
     endcase
     case (hold_state)
       HOLD_WAIT_H: begin
-        if (!core_rst_n && core_low_edges >= 3) begin
+        if (reset_edges >= 3) begin
           hold_state = HOLD_LOW;
           hold_channel = 1'b0;
         end
       end
       HOLD_LOW: begin
         if (readys) begin
-          fail($sformatf("AXI ready high %0d cycles into a core reset or %0d cycles after it", core_low_edges - 1, core_high_edges - 1));
+          fail($sformatf("AXI ready high %0d cycles after the first edge of a core reset", reset_edges - 1));
         end
         if (offered && !core_rst_n) begin
           hold_channel = 1'b1;
@@ -844,17 +868,26 @@ module gab_tile_tb;
     cycle = cycle + 1;
 
     // Reset tracking
+    // Edge F, the first that samples core_rst_n low, counts as edge 1 of the
+    // reset. A reset of one cycle reaches the drain output at edge F + 3 too.
     if (!core_rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
-      if (core_low_edges == RESET_ACT) begin
-        core_judge = 1'b1;
-        open_armed = 1'b1;
-        clear_core_state();
+      if (core_low_edges == 1) begin
+        reset_edges = 0;
+        open_armed = core_judge;
       end
     end else begin
       core_low_edges = 0;
       core_high_edges++;
+    end
+    if (reset_edges != 0 || core_low_edges == 1) begin
+      reset_edges++;
+    end
+    if (reset_edges == RESET_ACT) begin
+      core_judge = 1'b1;
+      open_armed = 1'b1;
+      clear_core_state();
     end
 
     // Accumulate ports
@@ -910,7 +943,7 @@ module gab_tile_tb;
 
     // Drain output
     handshake = drn_valid && drn_ready;
-    if (core_judge && !(core_rst_n == 1'b0 && core_low_edges >= RESET_ACT)) begin
+    if (core_judge && !(reset_edges >= RESET_ACT && (!core_rst_n || core_high_edges <= 3))) begin
       if (flit_held) begin
         if (!drn_valid) begin
           fail("drn_valid fell before its flit was taken");
@@ -927,7 +960,7 @@ module gab_tile_tb;
     end else begin
       flit_held = 1'b0;
       if (core_judge && drn_valid) begin
-        fail("drn_valid high during core reset");
+        fail($sformatf("drn_valid high %0d cycles after the first edge of a core reset", reset_edges - 1));
       end
     end
 
@@ -936,6 +969,14 @@ module gab_tile_tb;
         window_idle += !acc_valid[q];
         window_stall += acc_valid[q] && !acc_ready[q];
       end
+    end
+
+    if (stall_watch && acc_valid[0] && !acc_ready[0]) begin
+      stall_stretch++;
+    end else if (stall_stretch != 0) begin
+      stall_count++;
+      stall_longest = (stall_stretch > stall_longest) ? stall_stretch : stall_longest;
+      stall_stretch = 0;
     end
 
     // AXI port around a core reset
@@ -1075,6 +1116,18 @@ module gab_tile_tb;
       end
       if (s_axi_bvalid) begin
         b_valids++;
+      end
+
+      // Readys of a slave that is not free
+      if (s_axi_arready && (s_axi_awvalid || s_axi_wvalid || aw_taken || w_taken || write_owed || read_owed)) begin
+        fail($sformatf("ARREADY high with AWVALID %b, WVALID %b, AW taken %b, W taken %b, response owed %b",
+                       s_axi_awvalid, s_axi_wvalid, aw_taken, w_taken, write_owed || read_owed));
+      end
+      if (s_axi_awready && (aw_taken || write_owed || read_owed)) begin
+        fail("AWREADY high while the write address is taken or an access is open");
+      end
+      if (s_axi_wready && (w_taken || write_owed || read_owed)) begin
+        fail("WREADY high while the write data is taken or an access is open");
       end
 
       // Requests
@@ -1829,6 +1882,50 @@ module gab_tile_tb;
         fail($sformatf("write and read offered together gave %b and read data 0x%08h", response, data));
       end
     end
+
+    // A read offered while only one write channel has transferred waits for
+    // the whole write: AW first, then W first
+    for (int order = 2; order <= 3; order++) begin
+      axi_job_t    new_job;
+      logic [1:0]  response;
+      logic [31:0] data;
+      new_job = make_job(JOB_WRITE_READ, 12'h010, 32'h0006_0002 + 32'(order));
+      new_job.order = 2'(order);
+      new_job.delay = 8'd6;
+      axi_access(new_job, response, data);
+      if (response !== OKAY || data !== 32'h0006_0002 + 32'(order)) begin
+        fail($sformatf("write with %s held back and a read gave %b and read data 0x%08h",
+                       order == 2 ? "W" : "AW", response, data));
+      end
+    end
+
+    // Disables of disabled and enabled buckets, and the enable bit of each
+    for (int b = 0; b < BUCKETS; b++) begin
+      queue_expect(JOB_WRITE, 12'(16*b + 8), 32'd0, OKAY, 32'h0);
+    end
+    axi_wait_all();
+    for (int b = 0; b < BUCKETS; b++) begin
+      queue_expect(JOB_READ, 12'(16*b + 8), 32'd0, OKAY, 32'hFFFF_FFFF);
+    end
+    read_expect(12'h408, 32'h0, 32'hFFFF_FFFF);
+    read_expect(12'h40C, 32'h0, 32'hFFFF_FFFF);
+    for (int b = 0; b < BUCKETS; b++) begin
+      queue_expect(JOB_WRITE, 12'(16*b), (32'(16*b + 15) << 16) | 32'(16*b), OKAY, 32'h0);
+      queue_expect(JOB_WRITE, 12'(16*b + 4), 32'd1, OKAY, 32'h0);
+      queue_expect(JOB_WRITE, 12'(16*b + 8), 32'd1, OKAY, 32'h0);
+      queue_expect(JOB_READ, b < 32 ? 12'h408 : 12'h40C, 32'hFFFF_FFFF >> (31 - b % 32), OKAY, 32'hFFFF_FFFF);
+    end
+    axi_wait_all();
+    for (int b = 0; b < BUCKETS; b++) begin
+      queue_expect(JOB_READ, 12'(16*b + 8), 32'd1, OKAY, 32'hFFFF_FFFF);
+    end
+    for (int b = 0; b < BUCKETS; b++) begin
+      queue_expect(JOB_WRITE, 12'(16*b + 8), 32'd0, OKAY, 32'h0);
+      queue_expect(JOB_READ, b < 32 ? 12'h408 : 12'h40C, ~(32'hFFFF_FFFF >> (31 - b % 32)), OKAY, 32'hFFFF_FFFF);
+      queue_expect(JOB_READ, 12'(16*b + 8), 32'd0, OKAY, 32'hFFFF_FFFF);
+    end
+    read_expect(12'h408, 32'h0, 32'hFFFF_FFFF);
+    read_expect(12'h40C, 32'h0, 32'hFFFF_FFFF);
     final_sweep();
   endtask
 
@@ -1909,6 +2006,114 @@ module gab_tile_tb;
     core_reset(10);
   endtask
 
+  // Every register returns to its reset value, and buckets enabled before the
+  // reset neither count nor drain the beats that follow it.
+  task automatic core_reset_registers();
+    configure(0, 0, 255, 1);
+    configure(1, 256, 511, 2);
+    configure(63, 1000, 1023, 1);
+    fill_range(256, 300, FLAG_MUST);
+    fill_range(0, 255, FLAG_MUST);
+    wait_ports_idle(200);
+    fill_range(0, 255, FLAG_FREE);
+    wait_ports_idle(200);
+    wait_core(40);
+    read_expect(12'h01C, 32'd45, 32'hFFFF_FFFF);
+    read_expect(12'h400, 32'h1, 32'h1);
+    core_reset(10);
+    wait_open(OPEN_CYCLES + 40);
+    for (int b = 0; b < BUCKETS; b++) begin
+      for (int offset = 0; offset < 16; offset += 4) begin
+        queue_expect(JOB_READ, 12'(16*b + offset), 32'h0, OKAY, 32'hFFFF_FFFF);
+      end
+    end
+    for (int address = 12'h400; address < 12'h410; address += 4) begin
+      queue_expect(JOB_READ, 12'(address), 32'h0, OKAY, 32'hFFFF_FFFF);
+    end
+    queue_expect(JOB_READ, 12'h410, 32'h6A42_0001, OKAY, 32'hFFFF_FFFF);
+    axi_wait_all();
+    fill_range(0, 511, FLAG_MUST);
+    fill_range(256, 511, FLAG_MUST);
+    fill_range(1000, 1023, FLAG_MUST);
+    wait_ports_idle(2000);
+    wait_quiet(64, 2000);
+    read_expect(12'h00C, 32'h0, 32'hFFFF_FFFF);
+    read_expect(12'h01C, 32'h0, 32'hFFFF_FFFF);
+    read_expect(12'h3FC, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // A write whose first channel transferred before the reset and whose other
+  // channel comes during or after it is refused and not performed.
+  task automatic core_reset_half_write(input int order, input int delay);
+    logic [1:0] response;
+    fork
+      axi_write(12'h0F0, 32'h0011_0010 + 32'(order), 4'hF, order, delay, response);
+      begin
+        if (order == 2) begin
+          wait_aw_taken();
+        end else begin
+          while (!(s_axi_wvalid && s_axi_wready)) begin
+            @(posedge axi_clk);
+          end
+        end
+        wait_core(2);
+        core_reset(12);
+      end
+    join
+    if (response !== SLVERR) begin
+      fail($sformatf("write with one channel taken before a core reset answered %b, expected SLVERR", response));
+    end
+    wait_open(OPEN_CYCLES + 40);
+    read_expect(12'h0F0, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // A core reset while drain requests wait behind port traffic: port 0
+  // streams to slice 0, so slice 0 reads wait four cycles for a grant. After
+  // the reset the bucket's words hold only the beats that follow it.
+  task automatic core_reset_drain_waiting(input int length, input int offset);
+    int runs_before;
+    configure(2, 0, 127, 1);
+    fill_range(0, 126, FLAG_MUST);
+    wait_ports_idle(200);
+    wait_core(40);
+    for (int index = 0; index < 256; index++) begin
+      send_value(0, 512 + 4 * (index % 64), FLAG_FREE);
+    end
+    begin
+      request_t request;
+      request = make_request(127, FLAG_MUST);
+      request.not_before = cycle + 20;
+      send(3, request);
+    end
+    while (!(run_active && run_bucket == 2)) begin
+      @(posedge core_clk);
+    end
+    wait_core(offset);
+    core_reset(length);
+    for (int q = 0; q < PORTS; q++) begin
+      port_queue[q].delete();
+      send_value(q, 900 + q, FLAG_MUST);
+    end
+    wait_open(OPEN_CYCLES + 40);
+    if (open_accepted != 4'hF) begin
+      fail($sformatf("ports 0x%h did not take the beat offered in the first ready cycle after a reset of %0d cycles",
+                     ~open_accepted, length));
+    end
+    wait_ports_idle(100);
+    wait_quiet(64, 1000);
+    read_expect(12'h408, 32'h0, 32'hFFFF_FFFF);
+    read_expect(12'h02C, 32'h0, 32'hFFFF_FFFF);
+    runs_before = bucket_runs[2];
+    configure(2, 0, 127, 1);
+    fill_range(0, 127, FLAG_MUST);
+    wait_ports_idle(200);
+    wait_quiet(64, 1000);
+    if (bucket_runs[2] != runs_before + 1) begin
+      fail($sformatf("bucket 2 did not drain after a reset of %0d cycles", length));
+    end
+    disable_bucket(2);
+  endtask
+
   task automatic test_core_reset();
     timing_check = 1'b0;
     drn_mode = DRN_HIGH;
@@ -1917,6 +2122,18 @@ module gab_tile_tb;
     core_reset_round(4, 1'b0);
     core_reset_round(5, 1'b1);
     core_reset_round(3, 1'b1);
+    core_reset_registers();
+    // The other channel held over the reset, then offered after it
+    core_reset_half_write(2, 4);
+    core_reset_half_write(3, 4);
+    core_reset_half_write(2, 30);
+    core_reset_half_write(3, 30);
+    core_reset_drain_waiting(2, 0);
+    core_reset_drain_waiting(10, 3);
+    // One-cycle resets at several points of the slice 0 read cycle
+    for (int offset = 0; offset < 6; offset++) begin
+      core_reset_drain_waiting(1, offset);
+    end
     final_sweep();
   endtask
 
@@ -2108,6 +2325,44 @@ module gab_tile_tb;
     read_expect(12'h06C, 32'h0, 32'hFFFF_FFFF);
     write_expect(12'h078, 32'd1, OKAY);
     read_expect(12'h408, 32'h0000_0083, 32'hFFFF_FFFF);
+
+    // Counting stops once the counter is more than 131,072 above the target.
+    // Bucket 12 can't drain, because the walker is held in bucket 11 by the
+    // receiver, so its zero beats count up to the stop. The last ones come
+    // one per cycle from one port, which gives one exact stop.
+    configure(11, 604, 799, 1);
+    configure(12, 900, 907, 255);
+    drn_mode = DRN_LOW;
+    fill_range(604, 799, FLAG_MUST);
+    wait_ports_idle(1000);
+    wait_core(300);
+    read_expect(12'h0BC, 32'h4000_0000, 32'hFFFF_FFFF);
+    flood_base = 900;
+    flood_left = COUNT_STOP + 8 * 255 - 16;
+    gen_mode = GEN_FLOOD;
+    while (flood_left > 0) begin
+      @(posedge core_clk);
+    end
+    gen_mode = GEN_OFF;
+    wait_ports_idle(100);
+    wait_core(40);
+    read_expect(12'h0CC, 32'hA000_0000 | 32'(COUNT_STOP + 8 * 255 - 16), 32'hFFFF_FFFF);
+    for (int index = 0; index < 24; index++) begin
+      request_t request;
+      request = '0;
+      request.raw = 1'b1;
+      request.address = 10'(900 + 4 * (index % 2));
+      send(0, request);
+    end
+    wait_ports_idle(100);
+    wait_core(40);
+    read_expect(12'h0CC, 32'hA000_0000 | 32'(COUNT_STOP + 8 * 255 + 1), 32'hFFFF_FFFF);
+    disable_bucket(12);
+    read_expect(12'h0CC, 32'h2000_0000, 32'hFFFF_FFFF);
+    drn_mode = DRN_HIGH;
+    wait_quiet(64, 3000);
+    disable_bucket(11);
+    write_expect(12'h400, 32'hFFFF_FFFF, OKAY);
     check_all_drained();
   endtask
 
@@ -2146,6 +2401,8 @@ module gab_tile_tb;
   // ---------------------------------------------------------------------------
   // Run 11: drain-path corner cases
   // ---------------------------------------------------------------------------
+  localparam int STREAM_TAKE_BEATS = 512;
+
   task automatic test_drain_corner();
     int unsigned start;
     real         per_word;
@@ -2226,6 +2483,39 @@ module gab_tile_tb;
     wait_ports_idle(100);
     wait_quiet(64, 1000);
     read_expect(12'h05C, 32'h2000_0001, 32'hFFFF_FFFF);
+
+    // Port 0 streams other words of slice 0 while bucket 8 drains, so each
+    // slice 0 read takes the grant of a beat in its first cycle in P. That
+    // beat must be granted in the next cycle: one lost cycle per read.
+    configure(8, 0, 127, 1);
+    fill_range(0, 126, FLAG_MUST);
+    wait_ports_idle(200);
+    wait_core(40);
+    for (int index = 0; index < STREAM_TAKE_BEATS; index++) begin
+      send_value(0, 512 + 4 * (index % 64), FLAG_FREE);
+    end
+    while (port_beats[0] == 0 || !offer_valid[0]) begin
+      @(posedge core_clk);
+    end
+    stall_count = 0;
+    stall_longest = 0;
+    stall_watch = 1'b1;
+    begin
+      request_t request;
+      request = make_request(127, FLAG_MUST);
+      request.not_before = cycle + 20;
+      send(3, request);
+    end
+    wait_port_taken(0, 2 * STREAM_TAKE_BEATS);
+    stall_watch = 1'b0;
+    $display("port 0 streaming to slice 0 during a drain: %0d stalls, the longest %0d cycles", stall_count, stall_longest);
+    if (bucket_runs[8] != 1 || bucket_run_end[8] >= cycle) begin
+      fail("bucket 8 did not drain while port 0 streamed");
+    end
+    if (stall_longest != 1 || stall_count != 32) begin
+      fail($sformatf("port 0 stalled %0d times, the longest for %0d cycles, while 32 reads of slice 0 took its grants",
+                     stall_count, stall_longest));
+    end
     final_sweep();
   endtask
 
@@ -2544,6 +2834,7 @@ module gab_tile_tb;
     flit_held = 1'b0;
     core_low_edges = 0;
     core_high_edges = 0;
+    reset_edges = 0;
     core_judge = 1'b0;
     open_armed = 1'b0;
     open_accepted = 4'h0;
@@ -2573,7 +2864,13 @@ module gab_tile_tb;
     workload_active_limit = 0;
     shared_counter = 0;
     shared_slice = 2;
+    flood_base = 0;
+    flood_left = 0;
     accept_logging = 1'b0;
+    stall_watch = 1'b0;
+    stall_stretch = 0;
+    stall_count = 0;
+    stall_longest = 0;
     axi_longest = 0;
     axi_slow_ready = 1'b0;
     aw_taken = 1'b0;
