@@ -421,3 +421,65 @@ Required                        54 %         52 %
 The synthesized logic cell averages 0.102 um2, 28% above the plan's estimate of 0.08 um2, and the drain
 engine holds 1.8 times its estimated cells, so both partitions are wider than the plan's 61 um and
 80 um.
+
+9.4 Tile
+--------
+
+The tile is 435.456 um wide and 272.160 um tall (1.60:1). The partitions stand in one row, slices 0
+to 3 from west to east and then the drain engine, with plain channels of 10.368 um between them. The
+north band of 54.54 um holds the port registers, the arbiters, the crossbar and the drain request
+registers, and the south band below the row holds the return merge, the commit registers, the AXI4-Lite
+slave and the bridge. The accumulate pins are grouped at the north centre in quadrant order, the drain
+pins on the east edge beside the drain engine, the AXI4-Lite pins on the south edge below it, and the
+clocks, resets and scan ports on the west edge. The keep-out of 25 x 25 um is centred at a third of the
+width with its top edge 10 um below the north edge. It is a placement blockage with obstructions on
+M1 to M4, and the top crosses it on M5 to M7.
+
+10. Power
+=========
+
+Each partition has M1 and M2 rails, M5 and M6 straps and a macro grid on M5 over its memories' M4
+supply pins, and its supply pins are its M6 straps. The tile adds rails and straps in its bands, M7
+straps that join the partitions' M6 pins and the bands' straps to an M8 and M9 mesh over the whole die,
+and bumps on M9. The bump map is a grid of sites 40 um apart across the die and 20 um apart along each
+column, alternating VDD and VSS, 72 VDD and 71 VSS bumps, each feeding its M9 strap at three points
+6 um apart. The static drop of 3% is split as 2% at the top and 1% in each partition, because the drops
+add. Memory power is taken as 1.2 mW per 128x64 register file and 2.0 mW per 64x256 memory.
+
+11. Clocking and budgets
+========================
+
+11.1 Clocks
+-----------
+
+``core_clk`` and ``axi_clk`` come from one source and are in phase, so every crossing between them is
+timed as synchronous with the shorter period. Each partition builds its own clock tree from its
+``clk`` pin, and the tile's tree balances its port registers, drain request registers and return
+registers against the partitions' clock pins, counting the partitions' insertion delay.
+
+11.2 Partition port budgets
+---------------------------
+
+The partitions' port budgets are derived from the tile's paths for the farthest of the four slice
+placements and stand in the partitions' own constraints and sign-off configurations. They are given
+in the following table as input and output delays against the mean clock arrival, out of 1,210 ps
+(the period less the setup uncertainty).
+
+=============================== ========== ========== ==========================================
+Ports                           Tile part  Budget     Basis
+=============================== ========== ========== ==========================================
+slice ``in_valid``, ``in_op``,  680 ps     900 ps     grant logic and wire to slice 0, 180 um
+``in_addr``
+slice ``in_data``               680 ps     950 ps     AND-OR select and wire
+slice ``ready``, ``ret_*``,     230 ps     600 ps     wire to the return and commit registers
+``cmt_*``
+drain inputs and outputs to     under      600 ps     registered at the tile on both sides
+tile registers                  600 ps
+drain ``drn_*``                 60 ps      560 ps     the tile's 500 ps port budget with its
+                                                      port buffer and wire
+``rst_n``                       260 ps     625 ps     registered reset
+=============================== ========== ========== ==========================================
+
+The minimum input delay of the slice's operation inputs is 50 ps, the nearest path at FF. The slice
+placement leaves 12 ps of setup slack on ``in_addr`` after its clock tree, because the address reaches
+eight memories spread over 137 um, so this budget has the least margin of all.

@@ -17,7 +17,7 @@ following command, with OpenROAD 26Q2 on 8 threads.
 
    make -f flow/pnr.mk place-gab_drain
 
-Floorplan took 17 s, the grid 46 s and placement 19.6 min, of which timing repair took 10 min.
+Floorplan took 17 s, the grid 46 s and placement 21 min, of which timing repair took 10 min.
 Timing is that of the SS corner with ideal clocks and wires estimated from placement.
 
 2. Outline
@@ -111,4 +111,6 @@ Drain ready input               372.8    ``drn_ready`` to ``take_bank``
 
 Clocks are ideal. The staging memories' hold at their pins, the clock tree and routing congestion at
 the memories' 515 pins are not judged here. The abstract and timing model written for the top hold
-the slow corner only, with an ideal clock network.
+the slow corner only, with an ideal clock network. ``signoff run signoff/gab_drain.toml --early``
+passed on ``build/gab_drain/4_place.odb`` (lock, placement, constrained, exceptions, sdc), and
+``flow/check_floorplan.py`` passed on it.

@@ -17,7 +17,7 @@ following command, with OpenROAD 26Q2 on 8 threads.
 
    make -f flow/pnr.mk place-gab_slice
 
-Floorplan took 15 s, the grid 20 s and placement 4 min. Timing is that of the SS corner with ideal
+Floorplan took 15 s, the grid 17 s and placement 4 min. Timing is that of the SS corner with ideal
 clocks, the functional constraints (40 ps setup uncertainty, 5% derate, 10% on the register files),
 and wires estimated from placement. Scan chains were stitched by ``flow/scan_stitch.tcl`` after
 global placement.

@@ -18,8 +18,8 @@ black boxes) by the following command, with OpenROAD 26Q2 on 8 threads.
    make -f flow/pnr.mk place-gab_tile
 
 Each partition appears as the abstract (``build/LEVEL/LEVEL.lef``) and slow-corner timing model
-(``build/LEVEL/LEVEL_ss.lib``) that its own placement run wrote. Floorplan took @FP@ s, the grid
-@PDN@ s and placement @PLACE@. Timing is that of the SS corner with ideal clocks.
+(``build/LEVEL/LEVEL_ss.lib``) that its own placement run wrote. Floorplan took 15 s, the grid
+288 s and placement 10 min. Timing is that of the SS corner with ideal clocks.
 
 2. Floorplan
 ============
@@ -82,9 +82,10 @@ that every point lies on an M9 strap of its net.
 4. Diagnosis and fixes
 ======================
 
-The first placement of the tile used timing models of the partitions written in the placement
-session itself. Their clock tree arcs held the delay of the unbuffered clock nets and clock gates
-behind the port's driving cell (1,833 to 3,773 ps in the drain engine), and the top reported
+The first placement of the tile, on earlier netlists of all three levels, used timing models of the
+partitions written in their placement sessions. Their clock tree arcs held the delay of the
+unbuffered clock nets and clock gates behind the clock port's driving cell (1,833 to 3,773 ps in the
+drain engine), and the top reported
 
 ::
 
@@ -109,18 +110,31 @@ keeps its cells next to the pins and partitions that they serve. That run's nort
 since the partition row was rounded down onto the 8.64 um grid. It is now rounded up, which gives
 54.54 um.
 
-The placements before and after the last change are compared in the following table.
+The run with timing alone left slew violations on the nets that the scan chains add, from the scan
+ports on the west edge to flops up to 300 um away, because electrical repair ran before the
+stitch:
+
+::
+
+   scan_in_3_buffer/A                    320.00 1152.65 -832.65 (VIOLATED)
+
+Electrical repair now runs again after the stitch. The two runs are compared in the following table.
 
 =============================== ============== ==============
-Figure                          @BEFORE_LABEL@ @AFTER_LABEL@
+Figure                          Before         After
 =============================== ============== ==============
-WNS at global placement         @B1@           @A1@
-WNS legalized                   @B2@           @A2@
-WNS placed                      @B3@           @A3@
-TNS placed                      @B4@           @A4@
-Hold placed (SS, ideal clocks)  @B5@           @A5@
-Slew violations left            @B6@           @A6@
+WNS at global placement         -56.0 ps       -56.0 ps
+WNS legalized                   -41.8 ps       -41.8 ps
+WNS placed                      4.7 ps         7.5 ps
+TNS placed                      0.0 ps         0.0 ps
+Hold placed (SS, ideal clocks)  10.7 ps        10.7 ps
+Slew violations left            10             2
+Capacitance violations left     1              0
+Utilization after placement     46.1 %         46.1 %
 =============================== ============== ==============
+
+The two slews left (349 and 345 ps against 320) lie on buffers that timing repair sized after the
+last electrical repair. The top's own cells number 9,914 after placement, 0.1% of them SLVT.
 
 5. Worst paths
 ==============
@@ -128,7 +142,26 @@ Slew violations left            @B6@           @A6@
 The worst path of each group that the specification's review named is given in the following
 table, with the partitions timed by their models.
 
-@PATHS@
+=============================== ======== ====================================================
+Group                           Slack ps Path
+=============================== ======== ====================================================
+Drain engine scan output        7.5      ``u_drain/scan_out[0]`` to ``scan_out[4]``
+Drain engine scan input         22.9     ``scan_in[5]`` to ``u_drain/scan_in[1]``
+Accumulate ready output         63.9     drain request register 0 to ``acc1_ready``
+AXI4-Lite ready output          78.0     ``s_axi_awvalid`` to ``s_axi_arready``
+Accumulate address to arbiter   119.3    ``acc1_addr[3]`` to drain request register 3
+Grant to slice data             289.7    drain request register 1 to ``u_slice3/in_data``
+Grant to slice read address     348.9    drain request register 0 to ``u_slice0/in_addr``
+Flit outputs                    369.9    ``u_drain/drn_header[8]`` to ``drn_header[8]``
+=============================== ======== ====================================================
+
+The worst paths are the drain engine's scan ports. Its scan pins sit on its north edge, about 330 um
+from the tile's scan ports on the west edge, and the functional constraints give those ports 625 ps,
+so the buffered wire across the north band takes 312 ps after the 268 ps inside the drain engine. The
+accumulate ready uses 496 ps of the 560 ps that its 650 ps output budget leaves. The grant path to
+the farthest slice (slice 0) uses 861 ps of 1,210 ps, including the slice's own 290 ps to its
+farthest register file by its model, which is what the review estimated (880 ps). The slice's
+operation budget of 900 ps gives the top about 330 ps more than it used here (571 ps).
 
 6. Not checked
 ==============
@@ -137,4 +170,7 @@ Clocks are ideal in the tile and inside the partitions' models, and the models h
 only. The partitions are placed abstracts, and routed abstracts and three-corner models follow once
 the partitions are routed: the top's timing then changes by their clock latency and wires. Routing
 congestion in the north band, where the crossbar spreads four 256-bit buses over the four slices,
-is not judged at placement.
+is not judged at placement. ``signoff run signoff/gab_tile.toml --early`` passed on
+``build/gab_tile/4_place.odb`` (lock, placement, constrained, exceptions, sdc), without Liberty for
+the partitions, so paths into them were not judged there, and ``flow/check_floorplan.py`` passed on
+it, including the keep-out and the bump map.
