@@ -483,3 +483,38 @@ drain ``drn_*``                 60 ps      560 ps     the tile's 500 ps port bud
 The minimum input delay of the slice's operation inputs is 50 ps, the nearest path at FF. The slice
 placement leaves 12 ps of setup slack on ``in_addr`` after its clock tree, because the address reaches
 eight memories spread over 137 um, so this budget has the least margin of all.
+
+12. Verification
+================
+
+12.1 Model checking
+-------------------
+
+Two Murphi models, run by ``make model``, check the drain protocol and the crossbar with the slice
+pipeline at the smallest sizes at which requests collide. Their scope, checks, bounds, decisions and
+counterexamples are given in the protocol model check document. Its findings that shaped this
+specification are the following.
+
+- The round robin first planned for rule 1 let a beat wait until its 9th cycle in P with four ports,
+  so rule 1 grants the oldest beat (section 3.3).
+- Draining must end only when every return of the bucket has been written, not at the return of its
+  address-last word, or a next-step value leaves with this step unflagged (section 5.2).
+- The sources must not start step s+1 of a bucket until step s has been written (section 5.3).
+- An overrun can span three steps, so the sticky bit marks every drain up to the one that takes the
+  overrun notice's count (section 5.3).
+- Rule 4 also serves one port streaming the DR's own word (section 3.3).
+
+The models leave out several buckets, the register bus, counter saturation, staging banks, the flit
+output and resets (scoreboard model), and more than one slice, commit timing, FP32 arithmetic and the
+memory clear (pipeline model). The pipeline model runs three ports in ``make model`` and four ports
+outside it, because the four-port run takes about seven minutes.
+
+12.2 Testbenches
+----------------
+
+The top testbench is written from this specification and the interface document and compares every
+flit and register response against the Python reference model's rules. Its twelve runs cover the
+sustained workload, random traffic, four ports on one word, the same-word rate, drain backpressure,
+AXI4-Lite accesses and errors, each reset alone, overruns, FP32 special values, the drain path's corner
+cases and the model checker's counterexamples. The slice and the crossbar have benches of their own
+for the stage timing, the forwarding distances, the grant bound and the starving sequences.
