@@ -29,8 +29,8 @@ Nothing is signed off yet: no level has been routed and no whole `signoff` run h
 | Outline | about 1.6:1 | 435.456 x 272.160 um (1.60:1) | `runs/place_gab_tile.rst` |
 | Plain channels | at most 12 um | 10.368 um | `runs/place_gab_tile.rst` |
 | Static IR drop | 3% (top 2%, partitions 1%) | not run | |
-| Line and branch coverage | 90% each | 99.4% and 98.8% (commit 8b496a2) | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 (commit 8b496a2) | `signoff --only mutants` |
+| Line and branch coverage | 90% each | 100% and 99.7% | `runs/mutants.rst` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, 3 survivors argued | `runs/mutants.rst` |
 
 ## Layout of the repository
 
