@@ -751,9 +751,11 @@ module gab_xbar_tb;
                        index, acc_ready[index], want_ready, core_open, p_valid[index] ? "full" : "empty",
                        hold_before, hold_now_value));
       end
-      if (drq_ready[index] !== !dr_valid[index]) begin
-        fail($sformatf("drq_ready[%0d] is %b with the request register %s", index, drq_ready[index],
-                       dr_valid[index] ? "full" : "empty"));
+      // Drain requests are refused in the first cycle after reset, while the
+      // drain engine is still in its own reset.
+      if (drq_ready[index] !== (!dr_valid[index] && !reset_before)) begin
+        fail($sformatf("drq_ready[%0d] is %b with the request register %s%s", index, drq_ready[index],
+                       dr_valid[index] ? "full" : "empty", reset_before ? " in the first cycle after reset" : ""));
       end
     end
 
