@@ -31,7 +31,7 @@ test-model:
 # -----------------------------------------------------------------------------
 # Bench and mutants of the tile, then every level's constraints on its
 # synthesized netlist, and the slice's placement with its floorplan check.
-ci: ci-bench test synth ci-place ci-early
+ci: test ci-bench synth ci-place ci-early
 
 ci-bench:
 	signoff run signoff/gab_tile.toml --only lock,design,bench,coverage,mutants \
