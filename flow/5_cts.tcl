@@ -330,6 +330,88 @@ foreach gate [get_cells -filter "is_clock_gate == 1"] {
 }
 
 # -----------------------------------------------------------------------------
+# Ungated registers
+# -----------------------------------------------------------------------------
+# The tree builder delays the ungated registers to the latest branch, not to
+# the mean, and they start the operand select of stage X, the slice's
+# longest path. The delay buffers that hang in a chain from the clock port
+# above them are taken out, one at a time, while the branch stays more than
+# half a buffer later than the registers' mean.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [mean_arrival [list [get_pins "[$driver getName]/[[$iterm getMTerm] getName]"]] slow]
+    }
+  }
+}
+
+# Single-load buffers in a row just below the clock port, listed from a
+# register's clock net upwards
+proc delay_chain {net} {
+  set chain {}
+  while {[set driver [net_driver $net]] ne ""} {
+    if {[load_count [output_net $driver]] == 1} {
+      lappend chain $driver
+    } else {
+      set chain {}
+    }
+    set net [[input_of $driver] getNet]
+  }
+  return $chain
+}
+
+set branches [register_branches]
+set register_pins [concat {*}[dict values $branches]]
+foreach net $clock_nets {
+  if {![dict exists $branches [$net getName]]} {
+    continue
+  }
+  set pins  [dict get $branches [$net getName]]
+  set inst  [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+  set chain [delay_chain [[$inst findITerm [get_property [lindex $pins 0] lib_pin_name]] getNet]]
+  while {[llength $chain] > 2} {
+    set buffer [lindex $chain 1]
+    set step   [expr {[net_arrival [output_net $buffer]] - [net_arrival [[input_of $buffer] getNet]]}]
+    set late   [expr {[mean_arrival $pins slow] - [mean_arrival $register_pins slow]}]
+    if {$late < $step / 2} {
+      break
+    }
+    puts [format "CTS ungated registers %.1f ps after the mean, %s (%.1f ps) taken out" $late [$buffer getName] $step]
+    remove_buffers [$buffer getName]
+    set chain [lreplace $chain 1 1]
+    estimate_parasitics -placement
+  }
+}
+report_tree balanced
+
+# The register nearest the mean, which the port budgets count from, is
+# chosen again on the finished tree.
+read_constraints
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 report_slack "tree built"

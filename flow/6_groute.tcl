@@ -51,9 +51,11 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 # Global routing
 # -----------------------------------------------------------------------------
 # Layer adjustments reserve part of each layer's tracks for the detailed
-# router. M2 loses more, because it carries the pin access of every cell,
-# and M5 and M6 less, because only the grid's straps sit on them and the
-# long buses between the memories and the edges need them.
+# router. With the platform's 0.25 on every layer, global routing put 39%
+# and 48% of M2 and M3 to use against 0.1% of M6, and nine tenths of the
+# detailed router's first violations were on M2 and M3, where the cells'
+# pins are reached. M2 and M3 therefore keep more in reserve and the upper
+# layers less, which moves the longer wires up.
 set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-$::env(ROUTE_TOP_LAYER)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -70,16 +72,20 @@ report_slack "global route"
 # -----------------------------------------------------------------------------
 # Repair on global routes
 # -----------------------------------------------------------------------------
-global_route -start_incremental
+# The routed wires of stage X came out up to 30 ps slower than their global
+# routes, so setup is repaired here with that much margin. Legalization and
+# the new routes move the result, so the repair runs twice.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt
-
-estimate_parasitics -global_routing
-set figures [report_slack "repaired"]
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  set figures [report_slack "repair round $round"]
+}
 
 # -----------------------------------------------------------------------------
 # Antennas

@@ -6,7 +6,9 @@
 Run table
 ==========
 
-Every run that reached a stage is listed in the following table, newest last. Timing is at SS with
+Every run that reached a stage is listed in the following table, newest last. The clock tree and
+global route rows come from the first versions of ``flow/5_cts.tcl`` and ``flow/6_groute.tcl``, run by
+``make route-gab_slice``, whose records are not written yet. Timing is at SS with
 5% derates, 10% on the memories and 40 ps of setup uncertainty. Before the clock tree the clocks are
 ideal. Overflow and DRC count are given only for runs that reached routing. Area is the standard-cell
 area with taps, without macros. Each run's record names its commands and the tool's own lines.
@@ -80,10 +82,19 @@ area with taps, without macros. Each run's record names its commands and the too
      - ``place_gab_tile.rst``, 2 slew misses left
    * - gab_slice
      - clock tree
-     - 7.3
+     - 12.3
      - 0.0
-     - 13.2 (FF)
+     - 12.7
      - n/a
      - n/a
      - n/a
-     - ``route_gab_slice.rst``
+     - stage log only, insertion 241.7 ps and skew 53.1 ps at SS, hold at FF 13.2 ps
+   * - gab_slice
+     - global route
+     - 13.6
+     - 0.0
+     - 15.0
+     - n/a
+     - n/a
+     - n/a
+     - stage log only, hold at SS 17.2 ps, no antenna violation; detailed routing not finished
