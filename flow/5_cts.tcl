@@ -30,7 +30,7 @@ proc register_branches {} {
       continue
     }
     set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-    while {[set driver [net_driver $net]] ne "" && ![string match ICG* [[$driver getMaster] getName]]} {
+    while {[set driver [net_driver $net]] ne "" && ![get_property [get_cells [$driver getName]] is_clock_gate]} {
       set net [[input_of $driver] getNet]
     }
     dict lappend branches [$net getName] $pin
@@ -100,7 +100,7 @@ proc report_tree {label} {
     set skew     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
     set apart    [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
     puts [format "CTS %-24s %s registers: insertion %6.1f ps  skew %5.1f ps  farthest from mean %5.1f ps" \
-      "$label tree" [string toupper [string index $corner 0]][string index $corner 0] $mean $skew $apart]
+      "$label tree" [dict get {slow SS fast FF} $corner] $mean $skew $apart]
   }
   foreach {memory pins} [memory_clock_pins] {
     puts $table [format "%-28s %6d %10.1f %10s %10.1f" $memory [llength $pins] \
@@ -449,12 +449,13 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_cts_electrical.rpt
 report_design_area
 
-set buffers 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match memory_clock_buffer* [$inst getName]]} {
-    incr buffers
+set buffers {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "" && ![get_property [get_cells [$driver getName]] is_clock_gate]} {
+    dict incr buffers [[$driver getMaster] getName]
   }
 }
-puts "CTS clock buffers $buffers"
+puts "CTS clock buffers [tcl::mathop::+ {*}[dict values $buffers]]: $buffers"
 
 write_db $out_dir/5_cts.odb

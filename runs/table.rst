@@ -6,9 +6,8 @@
 Run table
 ==========
 
-Every run that reached a stage is listed in the following table, newest last. The clock tree and
-global route rows come from the first versions of ``flow/5_cts.tcl`` and ``flow/6_groute.tcl``, run by
-``make route-gab_slice``, whose records are not written yet. Timing is at SS with
+Every run that reached a stage is listed in the following table, newest last. Hold is the worse of
+SS and FF. Timing is at SS with
 5% derates, 10% on the memories and 40 ps of setup uncertainty. Before the clock tree the clocks are
 ideal. Overflow and DRC count are given only for runs that reached routing. Area is the standard-cell
 area with taps, without macros. Each run's record names its commands and the tool's own lines.
@@ -81,20 +80,56 @@ area with taps, without macros. Each run's record names its commands and the too
      - 1,751.1
      - ``place_gab_tile.rst``, 2 slew misses left
    * - gab_slice
-     - clock tree
+     - run 1, clock tree
+     - 7.3
+     - 0.0
+     - 13.2
+     - n/a
+     - n/a
+     - n/a
+     - ``route_gab_slice.rst``
+   * - gab_slice
+     - run 1, global route
+     - -11.1
+     - -32.4
+     - 14.5
+     - 0
+     - n/a
+     - n/a
+     - ``route_gab_slice.rst``
+   * - gab_slice
+     - run 1, final, extracted
+     - -43.8
+     - -274.3
+     - 6.3
+     - 0
+     - 0
+     - 2,597.0
+     - ``route_gab_slice.rst``, ungated branch delayed to its latest branch
+   * - gab_slice
+     - run 2, clock tree
      - 12.3
      - 0.0
      - 12.7
      - n/a
      - n/a
-     - n/a
-     - stage log only, insertion 241.7 ps and skew 53.1 ps at SS, hold at FF 13.2 ps
+     - 2,592.1
+     - ``route_gab_slice.rst``
    * - gab_slice
-     - global route
+     - run 2, global route
      - 13.6
      - 0.0
      - 15.0
+     - 0
      - n/a
      - n/a
-     - n/a
-     - stage log only, hold at SS 17.2 ps, no antenna violation; detailed routing not finished
+     - ``route_gab_slice.rst``
+   * - gab_slice
+     - run 2, final, extracted
+     - 33.1
+     - 0.0
+     - 10.9
+     - 0
+     - 0
+     - 2,595.8
+     - ``route_gab_slice.rst``, sign-off FAIL on shift-mode hold of the inputs and the missing record
