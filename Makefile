@@ -17,11 +17,12 @@ include flow/pnr.mk
 include flow/route.mk
 include tb/tb.mk
 include model/murphi/model.mk
+include tb/xcheck/xcheck.mk
 
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
-test: test-model test-units
+test: test-model test-units xcheck xcheck-broken
 
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py
