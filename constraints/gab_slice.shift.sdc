@@ -49,5 +49,9 @@ set outside [at_mean_arrival core_clk]
 
 set_input_delay  {*}$outside -max 3000 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
+
+# The operation and data inputs come from the tile's port registers through
+# the crossbar in shift as well, so they keep the functional minimum of 50.
+set_input_delay  {*}$outside -min 50   [get_ports {in_valid in_op in_addr* in_data*}]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]

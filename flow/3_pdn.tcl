@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# 3_pdn.tcl : supply nets, power grid and grid checks of a level
+# 3_pdn.tcl : supply nets, power grid and its checks
 # -----------------------------------------------------------------------------
 set level   $::env(LEVEL)
 set out_dir $::env(LEVEL_DIR)

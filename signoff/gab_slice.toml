@@ -49,6 +49,13 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.05, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
