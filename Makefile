@@ -7,7 +7,7 @@ BUILD      := build
 PYTHON     ?= /usr/bin/python3
 SIGNOFF_J  ?= 8
 
-.PHONY: all test test-model ci ci-bench ci-early signoff clean
+.PHONY: all test test-model ci ci-bench ci-early signoff clean $(addprefix signoff-,gab_slice gab_drain gab_tile)
 
 all: place-gab_tile
 
@@ -18,11 +18,12 @@ include flow/route.mk
 include tb/tb.mk
 include model/murphi/model.mk
 include tb/xcheck/xcheck.mk
+include flow/targets.mk
 
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
-test: test-model test-units xcheck xcheck-broken
+test: test-model test-units xcheck xcheck-broken targets-broken
 
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -45,6 +46,21 @@ ci-early: synth ci-place
 	  --out $(BUILD)/signoff/early_gab_drain -j $(SIGNOFF_J)
 	signoff run signoff/gab_tile.toml --early $(BUILD)/gab_tile/1_synth_scan.v \
 	  --out $(BUILD)/signoff/early_gab_tile -j $(SIGNOFF_J)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level from its sources to GDS and views, the whole sign-off run of
+# each, partitions first, then the project's own checks of the layouts.
+SIGNOFF_LEVELS := gab_slice gab_drain gab_tile
+
+$(foreach level,$(SIGNOFF_LEVELS),$(eval signoff-$(level): views-$(level) ; \
+	signoff run signoff/$(level).toml --out $(BUILD)/signoff/full_$(level) -j $(SIGNOFF_J)))
+
+signoff-gab_tile: signoff-gab_slice signoff-gab_drain
+
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) handoff
+	$(MAKE) targets
 
 clean:
 	rm -rf $(BUILD)/*

@@ -227,6 +227,7 @@ module gab_tile_tb;
   int          gen_low;
   int          gen_high;
   bit          check_grant_bound;
+  int unsigned longest_grant_cycles;
   int unsigned offer_since [PORTS];
   int unsigned last_accept_edge [PORTS];
   int unsigned port_beats [PORTS];
@@ -918,6 +919,10 @@ module gab_tile_tb;
               && cycle - last_accept_edge[q] > GRANT_BOUND) begin
             fail($sformatf("port %0d: the beat accepted in cycle %0d left its port register after %0d cycles",
                            q, last_accept_edge[q], cycle - last_accept_edge[q]));
+          end
+          if (check_grant_bound && last_accept_edge[q] != 0 && offer_since[q] == last_accept_edge[q] + 1
+              && cycle - last_accept_edge[q] > longest_grant_cycles) begin
+            longest_grant_cycles = cycle - last_accept_edge[q];
           end
           last_accept_edge[q] = cycle;
           if (accept_logging) begin
@@ -2928,6 +2933,7 @@ module gab_tile_tb;
     wait_core(8);
     if (!failed) begin
       $display("FIGURE cycles %0d", cycle);
+      $display("FIGURE longest_grant_cycles %0d", longest_grant_cycles);
       $display("%s: %0d beats accepted, %0d drained, %0d flits", test_name, beats_accepted, beats_drained, flits_seen);
       $display("BENCH PASS");
     end
