@@ -16,6 +16,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include flow/route.mk
 include tb/tb.mk
+include tb/scan/scan.mk
 include model/murphi/model.mk
 include tb/xcheck/xcheck.mk
 include flow/targets.mk
@@ -61,6 +62,8 @@ signoff-gab_tile: signoff-gab_slice signoff-gab_drain
 
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) handoff
 	$(MAKE) targets
+	$(MAKE) scan-sim
+	$(MAKE) scan-sim-broken
 
 clean:
 	rm -rf $(BUILD)/*

@@ -21,6 +21,7 @@ CTS_LEAF_BUFFER      := BUFx6f_ASAP7_75t_$(VT_PRIMARY)
 CTS_CLUSTER_SIZE     := 16
 CTS_CLUSTER_DIAMETER := 15
 MEMORY_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_$(VT_PRIMARY)
+CTS_DELAY_BUFFER     := BUFx2_ASAP7_75t_$(VT_PRIMARY)
 CLOCK_VT             := $(VT_PRIMARY)
 SETUP_MARGIN_PS      := 10
 GRT_SETUP_MARGIN_PS  := 30
@@ -63,7 +64,7 @@ define route_stage
 	DONT_USE="$(DONT_USE_CELLS)" MEMORY_CELLS="$(MEMORY_CELLS)" ROUTE_TOP_LAYER=$(ROUTE_TOP_$(1)) \
 	CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) \
 	CLOCK_VT=$(CLOCK_VT) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
-	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) \
+	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) \
 	FILL_CELLS="$(FINAL_FILL_CELLS)" KLAYOUT_TECH="$(KLAYOUT_TECH)" PYTHON_EXE=$(PYTHON_EXE) \
 	SC_GDS="$(SC_GDS)" MACRO_GDS="$(ROUTE_MACRO_GDS_$(1))" OPENROAD=$(OPENROAD) $(3) \
@@ -75,13 +76,15 @@ endef
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) final-$(level) views-$(level))
-.PRECIOUS: $(BUILD_DIR)/%/5_cts.odb $(BUILD_DIR)/%/6_groute.odb $(BUILD_DIR)/%/7_droute.odb $(BUILD_DIR)/%/6_final.odb
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) final-$(level) views-$(level) handoff-$(level))
+.PHONY: handoff
+.PRECIOUS: $(BUILD_DIR)/%/5_cts.odb $(BUILD_DIR)/%/6_groute.odb $(BUILD_DIR)/%/7_droute.odb $(BUILD_DIR)/%/6_final.odb \
+            $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.spef $(BUILD_DIR)/%/6_final.gds
 
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD_DIR)/$(level)/5_cts.odb))
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD_DIR)/$(level)/7_droute.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD_DIR)/$(level)/6_final.gds))
-$(foreach level,$(PARTITIONS),$(eval views-$(level): $(BUILD_DIR)/$(level)/views/$(level)_fast.lib))
+$(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD_DIR)/$(level)/views/$(level)_fast.lib))
 
 $(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/4_place.odb flow/5_cts.tcl $(SDC_DIR)/%.func.sdc
 	$(call route_stage,$*,5_cts)
@@ -92,7 +95,7 @@ $(BUILD_DIR)/%/6_groute.odb: $(BUILD_DIR)/%/5_cts.odb flow/6_groute.tcl
 $(BUILD_DIR)/%/7_droute.odb: $(BUILD_DIR)/%/6_groute.odb flow/7_droute.tcl
 	$(call route_stage,$*,7_droute)
 
-$(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/7_droute.odb flow/8_final.tcl
+$(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.gds $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.spef: $(BUILD_DIR)/%/7_droute.odb flow/8_final.tcl
 	$(call route_stage,$*,8_final)
 
 # Each corner's view comes from a session of its own, because with several
@@ -103,7 +106,28 @@ $(BUILD_DIR)/$(1)/views/$(1)_fast.lib: $(BUILD_DIR)/$(1)/6_final.odb flow/9_view
 	$$(call route_stage,$(1),9_views,VIEW_CORNER=typical,_typical)
 	$$(call route_stage,$(1),9_views,VIEW_CORNER=fast,_fast)
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call views_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
 
 # The top routes over hardened partitions, so it needs their final views.
-$(BUILD_DIR)/gab_tile/5_cts.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib)
+$(BUILD_DIR)/gab_tile/5_cts.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib) flow/5_cts_top.tcl
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# GDS, abstract, Liberty at three corners, netlist, parasitics and the
+# constraints of both modes, in one folder a level.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+define handoff_rule
+handoff-$(1): $(BUILD_DIR)/$(1)/views/$(1)_fast.lib
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(BUILD_DIR)/$(1)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(BUILD_DIR)/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(BUILD_DIR)/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(BUILD_DIR)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib) \
+	  $(HANDOFF_DIR)/$(1)/
+	cp $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+handoff: $(addprefix handoff-,$(LEVELS))
