@@ -31,7 +31,11 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Views of the tile are written with ::views_without_drivers set, because the
+# timing model would add the clock driver to every arc.
+if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [get_ports acc*_ready]
 set_load 5  [get_ports {drn_valid drn_header* drn_data* scan_out*}]
 set_load 5  [get_ports -filter "direction == output" s_axi_*]

@@ -107,7 +107,11 @@ proc report_tree {label} {
       [mean_arrival $pins slow] "" [mean_arrival $pins fast]]
   }
   close $table
+  if {[llength [info commands report_partition_clocks]]} {
+    report_partition_clocks $label
+  }
 }
+
 
 # Worst setup path of each port bus and memory pin bus, and between registers
 proc report_paths {label} {
@@ -267,6 +271,18 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "CTS memory clock buffers: [dict size $memory_pins]"
 
+# Hardened partitions at the top
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(MEMORY_CELLS)} {
+    lappend partitions [$inst getName]
+  }
+}
+if {[llength $partitions]} {
+  source $::env(FLOW_DIR)/5_cts_top.tcl
+  build_partition_trunk
+}
+
 proc memory_clock_pins {} {
   global memory_pins
   set found {}
@@ -296,6 +312,9 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -dont_use_dummy_load \
   -repair_clock_nets
+if {[llength $partitions]} {
+  connect_partition_trunk
+}
 
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again with the tree in place.
@@ -384,7 +403,7 @@ proc delay_chain {net} {
 
 set branches [register_branches]
 set register_pins [concat {*}[dict values $branches]]
-foreach net $clock_nets {
+foreach net [expr {[llength $partitions] ? {} : $clock_nets}] {
   if {![dict exists $branches [$net getName]]} {
     continue
   }
@@ -403,6 +422,12 @@ foreach net $clock_nets {
     set chain [lreplace $chain 1 1]
     estimate_parasitics -placement
   }
+}
+
+# The top's own steps: partition clocks and the AXI4-Lite clock's balance
+if {[llength $partitions]} {
+  balance_partitions
+  balance_secondary_clocks
 }
 report_tree balanced
 
