@@ -422,6 +422,22 @@ The synthesized logic cell averages 0.102 um2, 28% above the plan's estimate of 
 engine holds 1.8 times its estimated cells, so both partitions are wider than the plan's 61 um and
 80 um.
 
+Each partition's die adds a margin of 1.08 um round its core, which gives the slice 65.664 x 139.860 um
+and the drain engine 110.592 x 139.860 um. The tile's outline follows from them as given in the
+following table. Its width is the partition row with side margins and channels of 10.368 um. Its core
+height is the width over 1.6 less the two margins of 1.08 um, rounded up to the row height of 0.270 um.
+
+=============================== =====================================================
+Figure                          Derivation
+=============================== =====================================================
+Width                           2 x 10.368 + 4 x 65.664 + 4 x 10.368 + 110.592
+                                = 435.456 um
+Height                          435.456 / 1.6 - 2 x 1.08 = 270.000 um of core (1,000
+                                rows), 272.160 um with the margins
+Area                            435.456 x 272.160 = 118,513.7 um2
+Outline ratio                   1.600
+=============================== =====================================================
+
 9.4 Tile
 --------
 
@@ -454,8 +470,21 @@ add. Memory power is taken as 1.2 mW per 128x64 register file and 2.0 mW per 64x
 
 ``core_clk`` and ``axi_clk`` come from one source and are in phase, so every crossing between them is
 timed as synchronous with the shorter period. Each partition builds its own clock tree from its
-``clk`` pin, and the tile's tree balances its port registers, drain request registers and return
-registers against the partitions' clock pins, counting the partitions' insertion delay.
+``clk`` pin. Its memories' clock pins hang on one buffer each, which the tree builder balances with
+the register branches, so that the memories are clocked with the registers and not ahead of them.
+
+The tile's clock has two parts below the ``core_clk`` port. The partitions' clock pins are fed by a
+trunk of their own, a BUFx12f every 60 um in the north band just above the partition row and one
+BUFx12f at each pin. The top registers (port registers, drain request registers, return and commit
+registers and the AXI4-Lite slave) get a register tree from the tree builder, which never sees the
+partitions. The registers inside a partition are clocked at its pin's arrival plus its own insertion,
+which its timing model gives as the minimum and maximum clock tree path. Delay buffers are then added
+at the register tree's root until the top registers' mean arrival is within 10 ps of the latest
+partition's registers, at each other partition's pin until its registers are within 10 ps of the top
+registers, and at the ``axi_clk`` root until its registers are within 10 ps of the ``core_clk``
+registers. Every crossing path between the levels therefore starts and ends on registers with the
+same mean arrival, and the port budgets of the partitions hold as derived. The figures of each build
+are printed by the clock tree stage and recorded in the run records.
 
 11.2 Partition port budgets
 ---------------------------

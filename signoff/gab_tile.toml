@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # gab_tile.toml : sign-off configuration of the tile top level
 # -----------------------------------------------------------------------------
-include = "signoff/gab_tile.limits.toml"
+include = ["signoff/gab_tile.limits.toml", "signoff/gab_tile.bumps.toml"]
 design  = "design.json"
 
 related_clocks = [["core_clk", "axi_clk"]]
@@ -39,6 +39,7 @@ lef  = "build/gab_slice/views/gab_slice.lef"
 gds  = "build/gab_slice/6_final.gds"
 model = ["rtl/gab_pkg.sv", "rtl/gab_clock_gate.sv", "rtl/gab_regfile_128x64.sv", "rtl/gab_fp32_add.sv", "rtl/gab_fp32_align.sv", "rtl/gab_fp32_leading_zeros.sv", "rtl/gab_fp32_prefix_adder.sv", "rtl/gab_slice.sv"]
 lib  = { slow = "build/gab_slice/views/gab_slice_slow.lib", typical = "build/gab_slice/views/gab_slice_typical.lib", fast = "build/gab_slice/views/gab_slice_fast.lib" }
+report = "build/signoff/full_gab_slice/report.json"
 
 [[macro]]
 name = "gab_drain"
@@ -46,6 +47,7 @@ lef  = "build/gab_drain/views/gab_drain.lef"
 gds  = "build/gab_drain/6_final.gds"
 model = ["rtl/gab_pkg.sv", "rtl/gab_clock_gate.sv", "rtl/gab_stage_ram_64x256.sv", "rtl/gab_drain.sv", "rtl/gab_drain_output.sv", "rtl/gab_drain_regs.sv", "rtl/gab_drain_scoreboard.sv", "rtl/gab_drain_select.sv", "rtl/gab_drain_staging.sv", "rtl/gab_drain_walker.sv"]
 lib  = { slow = "build/gab_drain/views/gab_drain_slow.lib", typical = "build/gab_drain/views/gab_drain_typical.lib", fast = "build/gab_drain/views/gab_drain_fast.lib" }
+report = "build/signoff/full_gab_drain/report.json"
 
 # Scan
 [[inserted]]
@@ -53,3 +55,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by placement after synthesis"
+
+# Bump map, written by the power grid stage and committed for the IR check
+[[rebuilt]]
+built     = "build/gab_tile/power_sources.toml"
+committed = "signoff/gab_tile.bumps.toml"
