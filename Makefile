@@ -20,6 +20,7 @@ include tb/scan/scan.mk
 include model/murphi/model.mk
 include tb/xcheck/xcheck.mk
 include flow/targets.mk
+include flow/flat.mk
 
 # -----------------------------------------------------------------------------
 # Tests
@@ -62,6 +63,8 @@ signoff-gab_tile: signoff-gab_slice signoff-gab_drain
 
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) handoff
 	$(MAKE) targets
+	$(MAKE) flat-timing
+	$(MAKE) flat-timing-broken
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-broken
 
