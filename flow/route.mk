@@ -131,3 +131,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
 handoff: $(addprefix handoff-,$(LEVELS))
+
+# -----------------------------------------------------------------------------
+# Pictures of the routed levels
+# -----------------------------------------------------------------------------
+.PHONY: $(foreach level,$(LEVELS),picture-routed-$(level))
+$(foreach level,$(LEVELS),$(eval picture-routed-$(level): $(BUILD_DIR)/$(level)/6_final.odb ; \
+	$(PYTHON_EXE) flow/picture.py --def $(BUILD_DIR)/$(level)/6_final.def \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(PNR_MACRO_LEFS_$(level)) --png runs/$(level)_routed.png \
+	  $(if $(filter $(level),$(PARTITIONS)),,--no-grid --width 640)))
