@@ -182,6 +182,9 @@ read_constraints
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+foreach cell $::env(HOLD_DELAY_CELLS) {
+  unset_dont_use [get_lib_cells */$cell]
+}
 set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-$::env(ROUTE_TOP_LAYER)
 
 # -----------------------------------------------------------------------------
@@ -443,7 +446,7 @@ report_slack "tree built"
 report_paths built
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 report_slack "setup repaired"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose
 report_slack "hold repaired"
 
 detailed_placement

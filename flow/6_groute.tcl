@@ -46,6 +46,9 @@ if {[regexp -line {^\[WARNING STA-[0-9]+\].*} $messages line]} {
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+foreach cell $::env(HOLD_DELAY_CELLS) {
+  unset_dont_use [get_lib_cells */$cell]
+}
 
 # -----------------------------------------------------------------------------
 # Global routing
@@ -79,7 +82,7 @@ repair_design
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt

@@ -27,6 +27,14 @@ SETUP_MARGIN_PS      := 10
 GRT_SETUP_MARGIN_PS  := 30
 HOLD_MARGIN_PS       := 15
 
+# The tile's 1,024 accumulate data inputs have a minimum delay of 0 ps and
+# need about 75 ps of hold each at SS. Hold repair there may use the kit's
+# delay cells (HB*xp67), which the general rule against *xp* cells bars,
+# and as many buffers as the tile's cells.
+HOLD_DELAY_CELLS_gab_tile    := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+HOLD_MAX_BUFFER_PCT          := 20
+HOLD_MAX_BUFFER_PCT_gab_tile := 100
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
@@ -65,6 +73,7 @@ define route_stage
 	CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) \
 	CLOCK_VT=$(CLOCK_VT) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
+	HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS_$(1))" HOLD_MAX_BUFFER_PCT=$(or $(HOLD_MAX_BUFFER_PCT_$(1)),$(HOLD_MAX_BUFFER_PCT)) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) \
 	FILL_CELLS="$(FINAL_FILL_CELLS)" KLAYOUT_TECH="$(KLAYOUT_TECH)" PYTHON_EXE=$(PYTHON_EXE) \
 	SC_GDS="$(SC_GDS)" MACRO_GDS="$(ROUTE_MACRO_GDS_$(1))" OPENROAD=$(OPENROAD) $(3) \
