@@ -70,7 +70,7 @@ global_route \
   -verbose
 
 estimate_parasitics -global_routing
-report_slack "global route"
+set figures [report_slack "global route"]
 
 # -----------------------------------------------------------------------------
 # Repair on global routes
@@ -78,8 +78,10 @@ report_slack "global route"
 # The routed wires of stage X came out up to 30 ps slower than their global
 # routes, so setup is repaired here with that much margin. Legalization and
 # the new routes move the result, so the repair runs twice.
-repair_design
-for {set round 1} {$round <= 2} {incr round} {
+if {$::env(GRT_REPAIR_ROUNDS) > 0} {
+  repair_design
+}
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose

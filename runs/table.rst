@@ -133,3 +133,21 @@ area with taps, without macros. Each run's record names its commands and the too
      - 0
      - 2,595.8
      - ``route_gab_slice.rst``, sign-off FAIL on shift-mode hold of the inputs and the missing record
+   * - gab_drain
+     - clock tree
+     - 15.8
+     - 0.0
+     - 10.5
+     - n/a
+     - n/a
+     - 8,465
+     - ``route_gab_drain.rst``, 3,835 hold buffers, most on scan paths
+   * - gab_drain
+     - global route
+     - 10.9
+     - 0.0
+     - 14.9
+     - 0
+     - n/a
+     - 8,516
+     - ``route_gab_drain.rst``, two repair rounds in 70 min

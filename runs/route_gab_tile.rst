@@ -1,0 +1,101 @@
+.. -----------------------------------------------------------------------------
+.. route_gab_tile.rst : clock tree and routing of the tile
+.. -----------------------------------------------------------------------------
+
+==================================
+Clock tree and routing of the tile
+==================================
+
+1. Runs
+=======
+
+The tile was synthesized again from the RTL of commit 1d29912 and floorplanned, given its grid and
+placed by make (``build/gab_tile/4_place.odb``, WNS -2.7 ps at SS with ideal clocks, 533 s on six
+threads). The drain engine was still in detailed routing, so the tile was placed with the drain
+engine's placement abstract in place of its final one. The two LEF files were compared once the
+drain engine's global route had written its abstract, and they are the same apart from the header.
+The clock tree stage read the drain engine's timing views written from its global-routed database
+(setup +13.7 ps, hold +22.1 ps at SS in that session) by a session a corner, not the final views.
+
+::
+
+   make build/gab_tile/6_groute.odb ROUTE_THREADS=6 \
+     -o build/gab_drain/views/gab_drain_fast.lib -o build/gab_slice/views/gab_slice_fast.lib \
+     -o build/gab_tile/4_place.odb
+
+2. Clock tree
+=============
+
+The partition trunk has 8 stations. The arrivals at SS before and after the balance are given in the
+following table, on placement estimates with clock wires taken on M5.
+
+=============================== ================ ================ ================
+Branch                          Pin              Registers before Registers after
+=============================== ================ ================ ================
+Top registers                   n/a              319.3 ps         587.1 ps
+``u_slice0``                    121.3 ps         326.5 ps         590.5 ps
+``u_slice1``                    158.0 ps         363.2 ps         592.2 ps
+``u_slice2``                    217.9 ps         423.1 ps         581.9 ps
+``u_slice3``                    254.9 ps         460.0 ps         584.0 ps
+``u_drain``                     314.9 ps         585.6 ps         583.4 ps
+``axi_clk`` registers           n/a              n/a              577.2 ps
+=============================== ================ ================ ================
+
+Timing after the tree, at SS for setup and at SS and FF for hold, is given in the following table.
+
+=================== ========== ========== ========== ==========
+Step                WNS (ps)   TNS (ps)   Hold SS    Hold FF
+=================== ========== ========== ========== ==========
+Tree built          -68.4      -176.4     -89.9      -58.4
+Setup repaired      -21.7      -35.8      -89.9      -58.4
+Hold repaired       -21.7      -35.8      24.6       15.0
+Legalized           -38.2      -83.5      15.4       3.4
+=================== ========== ========== ========== ==========
+
+The worst setup path is ``scan_in[6]`` to ``u_drain/scan_in[2]``. The top port has 625 ps and the
+drain engine's scan budget of 825 ps allows for 250 um of wire from the west edge, while the drain
+engine stands 330 to 440 um from it. The worst hold paths were the accumulate data inputs into the
+port registers, whose minimum input delay is 0 ps. The first run of the stage stopped there with
+``[ERROR RSZ-0060] Max buffer count reached`` after 4,347 hold buffers, with 25 ps still missing.
+The second run let hold repair use the kit's delay cells and as many buffers as the tile's cells, and
+inserted 6,794 hold buffers. The standard cells then take 54,488 um2 of rows at 47%.
+
+3. Global routing
+=================
+
+Global routing of the stage's first run (with repair) found no overflow, with at most 12.5% of any
+layer in use (M4), but setup fell to -309.4 ps and hold to -244.5 ps at SS and -246.1 ps at FF. A
+session of its own on the same database found the cause. With global routes, the top registers'
+clock arrives at 973 ps in place of 587 ps, while the partitions' pins stay where they were (364 ps
+for ``u_slice1`` against 387 ps). The tree builder's register tree has long wires that its estimate
+did not see, for example:
+
+::
+
+   1   57.6   21.5   26.1  340.3 ^ wire5002/Y (BUFx12f_ASAP7_75t_L)
+   2   43.4   42.4  216.2  556.5 ^ wire5001/Y (BUFx12f_ASAP7_75t_L)
+   1   46.8   22.1   41.8  598.3 ^ delaybuf_0_core_clk/Y (BUFx12f_ASAP7_75t_L)
+   1    3.7   22.2  165.4  763.7 ^ delaybuf_1_core_clk/Y (BUFx12f_ASAP7_75t_L)
+  14    8.9   30.3  131.9  972.5 ^ clkbuf_leaf_23_core_clk_regs/Y (BUFx6f_ASAP7_75t_L)
+
+The register tree starts from the clock port at the west edge, in the height of the partition row,
+and its buffers reach the north and south bands around or over partitions that block M1 to M6. The
+trunk, with a buffer every 60 um, kept its estimate. The worst hold path is then ``u_slice1`` to
+``u_merge.cmt_addr[12]_reg`` at -259.3 ps, the partitions' registers now launching 390 ps before the
+top registers. The repair was stopped.
+
+The fix for the next run is to build the register tree from a root in the north band, fed like the
+partitions by trunk stations no more than 60 um apart, and to balance the branches on global-routed
+clock nets instead of placement estimates.
+
+4. First pass to the end
+========================
+
+So that the tile reaches GDS and a whole sign-off run in its first pass, the same clock tree was taken
+through global routing without repair (``GRT_REPAIR_ROUNDS=0``) and detailed routing without the
+timing gate (``DROUTE_MAX_WNS_PS``). Its timing is known to miss by the figures above, and its results
+are given in section 5 as far as they were reached.
+
+5. Results
+==========
+
