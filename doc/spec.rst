@@ -547,3 +547,11 @@ sustained workload, random traffic, four ports on one word, the same-word rate, 
 AXI4-Lite accesses and errors, each reset alone, overruns, FP32 special values, the drain path's corner
 cases and the model checker's counterexamples. The slice and the crossbar have benches of their own
 for the stage timing, the forwarding distances, the grant bound and the starving sequences.
+
+12.3 RTL freeze
+---------------
+
+The RTL is frozen at commit 1d29912. The clock tree, routing and sign-off runs of the partitions
+called for no RTL change. A later change to the RTL needs a reason from a report, a review or a
+failing test, and the outline of 435.456 x 272.160 um derived in section 9.3 becomes a limit at this
+freeze.

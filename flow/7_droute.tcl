@@ -32,7 +32,7 @@ foreach key {wns hold_slow hold_fast} {
 if {[dict get $figures wns] < $::env(DROUTE_MAX_WNS_PS)} {
   fail "setup slack at global route is [dict get $figures wns] ps, below $::env(DROUTE_MAX_WNS_PS) ps"
 }
-if {[dict get $figures hold_slow] < 0 || [dict get $figures hold_fast] < 0} {
+if {[dict get $figures hold_slow] < $::env(DROUTE_MIN_HOLD_PS) || [dict get $figures hold_fast] < $::env(DROUTE_MIN_HOLD_PS)} {
   fail "hold slack at global route is [dict get $figures hold_slow] ps at SS and [dict get $figures hold_fast] ps at FF"
 }
 

@@ -58,7 +58,7 @@ engine stands 330 to 440 um from it. The worst hold paths were the accumulate da
 port registers, whose minimum input delay is 0 ps. The first run of the stage stopped there with
 ``[ERROR RSZ-0060] Max buffer count reached`` after 4,347 hold buffers, with 25 ps still missing.
 The second run let hold repair use the kit's delay cells and as many buffers as the tile's cells, and
-inserted 6,794 hold buffers. The standard cells then take 54,488 um2 of rows at 47%.
+inserted 6,794 hold buffers. The stage reports a design area of 54,488 um2 at 47%, partitions included.
 
 3. Global routing
 =================

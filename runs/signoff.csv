@@ -1,4 +1,26 @@
 name,figure,value
+gab_drain,bench_axi_longest_access_cycles,100
+gab_drain,bench_cycles,5764
+gab_drain,bench_flits_per_cycle,1
+gab_drain,bench_fp32_per_cycle,32.019
+gab_drain,bench_lanes,8
+gab_drain,bench_longest_grant_cycles,0
+gab_drain,bench_same_word_beats_per_cycle,0.5
+gab_drain,bench_shared_slice_cycles_per_drain,21.3
+gab_drain,bench_workload_end_ns,6430.6
+gab_drain,bench_workload_start_ns,2680.6
+gab_drain,cell_area_um2,5354.32
+gab_drain,core_area_um2,14931.1
+gab_drain,die_area_um2,15467.4
+gab_drain,excepted_endpoints,0
+gab_drain,exceptions,2
+gab_drain,hold_slack_ns,0.009595
+gab_drain,period_ns,1.25
+gab_drain,power_mw,14.4316
+gab_drain,setup_slack_ns,0.008377
+gab_drain,synth_cells,31921
+gab_drain,timed_endpoints,21236
+gab_drain,wire_length_um,368697
 gab_slice,bench_cycles,3000
 gab_slice,cell_area_um2,2558.57
 gab_slice,core_area_um2,8744.5

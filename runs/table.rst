@@ -151,3 +151,30 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - 8,516
      - ``route_gab_drain.rst``, two repair rounds in 70 min
+   * - gab_drain
+     - final, extracted
+     - 8.4
+     - 0.0
+     - 9.6
+     - 0
+     - 0
+     - 8,516
+     - ``route_gab_drain.rst``
+   * - gab_tile
+     - clock tree, partition trunk
+     - -38.2
+     - -83.5
+     - 3.4
+     - n/a
+     - n/a
+     - n/a
+     - ``route_gab_tile.rst``, 6,794 hold buffers
+   * - gab_tile
+     - global route, no repair
+     - -309.4
+     - -38,629.3
+     - -246.1
+     - 0
+     - n/a
+     - n/a
+     - ``route_gab_tile.rst``, register tree 390 ps later than estimated

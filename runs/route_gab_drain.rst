@@ -1,0 +1,128 @@
+.. -----------------------------------------------------------------------------
+.. route_gab_drain.rst : clock tree, routing and sign-off of the drain engine
+.. -----------------------------------------------------------------------------
+
+====================================================
+Clock tree, routing and sign-off of the drain engine
+====================================================
+
+1. Runs
+=======
+
+The drain engine was taken from its placed database (``build/gab_drain/4_place.odb``, WNS +22.3 ps
+with ideal clocks) to GDS and views by the following command, with OpenROAD 26Q2 on eight threads.
+The placement was kept, because the floorplan, grid and placement scripts had not changed in content
+since it was made.
+
+::
+
+   make views-gab_drain -o build/gab_drain/4_place.odb ROUTE_THREADS=8
+
+The first start of the clock tree stage was lost after 40 minutes, in its last lines, because the
+stage's script was edited while the stage was reading it (``Error: 5_cts.tcl, 435 invalid command
+name "}"``). OpenROAD reads a script as it runs it, so scripts are no longer edited under a running
+stage. The second start gave the figures below.
+
+2. Clock tree
+=============
+
+The drain engine has 4,806 flops, 128 clock gates (two for each bucket's bounds and microbatch
+counts) and the staging and request gates, and two memories, each hung on its own BUFx12f. The tree
+and timing figures are given in the following table.
+
+=============================== ============ ============
+Figure                          SS           FF
+=============================== ============ ============
+Insertion, registers' mean      310.9 ps     181.2 ps
+Skew                            68.6 ps      40.6 ps
+Farthest from the mean          44.0 ps      24.1 ps
+=============================== ============ ============
+
+Hold repair inserted 3,835 buffers. Of the endpoints that its progress lines name, 286 of 300 are
+scan inputs (``SI``) of neighbouring bucket registers, where the chain's short link meets the skew
+between two clock gates' branches. The stage took 1,072 s.
+
+=============== ========== ========== ========== ==========
+Step            WNS (ps)   TNS (ps)   Hold SS    Hold FF
+=============== ========== ========== ========== ==========
+Tree built      -15.1      -314.7     -49.0      -34.5
+Setup repaired  12.1       0.0        -49.0      -34.5
+Hold repaired   12.7       0.0        23.2       15.0
+Legalized       15.8       0.0        24.0       10.5
+=============== ========== ========== ========== ==========
+
+3. Routing
+==========
+
+Global routing found no overflow, with M2 at 55.5% and M3 at 60.5% of their tracks after the
+adjustments, against 36.6%, 43.1% and 10.1% on M4 to M6. Setup fell to -29.6 ps on global routes
+and was repaired in two rounds with a margin of 30 ps, which took 70 minutes (4,224 s for the
+stage), to +10.9 ps with hold at +36.1 ps at SS and +14.9 ps at FF. The cells then take 8,516 um2 at
+57%. Detailed routing started with 10,100 violations after its first pass, nearly twice the slice's
+5,365, most of them end-of-line keep-outs and rechecks on M2 and spacing on M3, where the bucket
+registers' pins are dense.
+
+The violations after each pass were 10,100, 1,224, 736, 12, 3, 3 and 0, which took 2 h 17 min on eight
+threads, shared with the tile's runs for most of it. The wire length is 368,696 um with 445,653 vias.
+The stage's script was edited (a minimum hold figure for its gate) while this run was reading it, and
+the run stopped after it had written ``7_droute.odb`` with ``Error: 7_droute.tcl, 74 invalid command
+name "tions"``. Its checks had printed ``DRT violations 0`` and ``DRT antenna violations 0``. The
+final stage and the views were made from that database.
+
+::
+
+   make views-gab_drain -o build/gab_drain/7_droute.odb -o build/gab_drain/4_place.odb ROUTE_THREADS=8
+
+4. Figures by stage
+===================
+
+Timing is at SS for setup and at SS and FF for hold, in the functional mode, as given in the following
+table.
+
+============= ========== ========== ============ ============ ========== =====
+Stage         WNS (ps)   TNS (ps)   Hold SS      Hold FF      Overflow   DRC
+============= ========== ========== ============ ============ ========== =====
+Placed        22.3       0.0        9.9          n/a          n/a        n/a
+Tree          15.8       0.0        24.0         10.5         n/a        n/a
+Global route  10.9       0.0        36.1         14.9         0          n/a
+Final         8.4        0.0        26.3         9.6          0          0
+============= ========== ========== ============ ============ ========== =====
+
+The final clock has 302.1 ps of insertion at SS with 69.1 ps of skew over 4,806 registers, and
+178.3 ps with 42.9 ps at FF. The final stage took 274 s and the three views 221 s.
+
+5. Sign-off
+===========
+
+The whole run was made on the final database, with the views of the same run.
+
+::
+
+   signoff run signoff/gab_drain.toml --out build/signoff/full_gab_drain -j 6 --record
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 496 s
+           fail slew/func/SS: 29 pins over; worst u_scoreboard.remaining[281]_reg/SE 0.3729 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 500 s
+   FAIL  gatesim      0 of 24 items passed, 1225 s
+           fail synth/test=workload: fails from seed1, seed2, ones: %Error: gab_slice.sv:313: Assertion failed in gab_tile_tb.dut.u_slice1
+   PASS  ir           2 of 2 items passed, 1275 s
+   PASS  drc          3 of 3 items passed, 1327 s
+   FAIL  mutants      1 of 2 items passed, 1537 s
+           fail all: 50 % (at least 85), 15 of 30 caught (0 others proved equivalent)
+   SIGNOFF FAIL gab_drain (not signed off): 24 passed; failed: mutants, gatesim, electrical
+
+Setup (+8.4 ps) and hold (+9.6 ps at FF) pass in both modes at every corner, as do DRC, LVS,
+routing, clocks, IR drop (0.22% VDD, 0.24% VSS against 1%), power (14.4 mW), coverage and the bench
+on the RTL. The three misses are listed in ``signoff/pending``. The slew miss is on the ``scan_en``
+net, which the functional constraints hold at 0, so placement and the tree's repair never buffered it.
+The gate-level runs stop at the first edge on an assertion of the slice's RTL, from the seed and
+all-ones start states, before reset reaches the register that guards it, so they say nothing yet
+about the drain engine's netlist. The mutants run shows that the tile bench, which tests the drain
+engine where it stands, misses half of the changes to the scoreboard's borrow chains and bound
+compares.
+
+The own checks on the same database passed: ``make targets-gab_drain`` (starting utilization 51.9%,
+57.0% at the end, SLVT 9.0% of 39,908 cells, IR as above) and ``make scan-sim-gab_drain`` (4 chains
+of 1,201 and 1,202 flops, 4,806 of 4,806 flops on chains, 258 s).
