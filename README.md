@@ -12,26 +12,29 @@ partitions of the top level `gab_tile`.
 ## Targets and results
 
 RTL freeze: the RTL of commit 1d29912 is frozen. Later RTL changes need a reason from a report, a
-review or a failing test. The figures below come from that RTL and the flow scripts of the commit
-that carries this README, unless the source names another run. The design is not signed off:
-`gab_slice` gives SIGNOFF PASS, and the drain engine and the tile are open as `signoff/pending` lists.
+review or a failing test. The figures below come from that RTL and the flow scripts of commit
+629dff5, unless the source names another run. The design is not signed off. `gab_slice` gives
+SIGNOFF PASS. `gab_drain` is routed and its whole run fails on three items. `gab_tile` has a clock
+tree and global routes but no final database and no whole run. `signoff/pending` lists every open
+item with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, extracted | 0 ps | slice +33.2 ps | `runs/route_gab_slice.rst` |
-| Hold at SS and FF, extracted | 0 ps | slice +10.9 ps | `runs/route_gab_slice.rst` |
+| Setup at SS, extracted | 0 ps | slice +33.2 ps, drain +8.4 ps, tile not routed (-309.4 ps at global route) | sign-off runs, `runs/route_*.rst` |
+| Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +9.6 ps, tile not routed (-246.1 ps at global route) | sign-off runs, `runs/route_*.rst` |
 | Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.02 FP32 per cycle (ratio 1.0006) | top bench, `workload` |
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | `runs/synth_first.rst` |
 | Drain engine cells | about 18,000, ceiling 36,000 | 31,921 synthesized | `runs/synth_first.rst` |
-| Top-level cells | about 12,000, ceiling 24,000 | 8,073 synthesized | `runs/place_gab_tile.rst` |
-| SLVT share | at most 32% per level | slice 0.3% routed | `make targets` |
-| Starting utilization | slice 54%, drain 52% | slice 54.2%, drain 51.9% | `make targets`, `flow/check_floorplan.py` |
+| Top-level cells | about 12,000, ceiling 24,000 | 8,073 synthesized, plus 6,794 hold buffers after the tree | `runs/route_gab_tile.rst` |
+| SLVT share | at most 32% per level | slice 0.3%, drain 9.0% routed | `make targets` |
+| Starting utilization | slice 54%, drain 52% | slice 54.2%, drain 51.9% | `make targets` |
 | Outline | about 1.6:1 | 435.456 x 272.160 um (1.60:1) | `doc/spec.rst` section 9.3 |
 | Plain channels | at most 12 um | 10.368 um | `runs/place_gab_tile.rst` |
-| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68% VDD, 0.69% VSS | slice sign-off run |
+| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68%/0.69%, drain 0.22%/0.24% (VDD/VSS), tile not run | sign-off runs |
 | Line and branch coverage | 90% each | 100% and 99.7% | `runs/mutants.rst` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, 3 survivors argued | `runs/mutants.rst` |
+| Mutants, tile bench | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, 3 survivors argued | `runs/mutants.rst` |
+| Mutants, drain engine | 85% | 15 of 30 (50%) | `runs/route_gab_drain.rst` |
 
 Every timing figure rests on the memories' typical-only Liberty views and is an estimate.
 
@@ -77,7 +80,14 @@ every routed netlist (`make scan-sim`), each with its broken cases. It takes hou
 ## Status
 
 Closed: the RTL at full size and frozen, the benches, the reference model, the Murphi models, the
-flow from synthesis to GDS and views for every level, and the own checks (targets, flat timing, scan
-shift simulation, four-state reset check). The slice is signed off.
+flow from synthesis to GDS and views for both partitions, and the slice's sign-off. The own checks are
+written: the targets check, the scan shift simulation and the four-state reset check fail on their
+broken cases, and the flat timing failed on a missing SPEF and on a shortened period, with its third
+broken case stopped unfinished. The targets check and the scan shift simulation pass on the routed
+slice and drain engine, and the flat timing ran on the slice alone (setup +33.2 ps, hold +10.9 ps at
+FF).
 
-Open items stand in `signoff/pending` with their figures.
+Open: the tile's clock tree, whose register tree came out 390 ps later on global routes than on
+placement estimates (`runs/route_gab_tile.rst`), and with it the tile's routing, GDS, whole sign-off
+run, flat timing and scan shift simulation. The drain engine's `scan_en` slew, its gate-level runs
+(stopped by a slice assertion before reset) and its mutants. Each stands in `signoff/pending`.
