@@ -552,6 +552,8 @@ for the stage timing, the forwarding distances, the grant bound and the starving
 ---------------
 
 The RTL is frozen at commit 1d29912. The clock tree, routing and sign-off runs of the partitions
-called for no RTL change. A later change to the RTL needs a reason from a report, a review or a
-failing test, and the outline of 435.456 x 272.160 um derived in section 9.3 becomes a limit at this
-freeze.
+called for no change to the logic. The drain engine's gate-level runs stop on an assertion of the
+slice, guarded by a register that a random start can leave set before reset, so the guard is the
+next change, with those runs as its reason. A later change to the RTL needs a reason from a report,
+a review or a failing test, and the outline of 435.456 x 272.160 um derived in section 9.3 becomes
+a limit at this freeze.
