@@ -99,3 +99,17 @@ are given in section 5 as far as they were reached.
 5. Results
 ==========
 
+The first pass went through global routing without repair in 249 s, with the figures of section 3
+and no antenna violation. Detailed routing then ran with the gate set to -1,000 ps
+(``GRT_REPAIR_ROUNDS=0 DROUTE_MAX_WNS_PS=-1000 DROUTE_MIN_HOLD_PS=-1000`` on six threads). Its passes
+left 8,351, 2,261, 2,171, 186, 92 and 92 violations. The last 92 are all on M4 to M6 (37 spacing and
+9 shorts on M5, 21 spacing on M6, 7 spacing and 7 shorts on M4), where the top's wires meet the
+partitions' pins and obstructions. The run was stopped in its seventh pass, after 1 h 40 min, to
+leave time for the landing, so the tile has no final database, GDS or views in this pass.
+
+6. Not checked
+==============
+
+The tile's whole sign-off run, flat timing across both levels, the tile's scan shift simulation and
+its targets check were not run, because they need the final database. The M4 to M6 violations were
+not located. The tile's hold repair was not judged on global routes.
