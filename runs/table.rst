@@ -178,3 +178,12 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - n/a
      - ``route_gab_tile.rst``, register tree 390 ps later than estimated
+   * - gab_tile
+     - detailed route, stopped in pass 7
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 92
+     - n/a
+     - ``route_gab_tile.rst``, first pass without repair
