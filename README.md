@@ -12,8 +12,8 @@ partitions of the top level `gab_tile`.
 ## Targets and results
 
 RTL freeze: the RTL of commit 1d29912 is frozen. Later RTL changes need a reason from a report, a
-review or a failing test. The figures below come from that RTL and the flow scripts of commit
-629dff5, unless the source names another run. The design is not signed off. `gab_slice` gives
+review or a failing test. Every figure below comes from that RTL, by the run that its source names.
+The design is not signed off. `gab_slice` gives
 SIGNOFF PASS. `gab_drain` is routed and its whole run fails on three items. `gab_tile` has a clock
 tree and global routes but no final database and no whole run. `signoff/pending` lists every open
 item with its figure.
@@ -26,7 +26,7 @@ item with its figure.
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | `runs/synth_first.rst` |
 | Drain engine cells | about 18,000, ceiling 36,000 | 31,921 synthesized | `runs/synth_first.rst` |
-| Top-level cells | about 12,000, ceiling 24,000 | 8,073 synthesized, plus 6,794 hold buffers after the tree | `runs/route_gab_tile.rst` |
+| Top-level cells | about 12,000, ceiling 24,000 | 7,984 synthesized, plus 6,794 hold buffers after the tree | `runs/route_gab_tile.rst` |
 | SLVT share | at most 32% per level | slice 0.3%, drain 9.0% routed | `make targets` |
 | Starting utilization | slice 54%, drain 52% | slice 54.2%, drain 51.9% | `make targets` |
 | Outline | about 1.6:1 | 435.456 x 272.160 um (1.60:1) | `doc/spec.rst` section 9.3 |
