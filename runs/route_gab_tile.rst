@@ -9,7 +9,7 @@ Clock tree and routing of the tile
 1. Runs
 =======
 
-The tile was synthesized again from the RTL of commit 1d29912 and floorplanned, given its grid and
+The tile was synthesized again from the RTL of commit 1d29912 (7,984 cells) and floorplanned, given its grid and
 placed by make (``build/gab_tile/4_place.odb``, WNS -2.7 ps at SS with ideal clocks, 533 s on six
 threads). The drain engine was still in detailed routing, so the tile was placed with the drain
 engine's placement abstract in place of its final one. The two LEF files were compared once the
