@@ -552,12 +552,11 @@ for the stage timing, the forwarding distances, the grant bound and the starving
 ---------------
 
 The RTL is frozen at commit 1d29912. The clock tree, routing and sign-off runs of the partitions
-called for no change to the logic. One change to the assertions followed the freeze. The drain
-engine's gate-level runs stopped at their first edge on assertions of the slice and the return
-merge, whose reset guards a random or all-ones start can leave set before reset has acted. Every
-assertion of the slice, the return merge, the crossbar and its arbiter now also waits for a flag
-that starts at zero in simulation and is set by the first cycle of reset. In synthesis the flag is a
-constant and the assertions are left out: the synthesized netlists of the slice and the tile were
-compared line by line with those of the frozen commit and are the same. The drain engine's
-gate-level runs pass with the change. A later change to the RTL needs a reason from a report, a review or a failing test, and the
-outline of 435.456 x 272.160 um derived in section 9.3 becomes a limit at this freeze.
+called for no change to the logic. The drain engine's gate-level runs stopped at their first edge
+on assertions of the slice and the return merge, whose reset guards a random or all-ones start can
+leave set before reset has acted. The top testbench therefore turns the design's assertions off
+until the end of the first core reset, and the RTL stays as frozen. A guard in the RTL itself, a
+flag that only the assertions read, was tried first and withdrawn: it changed the synthesized
+netlists of the slice and the tile, whose layouts were built from the frozen RTL. A later change
+to the RTL needs a reason from a report, a review or a failing test, and the outline of
+435.456 x 272.160 um derived in section 9.3 becomes a limit at this freeze.

@@ -83,24 +83,10 @@ module gab_return_merge
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  // Assertions start after a first reset, since a simulation may begin in any
-  // state. Synthesis leaves the assertions out, and with them the flag.
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // The tile grants one drain per cycle and the slice latency is fixed.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      one_return_per_cycle : assert (!reset_seen || (slice_ret_valid & (slice_ret_valid - 1'b1)) == '0);
+      one_return_per_cycle : assert ((slice_ret_valid & (slice_ret_valid - 1'b1)) == '0);
     end
   end
 

@@ -307,25 +307,11 @@ module gab_slice
     initial assert (0);
   end
 
-  // Assertions start after a first reset, since a simulation may begin in any
-  // state. Synthesis leaves the assertions out, and with them the flag.
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // No operation before ready, no accumulate in A to the word in X
   always @(posedge clk) begin
     if (rst_n_q) begin
-      assert (!reset_seen || !(in_valid && !ready));
-      assert (!reset_seen || !(x_valid && a_valid && a_op == OP_ACC && a_addr == x_addr));
+      assert (!(in_valid && !ready));
+      assert (!(x_valid && a_valid && a_op == OP_ACC && a_addr == x_addr));
     end
   end
 

@@ -300,23 +300,9 @@ module gab_xbar
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  // Assertions start after a first reset, since a simulation may begin in any
-  // state. Synthesis leaves the assertions out, and with them the flag.
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      one_drain_per_cycle : assert (!reset_seen || (drain_chosen & (drain_chosen - 1'b1)) == '0);
+      one_drain_per_cycle : assert ((drain_chosen & (drain_chosen - 1'b1)) == '0);
     end
   end
 
@@ -334,7 +320,7 @@ module gab_xbar
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        grant_within_bound : assert (!reset_seen || !port_valid[port] || port_granted[port] || age < 4'd8);
+        grant_within_bound : assert (!port_valid[port] || port_granted[port] || age < 4'd8);
       end
     end
   end
@@ -351,7 +337,7 @@ module gab_xbar
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        no_grant_after_accumulate : assert (!reset_seen || !(slc_valid[slice] && last_valid && slc_addr[slice] == last_word));
+        no_grant_after_accumulate : assert (!(slc_valid[slice] && last_valid && slc_addr[slice] == last_word));
       end
     end
   end

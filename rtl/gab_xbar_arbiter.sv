@@ -37,25 +37,11 @@ module gab_xbar_arbiter
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  // Assertions start after a first reset, since a simulation may begin in any
-  // state. Synthesis leaves the assertions out, and with them the flag.
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      open_summary_matches : assert (!reset_seen || port_any == |port_open);
-      open_within_request : assert (!reset_seen || (port_open & ~port_request) == '0);
-      one_candidate : assert (!reset_seen || (port_candidate & (port_candidate - 1'b1)) == '0);
+      open_summary_matches : assert (port_any == |port_open);
+      open_within_request : assert ((port_open & ~port_request) == '0);
+      one_candidate : assert ((port_candidate & (port_candidate - 1'b1)) == '0);
     end
   end
 

@@ -162,6 +162,17 @@ module gab_tile_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Assertion control
+  // ---------------------------------------------------------------------------
+  // A run may start from any register state, so the design's assertions are
+  // off until the end of the first core reset.
+  initial begin
+    $assertoff(0, dut);
+    @(posedge core_rst_n);
+    $asserton(0, dut);
+  end
+
+  // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
   // Both clocks change in one statement group, so every axi_clk rising edge
