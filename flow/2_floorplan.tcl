@@ -213,7 +213,7 @@ tapcell \
   -distance        25 \
   -tapcell_master  $::env(TAP_CELL) \
   -endcap_master   $::env(TAP_CELL) \
-  -halo_width_x    $macro_halo \
+  -halo_width_x    [expr {[info exists macro_halo_x] ? $macro_halo_x : $macro_halo}] \
   -halo_width_y    $macro_halo
 
 # -----------------------------------------------------------------------------

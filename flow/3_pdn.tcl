@@ -80,9 +80,13 @@ if {$memories ne ""} {
 # Partition grid
 # -----------------------------------------------------------------------------
 # Vias join each partition's M6 supply pins to the M7 straps above it, and
-# so to the M8 and M9 mesh.
+# so to the M8 and M9 mesh. The top's straps on the partitions' layers stop
+# 2 um from their edges, where the tile's rows stop too, so that the top's
+# wires can reach the pins on the edges: with no halo, M5 and M6 strap ends
+# 0.1 um from the pins left spacing violations that detailed routing could
+# not remove.
 if {$partitions ne ""} {
-  define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE -halo {0 0 0 0}
+  define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 }
 

@@ -73,6 +73,16 @@ proc report_paths {tag} {
 # Design and constraints
 # -----------------------------------------------------------------------------
 read_db $out_dir/3_pdn.odb
+
+# At the top, cells that repair puts over a partition have to reach the
+# bands, up to 75 um away, beyond the legalizer's default reach.
+set legalize_args {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+    set legalize_args {-max_displacement {150 150}}
+    break
+  }
+}
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -182,13 +192,13 @@ repair_design
 # -----------------------------------------------------------------------------
 # Legalization and timing repair
 # -----------------------------------------------------------------------------
-detailed_placement
+detailed_placement {*}$legalize_args
 estimate_parasitics -placement
 report_slack "legalized"
 report_paths legalized
 
 repair_timing -setup -setup_margin 20 -repair_tns 25
-detailed_placement
+detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose
 

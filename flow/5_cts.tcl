@@ -156,6 +156,16 @@ proc report_paths {label} {
 # Design and constraints
 # -----------------------------------------------------------------------------
 read_db $out_dir/4_place.odb
+
+# At the top, cells that repair puts over a partition have to reach the
+# bands, up to 75 um away, beyond the legalizer's default reach.
+set legalize_args {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+    set legalize_args {-max_displacement {150 150}}
+    break
+  }
+}
 define_corners slow fast
 foreach lib $::env(LIBS_SLOW) {
   read_liberty -corner slow $lib
@@ -213,8 +223,7 @@ foreach gate [get_cells -filter "is_clock_gate == 1"] {
     [[$inst getMaster] getName] [llength $sinks] \
     [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
 }
-detailed_placement
-
+detailed_placement {*}$legalize_args
 # -----------------------------------------------------------------------------
 # Memory clock buffers
 # -----------------------------------------------------------------------------
@@ -271,7 +280,7 @@ foreach inst [$block getInsts] {
   [$buffer findITerm Y] connect $leaf
   [input_of $buffer] connect $clock_net
 }
-detailed_placement
+detailed_placement {*}$legalize_args
 puts "CTS memory clock buffers: [dict size $memory_pins]"
 
 # Hardened partitions at the top
@@ -283,7 +292,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength $partitions]} {
   source $::env(FLOW_DIR)/5_cts_top.tcl
-  build_partition_trunk
+  build_top_trunks
 }
 
 proc memory_clock_pins {} {
@@ -306,7 +315,7 @@ proc memory_clock_pins {} {
 # tree builder finds no master for them (CTS-0118).
 set_wire_rc -clock -layer M5
 set_cts_config -skip_nets [lmap memory [dict keys $memory_pins] {[[[$block findInst $memory] findITerm [lindex [dict get $memory_pins $memory] 0]] getNet] getName}]
-clock_tree_synthesis \
+set cts_args [list \
   -buf_list                     [list $::env(CTS_LEAF_BUFFER) $::env(CTS_ROOT_BUFFER)] \
   -root_buf                     $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable \
@@ -314,10 +323,11 @@ clock_tree_synthesis \
   -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -dont_use_dummy_load \
-  -repair_clock_nets
+  -repair_clock_nets]
 if {[llength $partitions]} {
-  connect_partition_trunk
+  lappend cts_args -clk_nets [top_tree_nets]
 }
+clock_tree_synthesis {*}$cts_args
 
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again with the tree in place.
@@ -429,7 +439,7 @@ foreach net [expr {[llength $partitions] ? {} : $clock_nets}] {
 
 # The top's own steps: partition clocks and the AXI4-Lite clock's balance
 if {[llength $partitions]} {
-  balance_partitions
+  balance_core_branches
   balance_secondary_clocks
 }
 report_tree balanced
@@ -449,7 +459,7 @@ report_slack "setup repaired"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose
 report_slack "hold repaired"
 
-detailed_placement
+detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

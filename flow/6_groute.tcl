@@ -25,6 +25,16 @@ proc report_slack {label} {
 # Design and constraints
 # -----------------------------------------------------------------------------
 read_db $out_dir/5_cts.odb
+
+# At the top, cells that repair puts over a partition have to reach the
+# bands, up to 75 um away, beyond the legalizer's default reach.
+set legalize_args {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+    set legalize_args {-max_displacement {150 150}}
+    break
+  }
+}
 define_corners slow fast
 foreach lib $::env(LIBS_SLOW) {
   read_liberty -corner slow $lib
@@ -85,7 +95,7 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose
-  detailed_placement
+  detailed_placement {*}$legalize_args
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt
   estimate_parasitics -global_routing

@@ -44,12 +44,18 @@ if {![grt::have_routes]} {
   fail "the database holds no global routes"
 }
 
+# A level whose last violations do not converge stops after its given number
+# of passes instead of the router's 64, and the stage then fails on them.
 set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-$::env(ROUTE_TOP_LAYER)
-detailed_route \
+set route_args [list \
   -output_drc           $report_dir/7_droute_drc.rpt \
   -output_maze          $report_dir/7_droute_maze.log \
   -drc_report_iter_step 5 \
-  -verbose              1
+  -verbose              1]
+if {$::env(DROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
+}
+detailed_route {*}$route_args
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -7,14 +7,23 @@
 # -----------------------------------------------------------------------------
 # Partition origins sit on multiples of 1.728 um in x and 8.64 um in y, the
 # least common multiples of the site, row and track pitches, so that the
-# partitions' tracks and rows continue those of the top.
+# partitions' tracks and rows continue those of the top. Rows stop 2 um above
+# and below the partitions, and so do the top's M5 and M6 straps
+# (flow/3_pdn.tcl): the first detailed route had 92 lasting violations where
+# top straps ended 0.1 um from partition pins on the north and east edges.
+# The channels between partitions have no rows and carry wires only. With
+# rows there, commit registers of the return merge were placed in them, the
+# tree builder legalized their clock buffers into another channel 150 um
+# away (422 ps of clock slew), and placement strung the scan inputs through
+# them.
 set utilization_target 0.0
-set macro_halo         1.0
+set macro_halo         2.0
 set core_margin        1.08
 set x_grid             1.728
 set y_grid             8.64
 set channel            [snap_up 10.0 $x_grid]
 set side_margin        [snap_up 10.0 $x_grid]
+set macro_halo_x       [expr {$channel / 2.0 + 0.1}]
 set north_band         55.0
 set aspect_ratio       1.6
 
@@ -104,6 +113,9 @@ place_pin_row south M5 $drain_x [expr {$drain_x + $drain_width}] \
             s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr \
             s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp]
 
-# Clocks, resets and scan enter from the west beside the partition row.
-place_pin_row west M4 $partition_y [expr {$partition_y + $row_height_partitions}] \
+# Clocks, resets and scan enter from the west in the height of the north
+# band, along which they reach the partitions' pins on their north edges.
+# Beside the partition row, the scan inputs to the drain engine took 555 ps
+# of their 370 ps to cross it.
+place_pin_row west M4 [expr {$partition_y + $row_height_partitions + 2.0}] [expr {$die_height - $core_margin - 1.0}] \
   [ports_of scan_in core_rst_n axi_rst_n core_clk axi_clk scan_en scan_out]

@@ -40,7 +40,7 @@ cell_report = python3 flow/cell_report.py $(2) \
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: synth $(addprefix synth-,$(LEVELS))
-.PRECIOUS: $(BUILD_DIR)/%/1_yosys.v $(BUILD_DIR)/%/1_synth.v
+.PRECIOUS: $(BUILD_DIR)/%/1_yosys.v $(BUILD_DIR)/%/1_synth.v $(BUILD_DIR)/%/1_synth_scan.v
 
 synth: $(addprefix synth-,$(LEVELS))
 

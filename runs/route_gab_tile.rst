@@ -113,3 +113,62 @@ leave time for the landing, so the tile has no final database, GDS or views in t
 The tile's whole sign-off run, flat timing across both levels, the tile's scan shift simulation and
 its targets check were not run, because they need the final database. The M4 to M6 violations were
 not located. The tile's hold repair was not judged on global routes.
+
+7. Second pass
+==============
+
+The second pass changed three things before placement and the clock tree, from the findings of
+sections 3 and 5.
+
+- The top's M5 and M6 straps stop 2 um from the partitions' edges, and the tile's rows 2 um above
+  and below them, in place of 0.1 um. The 92 violations that the first pass's detailed routing did not
+  remove lie where a strap's end met the top's wires to partition pins: spacing to VDD on M6 beside
+  the drain engine's east pins (x = 425.1 to 425.3 um) and on M5 above the slices' north pins
+  (y = 217.8 um), taken from the router's report after its fifth pass.
+- Every branch of the clock tree starts from a trunk of BUFx12f buffers placed by the clock stage no
+  more than 60 um apart: one east along the north band, which feeds the partitions' pins and the north
+  registers, one down the west margin and east below the partition row for the south registers, and
+  one for ``axi_clk``. The tree builder is given only the nets at the trunks' ends and the clock
+  gates' outputs (``-clk_nets``). Each band has one buffer for its clock gates and one below it for
+  its ungated registers, so that every branch has an entry pin where the balance adds delay.
+- The balance brings every branch's mean arrival at SS to within 10 ps of the latest. A partition's
+  delay goes in front of its pin's buffer: a BUFx2 that drove the pin directly took 38 to 55 ps in
+  place of 17, and overshot the drain engine's branch by 55 ps in a trial.
+
+::
+
+   make build/gab_tile/6_groute.odb ROUTE_THREADS=8 \
+     -o build/gab_tile/4_place.odb -o build/gab_drain/views/gab_drain_fast.lib \
+     -o build/gab_slice/views/gab_slice_fast.lib
+
+Placement gave WNS +24.9 ps at 46.1% utilization. After the tree and its repair the stage reported
+WNS -45.2 ps and hold +22.3 ps at SS and +13.6 ps at FF, every branch within 10 ps of 600 ps at SS on
+placement estimates. Global routing found no overflow. A session of its own read the global routes
+of the tree stage's database, and the arrivals at SS there are given in the following table.
+
+=============================== ================ =================
+Branch                          Mean at SS       Spread at SS
+=============================== ================ =================
+Slices' pins plus their trees   622 to 626 ps    pins 416 to 421 ps
+Drain engine's pin plus tree    629 ps           n/a
+Crossbar port registers         625 ps           594 to 633 ps
+Return merge commit registers   703 ps           634 to 768 ps
+``axi_clk`` registers           631 ps           627 to 635 ps
+=============================== ================ =================
+
+The trunks kept their estimates. Two faults remained after the stage's two repair rounds (WNS
+-159.2 ps, hold +32.1 ps at SS and +15.0 ps at FF).
+
+- The scan inputs of the drain engine and of slice 3 missed setup by up to 159.2 ps. Their pins stood
+  on the west edge beside the partition row, and placement strung their buffers through the channels
+  between partitions, so that each wire crossed a partition on M7 and climbed down in the next channel.
+  Of the 370 ps that the drain engine's model leaves them, they took 555 ps.
+- Thirteen commit registers of the return merge reached 417 to 423 ps of clock slew against 320 ps.
+  Placement had put them in the channel between slices 1 and 2, and the tree builder legalized their
+  leaf buffers into the channel beside the drain engine, 150 um away.
+
+The pass was stopped at global routing. For the third pass the clock, reset and scan pins moved to
+the height of the north band on the west edge, and the channels lost their rows. Placement blockages
+over the channels were tried first: legalization could not move a repair buffer from a partition's
+middle to a band within its default reach of 27 um, and with a reach of 150 um the placement check
+failed on the end caps that the tap stage had already put in the channels' rows.

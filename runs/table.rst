@@ -187,3 +187,21 @@ area with taps, without macros. Each run's record names its commands and the too
      - 92
      - n/a
      - ``route_gab_tile.rst``, first pass without repair
+   * - gab_tile
+     - global route, second pass
+     - -159.2
+     - -397.8
+     - 15.0
+     - 0
+     - n/a
+     - n/a
+     - ``route_gab_tile.rst``, trunks in the bands, scan inputs 159 ps late
+   * - gab_tile
+     - placement, third pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route_gab_tile.rst``, channel blockages stopped legalization
