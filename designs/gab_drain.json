@@ -59,8 +59,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=overrun",
-      "+test=fp32",
-      "+test=drain_corner",
+      "+test=fp32,bucket_edges",
+      "+test=drain_corner,bucket_states",
       "+test=model_traces"
     ],
     "timescale": "1ns/1ps"

@@ -545,7 +545,9 @@ The top testbench is written from this specification and the interface document 
 flit and register response against the Python reference model's rules. Its twelve runs cover the
 sustained workload, random traffic, four ports on one word, the same-word rate, drain backpressure,
 AXI4-Lite accesses and errors, each reset alone, overruns, FP32 special values, the drain path's corner
-cases and the model checker's counterexamples. The slice and the crossbar have benches of their own
+cases and the model checker's counterexamples. Two more tests share runs with older ones: every
+bucket's range compares at their edges, and every bucket's counts and status through a drain,
+an overrun, a clear and a disable. The slice and the crossbar have benches of their own
 for the stage timing, the forwarding distances, the grant bound and the starving sequences.
 
 12.3 RTL freeze

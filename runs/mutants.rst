@@ -65,3 +65,33 @@ were worked through the RTL and not proved by a tool.
 
 One branch stays uncovered: the rounding carry into bit 28 in ``gab_fp32_add.sv``. It needs a sum of at
 least 2^28 - 8, while the largest sum of two aligned significands is 2^28 - 16, so no input reaches it.
+
+4. Drain engine
+===============
+
+The drain engine's whole sign-off run caught 15 of its 30 drawn mutants (50%, at least 85% wanted).
+Fourteen of the fifteen survivors sat in the scoreboard's range compares and borrow chain and in its
+pending, overrun and draining logic, which the tile bench did not drive to their edges. Two tests
+were added to the top bench, each sharing a run with an older test because the bench already had
+twelve runs. A run's tests after the first each start from a fresh reset of both clocks.
+
+- ``bucket_edges`` enables each of the 64 buckets alone for five pairs of bounds (alternating bits
+  both ways, the single words 0x200 and 0x1FF, and 0x000 to 0x3FF), sends one beat to every word
+  around each bound and to every word that first differs from it at each bit, and checks STATUS
+  against the count of those words inside the range, with ``drn_valid`` low in every cycle.
+- ``bucket_states`` takes each bucket in turn through one beat below its target, the start of a
+  drain (the first flit the same number of cycles after the last beat for every bucket), a beat
+  while draining (OVERRUN for this bucket alone), the end of the drain, a clear, four beats in one
+  cycle across the target and a disable, and checks STATUS exactly at each step.
+
+The runs are named ``test=fp32,bucket_edges`` and ``test=drain_corner,bucket_states``. Each new
+check was seen to fail on at least one mutant. The following command then caught 29 of 30.
+
+::
+
+   signoff run signoff/gab_drain.toml --only mutants --out build/signoff/mut_drain_2 -j 3
+
+The survivor, mutant 11, holds bucket 8's frozen flag at 0, so that its count never stops. It shows at
+the ports only after 131,073 notices past the target, about 33,000 cycles, and the ``overrun`` test
+checks the stop on bucket 12 alone. The drain engine's bench runs took 12.6 s together on a loaded
+machine, against about 5.9 s before.

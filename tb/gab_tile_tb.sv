@@ -255,6 +255,9 @@ module gab_tile_tb;
   bit          flit_held;
   logic [15:0] flit_held_header;
   logic [255:0] flit_held_data;
+  bit          flits_forbidden;
+  bit          drn_valid_before;
+  int unsigned drn_rise_edge;
 
   // ---------------------------------------------------------------------------
   // Reset tracking
@@ -959,6 +962,10 @@ module gab_tile_tb;
 
     // Drain output
     handshake = drn_valid && drn_ready;
+    if (drn_valid && !drn_valid_before) begin
+      drn_rise_edge = cycle;
+    end
+    drn_valid_before = drn_valid;
     if (core_judge && !(reset_edges >= RESET_ACT && (!core_rst_n || core_high_edges <= 3))) begin
       if (flit_held) begin
         if (!drn_valid) begin
@@ -966,6 +973,9 @@ module gab_tile_tb;
         end else if (drn_header !== flit_held_header || drn_data !== flit_held_data) begin
           fail($sformatf("flit changed while drn_ready was low: header 0x%04h became 0x%04h", flit_held_header, drn_header));
         end
+      end
+      if (flits_forbidden && drn_valid) begin
+        fail($sformatf("drn_valid high with header 0x%04h while no bucket has reached its target", drn_header));
       end
       if (handshake) begin
         check_flit(drn_header, drn_data);
@@ -2804,6 +2814,236 @@ module gab_tile_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Range compares of every bucket at their edges
+  // ---------------------------------------------------------------------------
+  // Bounds of the rounds: alternating bits both ways, one word on either side
+  // of the top bit, and zero and all ones. Each bucket takes every round
+  // alone, with a target that the round never reaches.
+  localparam int EDGE_ROUNDS             = 5;
+  localparam int EDGE_FIRST [EDGE_ROUNDS] = '{'h155, 'h0AA, 'h200, 'h1FF, 'h000};
+  localparam int EDGE_LAST [EDGE_ROUNDS]  = '{'h2AA, 'h355, 'h200, 'h1FF, 'h3FF};
+  // A beat is counted by then: grant by cycle 8 in P, commit notice and count
+  localparam int COUNT_SETTLE            = 24;
+
+  // Words whose address first differs from the bound at each bit, in both
+  // directions, with the lower bits kept, cleared or set, on every slice
+  function automatic void mark_edge_words(input int bound, ref bit chosen [WORDS]);
+    for (int offset = -4; offset <= 4; offset++) begin
+      if (bound + offset >= 0 && bound + offset < WORDS) begin
+        chosen[bound + offset] = 1'b1;
+      end
+    end
+    for (int i = 0; i < 10; i++) begin
+      int flipped;
+      int below;
+      flipped = bound ^ (1 << i);
+      below = (1 << i) - 1;
+      chosen[flipped] = 1'b1;
+      for (int n = 0; n < SLICES; n++) begin
+        chosen[(flipped & ~3) | n] = 1'b1;
+        chosen[(flipped & ~below & ~3) | n] = 1'b1;
+        chosen[((flipped | below) & ~3) | n] = 1'b1;
+      end
+    end
+  endfunction
+
+  task automatic edge_round(input int b, input int first, input int last);
+    bit chosen [WORDS];
+    int expected;
+    for (int w = 0; w < WORDS; w++) begin
+      chosen[w] = 1'b0;
+    end
+    mark_edge_words(first, chosen);
+    mark_edge_words(last, chosen);
+    configure(b, first, last, 255);
+    expected = 0;
+    for (int w = 0; w < WORDS; w++) begin
+      if (chosen[w]) begin
+        send_value(w % PORTS, w, FLAG_FREE);
+        if (w >= first && w <= last) begin
+          expected++;
+        end
+      end
+    end
+    wait_ports_idle(2000);
+    wait_core(COUNT_SETTLE);
+    read_expect(12'(16*b + 12), 32'(expected), 32'hFFFF_FFFF);
+    disable_bucket(b);
+  endtask
+
+  task automatic test_bucket_edges();
+    flits_forbidden = 1'b1;
+    for (int round = 0; round < EDGE_ROUNDS; round++) begin
+      for (int b = 0; b < BUCKETS; b++) begin
+        edge_round(b, EDGE_FIRST[round], EDGE_LAST[round]);
+      end
+    end
+    flits_forbidden = 1'b0;
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Count, drain and overrun states of every bucket
+  // ---------------------------------------------------------------------------
+  // The span is longer than the staging buffer, so a walk stalls while
+  // drn_ready is low and the bucket stays draining.
+  localparam int STATE_SPAN  = 160;
+  localparam int STATE_SPACE = WORDS - STATE_SPAN + 1;
+
+  int          drain_latency;
+
+  task automatic read_overrun_words(input logic [63:0] expected);
+    read_expect(12'h400, expected[31:0], 32'hFFFF_FFFF);
+    read_expect(12'h404, expected[63:32], 32'hFFFF_FFFF);
+  endtask
+
+  // Beats to four consecutive words offered in one cycle, so that their
+  // commit notices reach the drain engine together
+  task automatic send_group(input int first);
+    @(posedge core_clk);
+    for (int index = 0; index < PORTS; index++) begin
+      request_t request;
+      request = make_request(first + index, FLAG_MUST);
+      request.not_before = cycle + 3;
+      send((first + index) % PORTS, request);
+    end
+  endtask
+
+  task automatic state_round(input int b, input int first);
+    int          last;
+    int          latency;
+    logic [11:0] status;
+    logic [63:0] own;
+    last = first + STATE_SPAN - 1;
+    status = 12'(16*b + 12);
+    own = 64'd1 << b;
+
+    // Count one below the target, with no flit in any cycle
+    flits_forbidden = 1'b1;
+    configure(b, first, last, 1);
+    fill_range(first, last - 1, FLAG_MUST);
+    wait_ports_idle(1000);
+    wait_core(COUNT_SETTLE);
+    read_expect(status, 32'(STATE_SPAN - 1), 32'hFFFF_FFFF);
+    read_overrun_words(64'h0);
+    flits_forbidden = 1'b0;
+
+    // The last beat starts a drain that the receiver holds. Every bucket
+    // shows its first flit the same number of cycles after that beat.
+    drn_mode = DRN_LOW;
+    send_value(last % PORTS, last, FLAG_MUST);
+    wait_ports_idle(100);
+    wait_core(40);
+    latency = int'(drn_rise_edge) - int'(last_accept_edge[last % PORTS]);
+    if (!drn_valid || latency <= 0) begin
+      fail($sformatf("bucket %0d showed no flit within 40 cycles of the beat that reached its target", b));
+    end else if (drain_latency == 0) begin
+      drain_latency = latency;
+      $display("bucket states: first flit %0d cycles after the beat that reaches the target", latency);
+    end else if (latency != drain_latency) begin
+      fail($sformatf("bucket %0d showed its first flit %0d cycles after the beat that reached its target, bucket 0 after %0d",
+                     b, latency, drain_latency));
+    end
+    read_expect(status, 32'h4000_0000, 32'hFFFF_FFFF);
+
+    // One notice while draining, to a word not yet read
+    send_value(last % PORTS, last, FLAG_MUST);
+    wait_ports_idle(100);
+    wait_core(COUNT_SETTLE);
+    read_expect(status, 32'h6000_0001, 32'hFFFF_FFFF);
+    read_overrun_words(own);
+    drn_mode = DRN_HIGH;
+    wait_quiet(16, 2000);
+    read_expect(status, 32'h2000_0001, 32'hFFFF_FFFF);
+    write_expect((b < 32) ? 12'h400 : 12'h404, (b < 32) ? own[31:0] : own[63:32], OKAY);
+    read_expect(status, 32'h0000_0001, 32'hFFFF_FFFF);
+
+    // Four notices in one cycle carry the count from two below the target
+    // to two past it
+    flits_forbidden = 1'b1;
+    fill_range(first, last - 3, FLAG_MUST);
+    wait_ports_idle(1000);
+    wait_core(COUNT_SETTLE);
+    flits_forbidden = 1'b0;
+    drn_mode = DRN_LOW;
+    send_group(last - 3);
+    wait_ports_idle(100);
+    wait_core(40);
+    read_expect(status, 32'h6000_0002, 32'hFFFF_FFFF);
+    drn_mode = DRN_HIGH;
+    wait_quiet(16, 2000);
+    write_expect((b < 32) ? 12'h400 : 12'h404, (b < 32) ? own[31:0] : own[63:32], OKAY);
+
+    // A disabled bucket reads a zero counter
+    disable_bucket(b);
+    read_expect(status, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_bucket_states();
+    drn_mode = DRN_HIGH;
+    drain_latency = 0;
+    for (int b = 0; b < BUCKETS; b++) begin
+      state_round(b, (b * 11) % STATE_SPACE);
+    end
+    check_all_drained();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test list
+  // ---------------------------------------------------------------------------
+  string       test_list;
+  string       test_names [$];
+
+  function automatic void split_tests(input string list, ref string names [$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        names.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":      test_workload();
+      "random":        test_random(6000, 1'b1);
+      "one_word":      test_one_word();
+      "same_word":     test_same_word();
+      "drain":         test_drain();
+      "axi":           test_axi();
+      "core_reset":    test_core_reset();
+      "axi_reset":     test_axi_reset();
+      "overrun":       test_overrun();
+      "fp32":          test_fp32();
+      "drain_corner":  test_drain_corner();
+      "model_traces":  test_model_traces();
+      "bucket_edges":  test_bucket_edges();
+      "bucket_states": test_bucket_states();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Both domains are reset as at power-up, and the run's bench state is
+  // cleared, so the next test of the list starts as a run of its own.
+  task automatic restart();
+    wait_ports_idle(20000);
+    wait_quiet(64, 40000);
+    gen_mode = GEN_OFF;
+    drn_mode = DRN_HIGH;
+    raw_mode = 1'b0;
+    axi_slow_ready = 1'b0;
+    timing_check = 1'b1;
+    power_up();
+    for (int b = 0; b < BUCKETS; b++) begin
+      bucket_runs[b] = 0;
+    end
+    run_order.delete();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
   initial begin
@@ -2861,6 +3101,9 @@ module gab_tile_tb;
     hold_channel = 1'b0;
     axi_abort = 1'b0;
     quiet_edges = 0;
+    flits_forbidden = 1'b0;
+    drn_valid_before = 1'b0;
+    drn_rise_edge = 0;
     raw_mode = 1'b0;
     run_active = 1'b0;
     run_bucket = 0;
@@ -2924,22 +3167,19 @@ module gab_tile_tb;
       end
     end
 
+    // A run may name several tests, separated by commas. Each test after the
+    // first starts from a power-up reset of both domains.
+    test_list = test_name;
+    split_tests(test_list, test_names);
     power_up();
-    case (test_name)
-      "workload":     test_workload();
-      "random":       test_random(6000, 1'b1);
-      "one_word":     test_one_word();
-      "same_word":    test_same_word();
-      "drain":        test_drain();
-      "axi":          test_axi();
-      "core_reset":   test_core_reset();
-      "axi_reset":    test_axi_reset();
-      "overrun":      test_overrun();
-      "fp32":         test_fp32();
-      "drain_corner": test_drain_corner();
-      "model_traces": test_model_traces();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[index]) begin
+      test_name = test_names[index];
+      if (index > 0) begin
+        restart();
+      end
+      run_test(test_name);
+    end
+    test_name = test_list;
 
     wait_core(8);
     if (!failed) begin
