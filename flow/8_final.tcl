@@ -11,7 +11,7 @@ proc fail {message} {
   exit 1
 }
 
-read_db $out_dir/7_droute.odb
+read_db $out_dir/7_eco.odb
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------

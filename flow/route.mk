@@ -90,7 +90,7 @@ endef
 # -----------------------------------------------------------------------------
 .PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) final-$(level) views-$(level) handoff-$(level))
 .PHONY: handoff
-.PRECIOUS: $(BUILD_DIR)/%/5_cts.odb $(BUILD_DIR)/%/6_groute.odb $(BUILD_DIR)/%/7_droute.odb $(BUILD_DIR)/%/6_final.odb \
+.PRECIOUS: $(BUILD_DIR)/%/5_cts.odb $(BUILD_DIR)/%/6_groute.odb $(BUILD_DIR)/%/7_droute.odb $(BUILD_DIR)/%/7_eco.odb $(BUILD_DIR)/%/6_final.odb \
             $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.spef $(BUILD_DIR)/%/6_final.gds
 
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD_DIR)/$(level)/5_cts.odb))
@@ -107,7 +107,10 @@ $(BUILD_DIR)/%/6_groute.odb: $(BUILD_DIR)/%/5_cts.odb flow/6_groute.tcl
 $(BUILD_DIR)/%/7_droute.odb: $(BUILD_DIR)/%/6_groute.odb flow/7_droute.tcl
 	$(call route_stage,$*,7_droute)
 
-$(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.gds $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.spef: $(BUILD_DIR)/%/7_droute.odb flow/8_final.tcl
+$(BUILD_DIR)/%/7_eco.odb: $(BUILD_DIR)/%/7_droute.odb flow/7_eco.tcl
+	$(call route_stage,$*,7_eco)
+
+$(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.gds $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.spef: $(BUILD_DIR)/%/7_eco.odb flow/8_final.tcl
 	$(call route_stage,$*,8_final)
 
 # Each corner's view comes from a session of its own, because with several

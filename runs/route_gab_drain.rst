@@ -126,3 +126,40 @@ compares.
 The own checks on the same database passed: ``make targets-gab_drain`` (starting utilization 51.9%,
 57.0% at the end, SLVT 9.0% of 39,908 cells, IR as above) and ``make scan-sim-gab_drain`` (4 chains
 of 1,201 and 1,202 flops, 4,806 of 4,806 flops on chains, 258 s).
+
+7. ECO for the scan enable's slew
+=================================
+
+A new stage, ``flow/7_eco.tcl``, runs between detailed routing and the final stage. It extracts the
+routed database in a session of its own, reads the SPEF, and counts slew and capacitance violators at
+SS and FF with the scan enable free, since repair skips a net that case analysis holds constant. With
+none it copies the database unchanged. Otherwise it repairs them with a 10% margin, legalizes only new
+and resized cells, strips the wires of every touched net and routes again, and compares setup and
+hold before and after with the scan enable held, as the functional mode has it.
+
+::
+
+   make build/gab_drain/6_final.odb ROUTE_THREADS=4 -o build/gab_drain/7_droute.odb
+   make views-gab_drain ROUTE_THREADS=4 -o build/gab_drain/7_eco.odb -o build/gab_drain/7_droute.odb
+   signoff run signoff/gab_drain.toml --only electrical,timing --out build/signoff/eco_drain_1 -j 4
+
+The stage added 8 buffers, resized 1 cell and stripped 17 nets. Detailed routing nevertheless
+worked on far more than those nets: 665 violations after its first pass and four passes in 2 h 15
+min on four threads, for 8,864 s in all. The cause was not found. The figures of sign-off before and
+after are given in the following table.
+
+=============================== ================ ================
+Figure                          Before           After
+=============================== ================ ================
+Slew violators at SS, TT, FF    29, 23, 24       0, 0, 0
+Worst slew at SS                373 ps           288.5 ps
+Setup at SS, functional         +8.4 ps          +8.4 ps
+Hold at SS and FF, functional   +26.3, +9.6 ps   +24.8, +3.5 ps
+=============================== ================ ================
+
+Hold at FF fell to +3.5 ps on a scan path (``u_scoreboard.increment[20]`` to the SI pin of
+``g_bucket[51].first_value[9]``) where neighbouring nets were rerouted, which is less than the 4 to
+6 ps by which flat timing at the top has been seen to read worse than the block alone. On a copy of
+its own output the stage found no violator and wrote a database with the same checksum as its input.
+Its hold repair round, which runs only when a hold slack falls below zero and below its earlier
+value, has not run yet.

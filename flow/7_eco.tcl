@@ -1,0 +1,368 @@
+# -----------------------------------------------------------------------------
+# 7_eco.tcl : electrical repair on the routed database
+# -----------------------------------------------------------------------------
+set level      $::env(LEVEL)
+set out_dir    $::env(LEVEL_DIR)
+set report_dir $out_dir/reports
+set_thread_count $::env(ROUTE_THREADS)
+file delete -force $out_dir/7_eco.odb
+
+proc fail {message} {
+  global out_dir
+  puts "ECO-ERROR $message"
+  if {[file exists $out_dir/7_eco.odb]} {
+    file rename -force $out_dir/7_eco.odb $out_dir/7_eco_failed.odb
+  }
+  exit 1
+}
+
+# -----------------------------------------------------------------------------
+# Design and constraints
+# -----------------------------------------------------------------------------
+read_db $out_dir/7_droute.odb
+set block [ord::get_db_block]
+define_corners slow fast
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
+
+proc read_constraints {} {
+  utl::teeStringBegin
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING STA-[0-9]+\].*} $messages line]} {
+    fail "constraint warning: $line"
+  }
+}
+
+# Scan enable is left free, because repair skips a net that case analysis
+# holds constant, and the functional constraints do so.
+set ::scan_en_free     1
+set ::clock_tree_built 1
+read_constraints
+
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+foreach cell $::env(HOLD_DELAY_CELLS) {
+  unset_dont_use [get_lib_cells */$cell]
+}
+set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-$::env(ROUTE_TOP_LAYER)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# Extraction rewrites the wires that it measures, so it runs in a session of
+# its own on a written database, and this session reads its SPEF. Each corner
+# reads its own copy, and the constraints' output loads are timed right only
+# when the parasitics are read after them.
+proc read_parasitics {odb spef} {
+  global out_dir
+  set script "read_db $odb\nextract_parasitics -ext_model_file $::env(RCX_RULES)\nwrite_spef $spef\n"
+  file delete -force $spef
+  if {[catch {
+    exec $::env(OPENROAD) -no_init -no_splash -exit << $script > $out_dir/logs/7_eco_extract.log 2>@1
+  } message]} {
+    fail "extraction of $odb failed: $message"
+  }
+  if {![file exists $spef]} {
+    fail "extraction of $odb wrote no $spef"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+# Slew and capacitance violators at each corner, counted from the timer's own
+# report, which must agree with its totals.
+proc electrical {tag} {
+  global report_dir
+  set figures {}
+  foreach corner {slow fast} {
+    set path $report_dir/7_eco_electrical_${tag}_$corner.rpt
+    report_check_types -scenes $corner -max_slew -max_capacitance -violators > $path
+    set file [open $path a]
+    puts $file "worst slew"
+    close $file
+    report_check_types -scenes $corner -max_slew >> $path
+
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set marker [string first "worst slew\n" $text]
+    set check  ""
+    set counts {max_slew 0 max_capacitance 0}
+    foreach line [split [string range $text 0 $marker-1] "\n"] {
+      if {$line in {"max slew" "max capacitance"}} {
+        set check [string map {" " _} $line]
+      } elseif {[string match *(VIOLATED) $line]} {
+        dict incr counts $check
+      }
+    }
+    set worst ""
+    foreach line [split [string range $text $marker end] "\n"] {
+      if {[llength $line] >= 4 && [string is double -strict [lindex $line 2]]} {
+        set worst $line
+      }
+    }
+    if {$worst eq ""} {
+      fail "no worst slew found at $corner in $tag"
+    }
+    dict set figures ${corner}_slew     [dict get $counts max_slew]
+    dict set figures ${corner}_cap      [dict get $counts max_capacitance]
+    dict set figures ${corner}_worst    [lindex $worst 0]
+    dict set figures ${corner}_worst_ps [lindex $worst 2]
+  }
+  set pins [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set counted [expr {[dict get $figures slow_slew] + [dict get $figures slow_cap] \
+    + [dict get $figures fast_slew] + [dict get $figures fast_cap]}]
+  if {($pins == 0) != ($counted == 0)} {
+    fail "$pins pins break a slew or capacitance limit, but the reports of $tag list $counted"
+  }
+  dict set figures pins $pins
+  puts [format "ECO %-8s slew violators SS %4d  FF %4d  capacitance SS %4d  FF %4d  worst slew SS %6.1f ps at %s" \
+    $tag {*}[lmap key {slow_slew fast_slew slow_cap fast_cap slow_worst_ps slow_worst} {dict get $figures $key}]]
+  return $figures
+}
+
+# Setup and hold are taken as sign-off's functional mode sees them, with scan
+# enable held, which needs the parasitics read again after the constraints.
+proc timing {tag spef} {
+  set figures {}
+  set ::scan_en_free 0
+  read_constraints
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  foreach corner {slow fast} {
+    dict set figures setup_$corner [worst_slack -corner $corner -max]
+    dict set figures hold_$corner  [worst_slack -corner $corner -min]
+  }
+  foreach {key value} $figures {
+    if {![string is double -strict $value]} {
+      fail "no $key slack in $tag"
+    }
+  }
+  puts [format "ECO %-8s setup SS %7.1f  FF %7.1f ps  hold SS %7.1f  FF %7.1f ps" \
+    $tag {*}[lmap key {setup_slow setup_fast hold_slow hold_fast} {dict get $figures $key}]]
+  return $figures
+}
+
+proc write_report {status} {
+  global report_dir level rounds
+  set report [open $report_dir/7_eco.txt w]
+  puts $report "# Generated by flow/7_eco.tcl: violators and slack in ps, before and after the ECO"
+  puts $report "level $level"
+  puts $report "status $status"
+  puts $report "rounds $rounds"
+  foreach tag [dict keys $::figures] {
+    dict for {key value} [dict get $::figures $tag] {
+      puts $report [format "%-8s %-18s %s" $tag $key [expr {[string is double -strict $value] && ![string is integer $value] ? [format %.1f $value] : $value}]]
+    }
+  }
+  close $report
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# -----------------------------------------------------------------------------
+# Routed database before the ECO
+# -----------------------------------------------------------------------------
+set rounds  0
+set figures {}
+set spef    $out_dir/7_eco.spef
+read_parasitics $out_dir/7_droute.odb $spef
+dict set figures before [dict merge [electrical before] [timing before $spef]]
+
+if {[dict get $figures before pins] == 0} {
+  # A copy keeps the input's time, which would leave make's target out of date
+  file copy -force $out_dir/7_droute.odb $out_dir/7_eco.odb
+  file mtime $out_dir/7_eco.odb [clock seconds]
+  write_report unchanged
+  puts "ECO no slew or capacitance violators, database unchanged"
+  exit 0
+}
+
+# Repair needs scan enable free again. Taking the case analysis off does not
+# bring back every timing check of the free state, so slack is measured only
+# with scan enable held.
+set ::scan_en_free 1
+unset_case_analysis [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Incremental placement and routing
+# -----------------------------------------------------------------------------
+# Only new and resized cells move: the others are locked while the placement
+# is legalized. Each net whose pins changed or moved loses its wires and gets
+# new global and detailed routes. The router also reroutes neighbours where
+# it needs their tracks.
+proc route_changes {masters connections} {
+  global block out_dir report_dir
+  set changed {}
+  set added   0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      dict set changed $name $inst
+      incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set changed $name $inst
+    }
+  }
+  set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+  puts "ECO cells added $added, resized [expr {[dict size $changed] - $added}], removed $removed"
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name inst} $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO nets rerouted [dict size $touched]"
+
+  global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+  detailed_route \
+    -output_drc           $report_dir/7_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose              1
+  set violations [detailed_route_num_drvs]
+  puts "ECO routing violations $violations"
+  if {$violations > 0} {
+    write_db $out_dir/7_eco.odb
+    fail "$violations routing violations remain, see $report_dir/7_eco_drc.rpt"
+  }
+  if {![design_is_routed]} {
+    fail "some nets are not routed"
+  }
+  set antennas [check_antennas -report_file $report_dir/7_eco_antennas.rpt]
+  if {$antennas > 0} {
+    fail "$antennas nets break the antenna rules"
+  }
+}
+
+proc snapshot {} {
+  global block
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set connections {}
+  foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
+  }
+  return [list $masters $connections]
+}
+
+# -----------------------------------------------------------------------------
+# Electrical repair
+# -----------------------------------------------------------------------------
+# New nets are estimated until they are routed, so repair keeps a margin
+# below the limits.
+lassign [snapshot] masters connections
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+route_changes $masters $connections
+incr rounds
+
+write_db $out_dir/7_eco.odb
+read_parasitics $out_dir/7_eco.odb $spef
+dict set figures after [dict merge [electrical after] [timing after $spef]]
+
+# -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+# Rerouted neighbours can lose a few ps of hold. A new miss is repaired in
+# the functional mode and the changes are routed again.
+set hold_keys {hold_slow hold_fast}
+set new_miss 0
+foreach key $hold_keys {
+  if {[dict get $figures after $key] < 0 && [dict get $figures after $key] < [dict get $figures before $key]} {
+    set new_miss 1
+  }
+}
+if {$new_miss} {
+  lassign [snapshot] masters connections
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose
+  route_changes $masters $connections
+  incr rounds
+
+  write_db $out_dir/7_eco.odb
+  read_parasitics $out_dir/7_eco.odb $spef
+  dict set figures after [dict merge [electrical after] [timing after $spef]]
+}
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $report_dir/7_eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $report_dir/7_eco_hold.rpt
+report_design_area
+
+set misses {}
+if {[dict get $figures after pins] > 0} {
+  lappend misses "[dict get $figures after pins] pins still break a slew or capacitance limit"
+}
+foreach key [concat setup_slow setup_fast $hold_keys] {
+  set slack [dict get $figures after $key]
+  if {$slack < 0 && $slack < [dict get $figures before $key]} {
+    lappend misses [format "%s slack %.1f ps, %.1f ps before" $key $slack [dict get $figures before $key]]
+  }
+}
+write_report [expr {[llength $misses] ? "failed" : "repaired"}]
+if {[llength $misses]} {
+  fail [join $misses "; "]
+}
