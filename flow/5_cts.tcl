@@ -329,6 +329,16 @@ if {[llength $partitions]} {
 }
 clock_tree_synthesis {*}$cts_args
 
+# At the top, leaf buffers can land far from their registers once legalized:
+# thirteen commit registers had 404 ps of clock slew at global route, from a
+# leaf buffer 150 um away on M2 and M3. Long clock wires get repeaters once
+# the tree's buffers are legal.
+if {[llength $partitions]} {
+  detailed_placement {*}$legalize_args
+  repair_clock_nets -max_wire_length 60
+  detailed_placement {*}$legalize_args
+}
+
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again with the tree in place.
 set ::clock_tree_built 1

@@ -102,6 +102,18 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   set figures [report_slack "repair round $round"]
 }
 
+# Timing repair can leave new slew misses behind, which an ECO after detailed
+# routing would cost a whole new route to mend.
+if {$::env(GRT_REPAIR_ROUNDS) > 0 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  global_route -start_incremental
+  repair_design
+  detailed_placement {*}$legalize_args
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  set figures [report_slack "electrical repair"]
+}
+
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------

@@ -163,3 +163,26 @@ Hold at FF fell to +3.5 ps on a scan path (``u_scoreboard.increment[20]`` to the
 its own output the stage found no violator and wrote a database with the same checksum as its input.
 Its hold repair round, which runs only when a hold slack falls below zero and below its earlier
 value, has not run yet.
+
+8. Whole sign-off after the ECO
+===============================
+
+The whole sign-off run was repeated on the ECO's final database and views, with the top bench of
+commit ec8bc20 (assertions held off until the first reset, and the scoreboard's edge and state
+tests).
+
+::
+
+   signoff run signoff/gab_drain.toml --out build/signoff/full_gab_drain -j 4 --record
+
+::
+
+   PASS  electrical   13 of 13 items passed, 653 s
+   PASS  slack        36 of 36 items passed, 656 s
+   PASS  gatesim      24 of 24 items passed, 1412 s
+   PASS  drc          3 of 3 items passed, 1487 s
+   PASS  mutants      2 of 2 items passed, 1548 s
+   SIGNOFF PASS gab_drain: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +8.4 ps at SS and hold +3.5 ps at FF (+24.8 ps at SS), in both modes. IR drop is 0.24%
+(1.67 mV), power 14.4 mW. The figures are in ``runs/signoff.csv``.

@@ -172,3 +172,32 @@ the height of the north band on the west edge, and the channels lost their rows.
 over the channels were tried first: legalization could not move a repair buffer from a partition's
 middle to a band within its default reach of 27 um, and with a reach of 150 um the placement check
 failed on the end caps that the tap stage had already put in the channels' rows.
+
+8. Third pass
+=============
+
+The third pass moved the clock, reset and scan pins to the height of the north band on the west
+edge, and cut the tile's rows across the channels (a tap halo of 5.284 um on either side), so that
+the channels carry wires only. Placement gave WNS +28.5 ps at 46.0% utilization, with the scan
+inputs to the drain engine at +129.4 ps. The clock stage found the same fault in a new place: the
+tree builder drove the south band's ungated registers with no cluster buffers and an average sink
+wire of 103 um, and thirteen commit registers still had 400 to 404 ps of clock slew at global route.
+The stage therefore now runs ``repair_clock_nets -max_wire_length 60`` at the top once the tree's
+buffers are legal, which added ten clock buffers. The figures of the stages are given in the
+following table.
+
+=============================== ========== ========== ========== ==========
+Step                            WNS (ps)   TNS (ps)   Hold SS    Hold FF
+=============================== ========== ========== ========== ==========
+Placed                          28.5       0.0        n/a        n/a
+Tree built and balanced         -11.0      -13.7      -78.2      -47.7
+Tree repaired and legalized     16.3       0.0        27.7       13.9
+Global route                    -19.6      -45.7      8.9        -32.9
+Repair round 1                  0.3        0.0        24.7       10.4
+Repair round 2                  5.1        0.0        24.7       14.6
+=============================== ========== ========== ========== ==========
+
+On placement estimates the top registers' mean arrival was 558.3 ps at SS, with 85.4 ps between the
+earliest and latest of them, and the partitions' pins 298 to 359 ps. Global routing found no
+overflow. Five data pins were left at 323 to 345 ps of slew after the repair rounds, so the stage
+now repairs slew once more after them.
