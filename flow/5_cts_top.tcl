@@ -285,12 +285,14 @@ proc partition_register_arrival {inst pin master} {
 
 # Chain of delay buffers in front of a set of clock pins on one net. The
 # pins are STA objects, since names with brackets do not match as patterns.
+# Buffers and nets take different names, since a netlist reader refuses a
+# cell and a wire of the same name.
 proc delay_clock_at {pins label count} {
   global delay_buffers
   for {set index 0} {$index < $count} {incr index} {
     incr delay_buffers
     insert_buffer -load_pins $pins -buffer_cell $::env(CTS_DELAY_BUFFER) \
-      -buffer_name ${label}_delay_$delay_buffers -net_name ${label}_delay_$delay_buffers
+      -buffer_name ${label}_delay_$delay_buffers -net_name ${label}_delay_net_$delay_buffers
     set buffer [net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
     set pins   [get_pins "[$buffer getName]/[[[input_of $buffer] getMTerm] getName]"]
   }

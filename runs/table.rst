@@ -205,3 +205,21 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - n/a
      - ``route_gab_tile.rst``, channel blockages stopped legalization
+   * - gab_tile
+     - global route, third pass
+     - 5.1
+     - 0.0
+     - 14.6
+     - 0
+     - n/a
+     - n/a
+     - ``route_gab_tile.rst``, trunks, pins in the north band, rowless channels
+   * - gab_tile
+     - detailed route and final, third pass
+     - -0.5
+     - -0.5
+     - -37.0
+     - 0
+     - 0
+     - n/a
+     - ``route_gab_tile.rst``, ECO failed (103 slew violators), final from the detailed route

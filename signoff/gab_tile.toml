@@ -49,6 +49,17 @@ model = ["rtl/gab_pkg.sv", "rtl/gab_clock_gate.sv", "rtl/gab_stage_ram_64x256.sv
 lib  = { slow = "build/gab_drain/views/gab_drain_slow.lib", typical = "build/gab_drain/views/gab_drain_typical.lib", fast = "build/gab_drain/views/gab_drain_fast.lib" }
 report = "build/signoff/full_gab_drain/report.json"
 
+# AXI4-Lite ports that the register map leaves unused
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (2'b00) or SLVERR (2'b10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words on word addresses, so the two byte-offset bits select nothing"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

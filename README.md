@@ -13,30 +13,33 @@ partitions of the top level `gab_tile`.
 
 RTL freeze: the RTL of commit 1d29912 is frozen. Later RTL changes need a reason from a report, a
 review or a failing test. Every figure below comes from that RTL, by the run that its source names.
-The design is not signed off. `gab_slice` gives
-SIGNOFF PASS. `gab_drain` is routed and its whole run fails on three items. `gab_tile` has a clock
-tree and global routes but no final database and no whole run. `signoff/pending` lists every open
-item with its figure.
+The design is not signed off. `gab_slice` and `gab_drain` each give SIGNOFF PASS. `gab_tile` is
+routed to GDS and its whole sign-off run fails on the items that `signoff/pending` lists with their
+figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, extracted | 0 ps | slice +33.2 ps, drain +8.4 ps, tile not routed (-309.4 ps at global route) | sign-off runs, `runs/route_*.rst` |
-| Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +9.6 ps, tile not routed (-246.1 ps at global route) | sign-off runs, `runs/route_*.rst` |
+| Setup at SS, extracted | 0 ps | slice +33.2 ps, drain +8.4 ps, tile -0.1 ps | sign-off runs, `runs/route_*.rst` |
+| Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +3.5 ps, tile -37.7 ps at FF (AXI4-Lite to bridge crossing) | sign-off runs, `runs/route_*.rst` |
 | Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.02 FP32 per cycle (ratio 1.0006) | top bench, `workload` |
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | `runs/synth_first.rst` |
 | Drain engine cells | about 18,000, ceiling 36,000 | 31,921 synthesized | `runs/synth_first.rst` |
-| Top-level cells | about 12,000, ceiling 24,000 | 7,984 synthesized, plus 6,794 hold buffers after the tree | `runs/route_gab_tile.rst` |
+| Top-level cells | about 12,000, ceiling 24,000 | 7,984 synthesized | `runs/route_gab_tile.rst` |
 | SLVT share | at most 32% per level | slice 0.3%, drain 9.0% routed | `make targets` |
 | Starting utilization | slice 54%, drain 52% | slice 54.2%, drain 51.9% | `make targets` |
 | Outline | about 1.6:1 | 435.456 x 272.160 um (1.60:1) | `doc/spec.rst` section 9.3 |
-| Plain channels | at most 12 um | 10.368 um | `runs/place_gab_tile.rst` |
-| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68%/0.69%, drain 0.22%/0.24% (VDD/VSS), tile not run | sign-off runs |
+| Plain channels | at most 12 um | 10.368 um, without rows | `runs/route_gab_tile.rst` |
+| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68%/0.69%, drain 0.24% | sign-off runs |
 | Line and branch coverage | 90% each | 100% and 99.7% | `runs/mutants.rst` |
 | Mutants, tile bench | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, 3 survivors argued | `runs/mutants.rst` |
-| Mutants, drain engine | 85% | 15 of 30 (50%) | `runs/route_gab_drain.rst` |
+| Mutants, drain engine | 85% | 29 of 30 (96.7%) | `runs/mutants.rst` section 4 |
+| Scan chains, routed netlists | every flop on a chain | slice 4 chains, drain 4,806 flops, tile 24 chains and 11,720 flops | `make scan-sim` |
 
-Every timing figure rests on the memories' typical-only Liberty views and is an estimate.
+Every timing figure rests on the memories' typical-only Liberty views and is an estimate. The slice's
+figures come from its whole run on commit 1d29912, the drain engine's from its whole run on commit
+ec8bc20 after the ECO of `runs/route_gab_drain.rst` section 7, and the tile's from its final stage
+and whole run of `runs/route_gab_tile.rst` sections 9 and 10.
 
 ## Layout of the repository
 
