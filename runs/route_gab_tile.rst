@@ -243,3 +243,59 @@ The 49 hold misses at FF are the crossing from the AXI4-Lite slave's request reg
 ``u_axi_bridge.reg_addr[5]`` at -37.0 ps, read in a session of its own from the ECO's extraction. The
 repair at global route had left them met (+14.6 ps at FF), so the extracted wires of the south band's
 trees differ from their global routes there.
+
+10. Net names and the whole sign-off run
+========================================
+
+The first whole sign-off run on this database stopped in its netlist checks: Yosys refused the final
+netlist, in which 114 delay buffers of the clock stage shared their names with their output nets
+(``axi_clk_delay_1125047`` among them). The clock stage now names the nets apart. The routed database
+was given new net names by a script, and the final stage was run again on it.
+
+::
+
+   openroad -no_init -no_splash -exit eco/gab_tile_rename_delay_nets.tcl
+   make -W build/gab_tile/7_eco.odb build/gab_tile/6_final.odb ROUTE_THREADS=10 -o build/gab_tile/7_droute.odb
+
+::
+
+   ECO renamed 114 nets
+   FINAL extracted WNS    -0.1 ps  TNS      -0.1 ps  hold SS    -2.9 ps  FF   -37.7 ps
+   FINAL clock core_clk slow: insertion  559.1 ps  skew 131.7 ps over 1563 registers
+   FINAL clock core_clk fast: insertion  340.7 ps  skew 108.8 ps over 1563 registers
+
+The slack differs by up to 1.3 ps from that of section 9 on the same wires. The cause was not looked
+into.
+
+11. Flat timing and scan shift
+==============================
+
+Flat timing read the tile's final netlist and SPEF with each partition's netlist and SPEF at its
+instance path, at SS and FF in both modes, and timed each partition alone for reference.
+
+::
+
+   make -j 4 flat-timing FLAT_THREADS=2 -o ...   (the final databases of all levels given as old)
+
+::
+
+   Mode    Setup SS     TNS SS  Hold SS  Hold FF  Setup FF
+   func         6.6        0.0     -2.9    -37.7     150.8
+   shift     4740.2        0.0     -2.9    -37.7    4850.8
+   FLAT-FAIL build/flat/func_ff/flat.log: hold slack -37.7 ps in group all, 54 failing endpoints, TNS -1260.6 ps
+   FLAT-FAIL build/flat/func_ff/flat.log: hold slack -7.3 ps in group u_slice0_to_top, 1 failing endpoints, TNS -7.3 ps
+   FLAT-FAIL build/flat/func_ff/flat.log: hold slack -3.0 ps in group drain_to_top, 5 failing endpoints, TNS -9.7 ps
+   FLAT FAIL: 12 sessions, 8 problems
+
+Setup holds everywhere, with +46.5 ps inside the slices and +8.4 ps inside the drain engine, as when
+they are timed alone. Hold fails at FF on the AXI4-Lite crossing (54 endpoints in all), on one path
+from slice 0 to the top (-7.3 ps) and on five from the drain engine to the top (-3.0 ps), and at SS on
+four endpoints (-2.9 ps). The top registers' clock spans 543.4 to 675.1 ps at SS against 510 to
+586 ps inside the partitions.
+
+The scan shift simulation of the tile's routed netlist with both partitions' netlists passed.
+
+::
+
+   make scan-sim-gab_tile -o ...
+   SCAN PASS gab_tile: 24 of 24 chains, 11720 of 11720 flops on chains, 505 s

@@ -216,9 +216,9 @@ area with taps, without macros. Each run's record names its commands and the too
      - ``route_gab_tile.rst``, trunks, pins in the north band, rowless channels
    * - gab_tile
      - detailed route and final, third pass
-     - -0.5
-     - -0.5
-     - -37.0
+     - -0.1
+     - -0.1
+     - -37.7
      - 0
      - 0
      - n/a

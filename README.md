@@ -83,14 +83,16 @@ every routed netlist (`make scan-sim`), each with its broken cases. It takes hou
 ## Status
 
 Closed: the RTL at full size and frozen, the benches, the reference model, the Murphi models, the
-flow from synthesis to GDS and views for both partitions, and the slice's sign-off. The own checks are
-written: the targets check, the scan shift simulation and the four-state reset check fail on their
-broken cases, and the flat timing failed on a missing SPEF and on a shortened period, with its third
-broken case stopped unfinished. The targets check and the scan shift simulation pass on the routed
-slice and drain engine, and the flat timing ran on the slice alone (setup +33.2 ps, hold +10.9 ps at
-FF).
+flow from synthesis to GDS and views for every level, and the sign-off of the slice and of the drain
+engine (SIGNOFF PASS each). The own checks are written and each fails on its broken cases: the
+targets check, the scan shift simulation, the four-state reset check and the flat timing (two of
+its three broken cases ran; the third, a missing slice SPEF on the tile, was stopped unfinished in
+an earlier run). The scan shift simulation passes on all three routed netlists. An ECO stage after
+detailed routing cleared the drain engine's scan enable slew.
 
-Open: the tile's clock tree, whose register tree came out 390 ps later on global routes than on
-placement estimates (`runs/route_gab_tile.rst`), and with it the tile's routing, GDS, whole sign-off
-run, flat timing and scan shift simulation. The drain engine's `scan_en` slew, its gate-level runs
-(stopped by a slice assertion before reset) and its mutants. Each stands in `signoff/pending`.
+Open, each with its figure in `signoff/pending`: the tile's timing and slew. Flat timing across
+both levels at SS and FF gives setup +6.6 ps, and hold -2.9 ps at SS and -37.7 ps at FF, the worst
+on the crossing from the AXI4-Lite slave's request registers to the bridge, with -7.3 ps from slice 0
+and -3.0 ps from the drain engine to the top at FF (`build/flat/summary.txt`, `make flat-timing`).
+Extraction finds 103 slew violators at SS on crossbar outputs into the slices, which the ECO stage
+did not clear (`runs/route_gab_tile.rst` sections 9 and 10).
