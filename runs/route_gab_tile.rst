@@ -299,3 +299,36 @@ The scan shift simulation of the tile's routed netlist with both partitions' net
 
    make scan-sim-gab_tile -o ...
    SCAN PASS gab_tile: 24 of 24 chains, 11720 of 11720 flops on chains, 505 s
+
+12. Whole sign-off run, stopped unfinished
+==========================================
+
+The tile's whole sign-off run started on the final database of section 10.
+
+::
+
+   signoff run signoff/gab_tile.toml --out build/signoff/full_gab_tile -j 8 --record
+
+It had given the following results after 4,080 s, when it was stopped unfinished to leave time for
+the landing. Timing (slack, clocks, constraints, exceptions), routing, macros, IR drop, DRC, antennas
+and the goals had not reported yet, so the tile has no verdict and no figures in ``runs/signoff.csv``.
+
+::
+
+   FAIL  structure    4 of 6 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 88 s
+   PASS  gatesim      24 of 24 items passed, 315 s
+   PASS  mutants      2 of 2 items passed, 1164 s
+   PASS  lvs          7 of 7 items passed, 2241 s
+   PASS  crossings    2 of 2 items passed, 3092 s
+   PASS  power        4 of 4 items passed, 3496 s
+   PASS  parasitics   3 of 3 items passed, 3641 s
+   FAIL  electrical   7 of 13 items passed, 3641 s
+           fail slew/func/SS: 103 pins over; worst _12293_/Y 0.4426 ns (at most 0.32), _10197_/Y 0.4299 ns (at most 0.32)
+   PASS  corners      11 of 11 items passed, 3641 s
+   PASS  grid         7 of 7 items passed, 4080 s
+
+Lock, rebuilt, size, design, RTL, bench, coverage and placement passed as well. The structure check
+failed on two constant response bits and four unread address bits of the AXI4-Lite port, which the
+register map leaves unused. They are now listed under ``[[allow]]`` in ``signoff/gab_tile.toml``, and
+the check passes alone with them (``--only structure --out build/signoff/structure_tile_s3``, 7 of 7).

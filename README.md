@@ -14,8 +14,9 @@ partitions of the top level `gab_tile`.
 RTL freeze: the RTL of commit 1d29912 is frozen. Later RTL changes need a reason from a report, a
 review or a failing test. Every figure below comes from that RTL, by the run that its source names.
 The design is not signed off. `gab_slice` and `gab_drain` each give SIGNOFF PASS. `gab_tile` is
-routed to GDS and its whole sign-off run fails on the items that `signoff/pending` lists with their
-figures.
+routed to GDS. Its whole sign-off run was stopped unfinished before DRC, IR drop and slack reported;
+of the checks that did report, electrical (slew) failed, and structure failed on unused AXI4-Lite
+bits that are now allowed. `signoff/pending` lists every open item with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -90,7 +91,8 @@ its three broken cases ran; the third, a missing slice SPEF on the tile, was sto
 an earlier run). The scan shift simulation passes on all three routed netlists. An ECO stage after
 detailed routing cleared the drain engine's scan enable slew.
 
-Open, each with its figure in `signoff/pending`: the tile's timing and slew. Flat timing across
+Open, each with its figure in `signoff/pending`: the tile's whole sign-off run, which was stopped
+unfinished (`runs/route_gab_tile.rst` section 12), its targets check, and the tile's timing and slew. Flat timing across
 both levels at SS and FF gives setup +6.6 ps, and hold -2.9 ps at SS and -37.7 ps at FF, the worst
 on the crossing from the AXI4-Lite slave's request registers to the bridge, with -7.3 ps from slice 0
 and -3.0 ps from the drain engine to the top at FF (`build/flat/summary.txt`, `make flat-timing`).
