@@ -309,9 +309,9 @@ The tile's whole sign-off run started on the final database of section 10.
 
    signoff run signoff/gab_tile.toml --out build/signoff/full_gab_tile -j 8 --record
 
-It had given the following results after 4,080 s, when it was stopped unfinished to leave time for
-the landing. Timing (slack, clocks, constraints, exceptions), routing, macros, IR drop, DRC, antennas
-and the goals had not reported yet, so the tile has no verdict and no figures in ``runs/signoff.csv``.
+It had given the following results after 4,922 s, when it was stopped unfinished to leave time for
+the landing. Slack, routing, macros, IR drop, DRC, antennas and the goals had not reported yet, so
+the tile has no verdict and no figures in ``runs/signoff.csv``.
 
 ::
 
@@ -327,8 +327,15 @@ and the goals had not reported yet, so the tile has no verdict and no figures in
            fail slew/func/SS: 103 pins over; worst _12293_/Y 0.4426 ns (at most 0.32), _10197_/Y 0.4299 ns (at most 0.32)
    PASS  corners      11 of 11 items passed, 3641 s
    PASS  grid         7 of 7 items passed, 4080 s
+   PASS  exceptions   3 of 3 items passed, 4919 s
+   FAIL  clocks       13 of 16 items passed, 4920 s
+           fail port_skew/func/SS/core_clk: 0.084817 ns (at most 0.0625), u_merge.cmt_addr[13]_reg/CLK at 0.644, mean 0.5591; 1 of 1127 port registers over
+   PASS  constrained  19 of 19 items passed, 4920 s
+   PASS  sdc          21 of 21 items passed, 4922 s
 
-Lock, rebuilt, size, design, RTL, bench, coverage and placement passed as well. The structure check
+Lock, rebuilt, size, design, RTL, bench, coverage and placement passed as well. The clock check
+failed at every corner on one commit register of the return merge, whose clock arrives 84.8 ps after
+the mean at SS against 62.5 ps allowed, on the south band's tree. The structure check
 failed on two constant response bits and four unread address bits of the AXI4-Lite port, which the
 register map leaves unused. They are now listed under ``[[allow]]`` in ``signoff/gab_tile.toml``, and
 the check passes alone with them (``--only structure --out build/signoff/structure_tile_s3``, 7 of 7).

@@ -15,7 +15,7 @@ RTL freeze: the RTL of commit 1d29912 is frozen. Later RTL changes need a reason
 review or a failing test. Every figure below comes from that RTL, by the run that its source names.
 The design is not signed off. `gab_slice` and `gab_drain` each give SIGNOFF PASS. `gab_tile` is
 routed to GDS. Its whole sign-off run was stopped unfinished before DRC, IR drop and slack reported;
-of the checks that did report, electrical (slew) failed, and structure failed on unused AXI4-Lite
+of the checks that did report, electrical (slew) and clocks (one port register's skew) failed, and structure failed on unused AXI4-Lite
 bits that are now allowed. `signoff/pending` lists every open item with its figure.
 
 | Target | Specification | Measured | Source |
