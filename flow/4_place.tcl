@@ -158,7 +158,14 @@ if {$partition} {
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_slack "global placement"
-repair_design
+
+# Repair keeps REPAIR_MARGIN_PCT below the slew and capacitance limits, where
+# the extracted wires come out heavier than estimated (flow/platform.mk).
+set repair_margins {}
+if {$::env(REPAIR_MARGIN_PCT) > 0} {
+  set repair_margins [list -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)]
+}
+repair_design {*}$repair_margins
 
 # Timing from here on is that of mission mode, with scan enable held low as
 # the constraints hold it.
@@ -187,7 +194,7 @@ scan_stitch $chains $::env(SCAN_BUFFER)
 
 # The chains add long nets from the scan ports and between distant flops
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_margins
 
 # -----------------------------------------------------------------------------
 # Legalization and timing repair

@@ -53,6 +53,17 @@ if {[regexp -line {^\[WARNING STA-[0-9]+\].*} $messages line]} {
   fail "constraint warning: $line"
 }
 
+# Extra hold uncertainty on a crossing whose trees part in the layout
+# (CROSSING_HOLD in flow/route.mk). It serves repair here only: detailed
+# routing and sign-off read the SDC's own.
+if {[llength $::env(CROSSING_HOLD)] == 3} {
+  lassign $::env(CROSSING_HOLD) launch capture uncertainty
+  set_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture] $uncertainty
+  puts "GRT hold uncertainty $uncertainty ps from $launch to $capture"
+} elseif {[llength $::env(CROSSING_HOLD)] != 0} {
+  fail "CROSSING_HOLD wants launch clock, capture clock and ps: $::env(CROSSING_HOLD)"
+}
+
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
@@ -88,8 +99,12 @@ set figures [report_slack "global route"]
 # The routed wires of stage X came out up to 30 ps slower than their global
 # routes, so setup is repaired here with that much margin. Legalization and
 # the new routes move the result, so the repair runs twice.
+set repair_margins {}
+if {$::env(REPAIR_MARGIN_PCT) > 0} {
+  set repair_margins [list -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)]
+}
 if {$::env(GRT_REPAIR_ROUNDS) > 0} {
-  repair_design
+  repair_design {*}$repair_margins
 }
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
@@ -103,10 +118,13 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
 }
 
 # Timing repair can leave new slew misses behind, which an ECO after detailed
-# routing would cost a whole new route to mend.
-if {$::env(GRT_REPAIR_ROUNDS) > 0 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+# routing would cost a whole new route to mend. With a margin, the misses
+# that count are those within it, which the timer does not count, so the
+# round always runs.
+if {$::env(GRT_REPAIR_ROUNDS) > 0 && ($::env(REPAIR_MARGIN_PCT) > 0
+    || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0)} {
   global_route -start_incremental
-  repair_design
+  repair_design {*}$repair_margins
   detailed_placement {*}$legalize_args
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt

@@ -194,20 +194,24 @@ set spef    $out_dir/7_eco.spef
 read_parasitics $out_dir/7_droute.odb $spef
 dict set figures before [dict merge [electrical before] [timing before $spef]]
 
-if {[dict get $figures before pins] == 0} {
+set hold_keys {hold_slow hold_fast}
+proc hold_missed {tag} {
+  foreach key $::hold_keys {
+    if {[dict get $::figures $tag $key] < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+set electrical_misses [expr {[dict get $figures before pins] > 0}]
+if {!$electrical_misses && ![hold_missed before]} {
   # A copy keeps the input's time, which would leave make's target out of date
   file copy -force $out_dir/7_droute.odb $out_dir/7_eco.odb
   file mtime $out_dir/7_eco.odb [clock seconds]
   write_report unchanged
-  puts "ECO no slew or capacitance violators, database unchanged"
+  puts "ECO no slew or capacitance violators and hold met, database unchanged"
   exit 0
 }
-
-# Repair needs scan enable free again. Taking the case analysis off does not
-# bring back every timing check of the free state, so slack is measured only
-# with scan enable held.
-set ::scan_en_free 1
-unset_case_analysis [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Incremental placement and routing
@@ -309,29 +313,33 @@ proc snapshot {} {
 # -----------------------------------------------------------------------------
 # New nets are estimated until they are routed, so repair keeps a margin
 # below the limits.
-lassign [snapshot] masters connections
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-route_changes $masters $connections
-incr rounds
+if {$electrical_misses} {
+  # Repair needs scan enable free again. Taking the case analysis off does
+  # not bring back every timing check of the free state, so slack is
+  # measured only with scan enable held.
+  set ::scan_en_free 1
+  unset_case_analysis [get_ports scan_en]
 
-write_db $out_dir/7_eco.odb
-read_parasitics $out_dir/7_eco.odb $spef
-dict set figures after [dict merge [electrical after] [timing after $spef]]
+  lassign [snapshot] masters connections
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  route_changes $masters $connections
+  incr rounds
+
+  write_db $out_dir/7_eco.odb
+  read_parasitics $out_dir/7_eco.odb $spef
+  dict set figures after [dict merge [electrical after] [timing after $spef]]
+} else {
+  dict set figures after [dict get $figures before]
+}
 
 # -----------------------------------------------------------------------------
 # Hold repair
 # -----------------------------------------------------------------------------
-# Rerouted neighbours can lose a few ps of hold. A new miss is repaired in
-# the functional mode and the changes are routed again.
-set hold_keys {hold_slow hold_fast}
-set new_miss 0
-foreach key $hold_keys {
-  if {[dict get $figures after $key] < 0 && [dict get $figures after $key] < [dict get $figures before $key]} {
-    set new_miss 1
-  }
-}
-if {$new_miss} {
+# A hold miss on the extracted wires, present from the start or left by
+# rerouted neighbours, is repaired in the functional mode, with scan enable
+# held, and the changes are routed again.
+if {[hold_missed after]} {
   lassign [snapshot] masters connections
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose

@@ -18,6 +18,16 @@ VT_TAGS           := L R SL
 VT_PRIMARY        := L
 SLVT_MAX_PCT      := 32
 
+# Electrical repair keeps this many percent below the slew and capacitance
+# limits. At the top, the extracted wires into the partitions' pins came out
+# with about 1.5 times the capacitance that placement and global routing
+# estimate (190 um from the crossbar to slice 0: 50 fF extracted), and 103
+# pins broke the 320 ps slew limit at SS, worst 443 ps. The partitions keep
+# the limits themselves.
+REPAIR_MARGIN_PCT          := 0
+REPAIR_MARGIN_PCT_gab_tile := 35
+repair_margin_pct           = $(or $(REPAIR_MARGIN_PCT_$(1)),$(REPAIR_MARGIN_PCT))
+
 # -----------------------------------------------------------------------------
 # Liberty by corner
 # -----------------------------------------------------------------------------

@@ -37,7 +37,7 @@ define pnr_stage
 	TRACKS_TCL="$(TRACKS_TCL)" RC_TCL="$(RC_TCL)" PLACE_SITE="$(PLACE_SITE)" TAP_CELL="$(TAP_CELL)" \
 	TIEHI_CELL="$(TIEHI_CELL)" TIELO_CELL="$(TIELO_CELL)" DONT_USE="$(DONT_USE_CELLS)" \
 	SCAN_STITCH_TCL="$(SCAN_STITCH_TCL)" SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUFFER=$(BUF_CELL) OPENROAD=$(OPENROAD) \
-	SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	SLVT_MAX_PCT=$(SLVT_MAX_PCT) REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) \
 	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 40 $(BUILD_DIR)/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $(1): $$(( $$(date +%s) - start )) s"

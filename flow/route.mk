@@ -27,6 +27,19 @@ SETUP_MARGIN_PS      := 10
 GRT_SETUP_MARGIN_PS  := 30
 HOLD_MARGIN_PS       := 15
 
+# The top's hold repair keeps 25 ps: flat timing of both levels read the
+# paths from slice 0 and the drain engine to top registers 7.3 and 3.0 ps
+# short at FF, where the partitions' timing views gave them slack.
+HOLD_MARGIN_PS_gab_tile := 25
+
+# Global route's hold repair counts extra clock uncertainty on a crossing
+# whose two trees part in the layout: LAUNCH CAPTURE UNCERTAINTY_PS. The
+# AXI4-Lite requests (axi_clk) into the bridge (core_clk) lost 52 ps of hold
+# at FF from global route (+14.6 ps) to extraction (-37.7 ps), since the
+# south band's core_clk trunk came out slower on its routed wires than the
+# axi_clk trunk. The SDC's own hold uncertainty is 10 ps.
+CROSSING_HOLD_gab_tile := axi_clk core_clk 70
+
 # The tile's 1,024 accumulate data inputs have a minimum delay of 0 ps and
 # need about 75 ps of hold each at SS. Hold repair there may use the kit's
 # delay cells (HB*xp67), which the general rule against *xp* cells bars,
@@ -77,7 +90,7 @@ define route_stage
 	CLOCK_VT=$(CLOCK_VT) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
 	HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS_$(1))" HOLD_MAX_BUFFER_PCT=$(or $(HOLD_MAX_BUFFER_PCT_$(1)),$(HOLD_MAX_BUFFER_PCT)) \
-	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(GRT_REPAIR_ROUNDS) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) DROUTE_MIN_HOLD_PS=$(DROUTE_MIN_HOLD_PS) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(GRT_REPAIR_ROUNDS) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) DROUTE_MIN_HOLD_PS=$(DROUTE_MIN_HOLD_PS) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
 	FILL_CELLS="$(FINAL_FILL_CELLS)" KLAYOUT_TECH="$(KLAYOUT_TECH)" PYTHON_EXE=$(PYTHON_EXE) \
 	SC_GDS="$(SC_GDS)" MACRO_GDS="$(ROUTE_MACRO_GDS_$(1))" OPENROAD=$(OPENROAD) $(3) \
 	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2)$(4).log 2>&1 \
