@@ -121,10 +121,29 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
 # routing would cost a whole new route to mend. With a margin, the misses
 # that count are those within it, which the timer does not count, so the
 # round always runs.
-if {$::env(GRT_REPAIR_ROUNDS) > 0 && ($::env(REPAIR_MARGIN_PCT) > 0
+#
+# Where SCAN_EN_REPAIR_MARGIN_PCT is set (flow/route.mk), the round also
+# frees scan enable, which the functional constraints hold at 0 and repair
+# therefore skips, and repairs with at least that margin: the drain engine's
+# scan enable net came out of detailed routing 17% over the slew limit at
+# 29 pins, which its estimate here did not show.
+set scan_en_margin $::env(SCAN_EN_REPAIR_MARGIN_PCT)
+if {$scan_en_margin ne "" && ![string is integer -strict $scan_en_margin]} {
+  fail "SCAN_EN_REPAIR_MARGIN_PCT is no whole percentage: $scan_en_margin"
+}
+if {$::env(GRT_REPAIR_ROUNDS) > 0 && ($::env(REPAIR_MARGIN_PCT) > 0 || $scan_en_margin ne ""
     || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0)} {
   global_route -start_incremental
+  if {$scan_en_margin ne ""} {
+    set margin [expr {max($scan_en_margin, $::env(REPAIR_MARGIN_PCT))}]
+    set repair_margins [list -slew_margin $margin -cap_margin $margin]
+    unset_case_analysis [get_ports scan_en]
+    puts "GRT electrical repair with scan enable free and a margin of $margin%"
+  }
   repair_design {*}$repair_margins
+  if {$scan_en_margin ne ""} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   detailed_placement {*}$legalize_args
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt

@@ -276,10 +276,7 @@ proc route_changes {masters connections} {
   puts "ECO nets rerouted [dict size $touched]"
 
   global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
-  detailed_route \
-    -output_drc           $report_dir/7_eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose              1
+  route_detailed
   set violations [detailed_route_num_drvs]
   puts "ECO routing violations $violations"
   if {$violations > 0} {
@@ -293,6 +290,59 @@ proc route_changes {masters connections} {
   if {$antennas > 0} {
     fail "$antennas nets break the antenna rules"
   }
+}
+
+# The detailed router can stop with DRT-1231 on a pin that it finds without
+# an access point, on a net that the ECO did not touch (the tile's first ECO
+# stopped so on a crossbar register's SE pin). The wires of each net named
+# so are destroyed as well, and the router runs again from its guides.
+proc route_detailed {} {
+  global block report_dir
+  set max_attempts 5
+  for {set attempt 1} {$attempt <= $max_attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc           $report_dir/7_eco_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose              1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets {}
+    foreach line [split $log "\n"] {
+      if {![string match {*DRT-1231*} $line]} {
+        continue
+      }
+      foreach token [regexp -all -inline {[^\s]+} $line] {
+        set token [string trimright $token ".,;:"]
+        set slash [string last / $token]
+        if {$slash < 1} {
+          continue
+        }
+        set inst [$block findInst [string range $token 0 $slash-1]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set iterm [$inst findITerm [string range $token $slash+1 end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+    if {[dict size $nets] == 0} {
+      fail "detailed routing stopped on attempt $attempt: $message"
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO detailed routing stopped on attempt $attempt ($message), wires of [dict size $nets] nets destroyed: [dict keys $nets]"
+  }
+  fail "detailed routing stopped $max_attempts times with pins that have no access point"
 }
 
 proc snapshot {} {

@@ -48,6 +48,12 @@ HOLD_DELAY_CELLS_gab_tile    := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 HOLD_MAX_BUFFER_PCT          := 20
 HOLD_MAX_BUFFER_PCT_gab_tile := 100
 
+# Global route's last electrical round frees scan enable and repairs with at
+# least this margin, where the level's scan enable net needs it: the drain
+# engine's broke the 320 ps slew limit after detailed routing (373 ps at 29
+# pins), which took an ECO and a second detailed route of over two hours.
+SCAN_EN_REPAIR_MARGIN_PCT_gab_drain := 20
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
@@ -90,7 +96,7 @@ define route_stage
 	CLOCK_VT=$(CLOCK_VT) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
 	HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS_$(1))" HOLD_MAX_BUFFER_PCT=$(or $(HOLD_MAX_BUFFER_PCT_$(1)),$(HOLD_MAX_BUFFER_PCT)) \
-	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(GRT_REPAIR_ROUNDS) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) DROUTE_MIN_HOLD_PS=$(DROUTE_MIN_HOLD_PS) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) SCAN_EN_REPAIR_MARGIN_PCT="$(SCAN_EN_REPAIR_MARGIN_PCT_$(1))" GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(GRT_REPAIR_ROUNDS) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) DROUTE_MIN_HOLD_PS=$(DROUTE_MIN_HOLD_PS) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
 	FILL_CELLS="$(FINAL_FILL_CELLS)" KLAYOUT_TECH="$(KLAYOUT_TECH)" PYTHON_EXE=$(PYTHON_EXE) \
 	SC_GDS="$(SC_GDS)" MACRO_GDS="$(ROUTE_MACRO_GDS_$(1))" OPENROAD=$(OPENROAD) $(3) \
 	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2)$(4).log 2>&1 \
@@ -135,6 +141,7 @@ $(BUILD_DIR)/$(1)/views/$(1)_fast.lib: $(BUILD_DIR)/$(1)/6_final.odb flow/9_view
 	$$(call route_stage,$(1),9_views,VIEW_CORNER=fast,_fast)
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
+
 
 # The top routes over hardened partitions, so it needs their final views.
 $(BUILD_DIR)/gab_tile/5_cts.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib) flow/5_cts_top.tcl
