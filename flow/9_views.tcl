@@ -1,14 +1,24 @@
 # -----------------------------------------------------------------------------
 # 9_views.tcl : abstract and timing view of a partition at one corner
 # -----------------------------------------------------------------------------
+# VIEW_STAGE=final (the default) writes the views from the routed database
+# with its extracted parasitics. VIEW_STAGE=cts writes early views from the
+# clock tree database with placement-estimated parasitics, so that the top
+# can be placed and routed while a partition is still being routed; the
+# top's sign-off reads the final views, which replace them.
 set level    $::env(LEVEL)
 set out_dir  $::env(LEVEL_DIR)
 set corner   $::env(VIEW_CORNER)
+set stage    [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
 set view_dir $out_dir/views
 file mkdir $view_dir
 set_thread_count $::env(ROUTE_THREADS)
 
-read_db $out_dir/6_final.odb
+if {$stage ni {final cts}} {
+  puts "Error: VIEW_STAGE is neither final nor cts: $stage"
+  exit 1
+}
+read_db $out_dir/[expr {$stage eq "final" ? "6_final.odb" : "5_cts.odb"}]
 foreach lib $::env(LIBS_[string toupper $corner]) {
   read_liberty $lib
 }
@@ -17,18 +27,45 @@ foreach lib $::env(LIBS_[string toupper $corner]) {
 # would add the clock port's driver to every arc. Scan enable is held low,
 # as in the functional mode. The parasitics are read on both sides of the
 # constraints, so that the output loads are timed right.
-read_spef $out_dir/6_final.spef
 set ::views_without_drivers 1
 set ::clock_tree_built 1
-foreach sdc $::env(SDC_FILES) {
-  read_sdc $sdc
+if {$stage eq "final"} {
+  read_spef $out_dir/6_final.spef
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  read_spef $out_dir/6_final.spef
+} else {
+  # As in the clock tree stage: the tree's wires estimated on M5.
+  source $::env(RC_TCL)
+  set_wire_rc -clock -layer M5
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  estimate_parasitics -placement
 }
-read_spef $out_dir/6_final.spef
 
-puts [format "VIEWS %s: WNS %.1f ps  hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+puts [format "VIEWS %s %s: WNS %.1f ps  hold %.1f ps" $stage $corner [worst_slack -max] [worst_slack -min]]
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 
 # The abstract is the same at every corner, so the slow session writes it.
+# A routed partition occupies every layer up to its top routing layer, so
+# the early abstract is given an obstruction over the die on each of them,
+# which makes it block the same layers as the final one (not saved).
 if {$corner eq "slow"} {
+  if {$stage eq "cts"} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set top_layer [[ord::get_db_tech] findLayer $::env(ROUTE_TOP_LAYER)]
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+      if {$layer eq $top_layer} {
+        break
+      }
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }

@@ -142,6 +142,19 @@ $(BUILD_DIR)/$(1)/views/$(1)_fast.lib: $(BUILD_DIR)/$(1)/6_final.odb flow/9_view
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
 
+# Early views of a partition from its clock tree database, written in place
+# of the final ones, so that the top can be started while the partition is
+# routed: make views-early-gab_drain, then the top's targets with
+# -o build/gab_drain/views/gab_drain_fast.lib. The partition's own run later
+# replaces them with the final views, which the top's sign-off reads.
+define views_early_rule
+views-early-$(1): $(BUILD_DIR)/$(1)/5_cts.odb
+	$$(call route_stage,$(1),9_views,VIEW_STAGE=cts VIEW_CORNER=slow,_early_slow)
+	$$(call route_stage,$(1),9_views,VIEW_STAGE=cts VIEW_CORNER=typical,_early_typical)
+	$$(call route_stage,$(1),9_views,VIEW_STAGE=cts VIEW_CORNER=fast,_early_fast)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call views_early_rule,$(level))))
+.PHONY: $(foreach level,$(PARTITIONS),views-early-$(level))
 
 # The top routes over hardened partitions, so it needs their final views.
 $(BUILD_DIR)/gab_tile/5_cts.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib) flow/5_cts_top.tcl
