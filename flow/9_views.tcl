@@ -50,18 +50,18 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${
 
 # The abstract is the same at every corner, so the slow session writes it.
 # A routed partition occupies every layer up to its top routing layer, so
-# the early abstract is given an obstruction over the die on each of them,
+# the early abstract is given an obstruction over the core on each of them,
 # which makes it block the same layers as the final one (not saved).
 if {$corner eq "slow"} {
   if {$stage eq "cts"} {
     set block [ord::get_db_block]
-    set die [$block getDieArea]
+    set core [$block getCoreArea]
     set top_layer [[ord::get_db_tech] findLayer $::env(ROUTE_TOP_LAYER)]
     foreach layer [[ord::get_db_tech] getLayers] {
       if {[$layer getType] ne "ROUTING"} {
         continue
       }
-      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+      odb::dbObstruction_create $block $layer [$core xMin] [$core yMin] [$core xMax] [$core yMax]
       if {$layer eq $top_layer} {
         break
       }
