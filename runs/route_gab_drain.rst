@@ -186,3 +186,66 @@ tests).
 
 Setup is +8.4 ps at SS and hold +3.5 ps at FF (+24.8 ps at SS), in both modes. IR drop is 0.24%
 (1.67 mV), power 14.4 mW. The figures are in ``runs/signoff.csv``.
+
+9. Rebuild with the scan enable repaired at global route
+========================================================
+
+The build folder was empty on a new machine, so the drain engine was rebuilt by make from synthesis,
+with the scan enable repaired in global route's last electrical round (commit f60aa00, a 20% slew and
+capacitance margin with scan enable free). The clock tree and the earlier stages ran on eight
+threads; the run was stopped as its detailed route started and began again there on twelve, to end
+sooner.
+
+::
+
+   make synth
+   make views-gab_drain ROUTE_THREADS=8           (stopped as 7_droute started)
+   make views-gab_drain ROUTE_THREADS=12
+
+The placement gave the figures of section 1 (WNS +22.3 ps, hold +9.9 ps, 53.7% utilization), and the
+clock tree those of section 2 (insertion 181.2 ps and skew 40.6 ps at FF). The stage times were 1,321 s
+(placement, beside the slice's runs), 1,090 s (clock tree), 3,179 s (global route), 5,428 s (detailed
+route, twelve threads, beside the tile's on six), 165 s (ECO stage), 302 s (final) and 251 s (views).
+
+=============================== ============ ============ ============ ============
+Step                            WNS (ps)     TNS (ps)     Hold SS      Hold FF
+=============================== ============ ============ ============ ============
+Global route                    -30.5        -2,762.9     -4.4         -4.6
+Repair round 1                  +11.0        0.0          +36.2        +4.2
+Repair round 2                  +25.1        0.0          +36.2        +15.1
+Electrical, scan enable free    +25.1        0.0          +28.4        +4.9
+Final, extracted                +16.4        0.0          +30.0        +7.0
+=============================== ============ ============ ============ ============
+
+The electrical round with scan enable free found 9 slew violations within the margin and inserted 12
+buffers on 9 nets. Detailed routing went through 10,275, 1,121, 780, 25, 4, 4 and 0 violations, with
+366,848 um of wire and 444,797 vias. The ECO stage then found no slew or capacitance violator at SS or
+FF (worst slew 283.7 ps at SS against 320 ps, where the earlier run had 373 ps on scan enable) and hold
+met, and copied the database unchanged, so no second detailed route was needed. The final clock has
+300.3 ps of insertion with 75.6 ps of skew at SS over 4,806 registers, and 177.2 ps with 48.6 ps at FF.
+The views' sessions gave WNS +18.1 ps and hold -0.0 ps at the slow corner, +8.1 ps of hold at the fast
+one, without port drivers.
+
+The whole sign-off run on this database and its views, and the own checks:
+
+::
+
+   signoff run signoff/gab_drain.toml --out build/signoff/full_gab_drain -j 6 --record
+   make targets-gab_drain
+   make scan-sim-gab_drain
+
+::
+
+   PASS  electrical   13 of 13 items passed, 394 s
+   PASS  slack        36 of 36 items passed, 396 s
+   PASS  ir           2 of 2 items passed, 1150 s
+   PASS  gatesim      24 of 24 items passed, 1266 s
+   PASS  drc          3 of 3 items passed, 1332 s
+   PASS  mutants      2 of 2 items passed, 1378 s
+   SIGNOFF PASS gab_drain: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +16.4 ps at SS and hold +7.0 ps at FF, power 14.4 mW, wire length 366,850 um; the figures are
+in ``runs/signoff.csv``. The targets check passed: starting utilization 51.9%, 57.0% at the end, SLVT
+7.5% of 39,745 cells, IR drop 0.223% on VDD and 0.239% on VSS. The scan shift simulation passed: 4
+chains, 4,806 of 4,806 flops, 341 s. The slew margin of the ECO stage is no longer needed on this
+database: it found no violator, where the run of section 7 found 29.

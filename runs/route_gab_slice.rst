@@ -250,3 +250,22 @@ The slice is signed off on this database, with setup at +33.2 ps and hold at +10
 The memories' views are typical only, so every path through them is an estimate. The
 slice's views were written without port drivers, so the slow view's session reports hold at -4.4 ps
 from ``scan_in[0]`` to the first flop of its chain, which has +12.3 ps with the driver.
+
+7. Rebuild on a new machine
+===========================
+
+The build folder was empty on a new machine, so the slice was rebuilt by make from synthesis, with
+the scripts of commit 0153237, and signed off again.
+
+::
+
+   make synth
+   make views-gab_slice ROUTE_THREADS=8
+   signoff run signoff/gab_slice.toml --out build/signoff/full_gab_slice -j 4 --record
+
+The stages took 222 s (placement), 204 s (clock tree), 265 s (global route), 1,396 s (detailed
+route), 106 s (ECO stage, no violator, database unchanged), 144 s (final) and 123 s (views), while
+the drain engine was placed and its clock tree built beside it. The final stage gave the figures of
+run 2: setup +33.1 ps at SS, hold +12.5 ps at SS and +10.9 ps at FF, clock insertion 228.8 ps with
+54.4 ps of skew at SS over 1,315 registers. The whole sign-off run took 1,062 s and ended in
+``SIGNOFF PASS gab_slice: 27 passed``, with the same figures in ``runs/signoff.csv``.

@@ -9,18 +9,18 @@ gab_drain,bench_same_word_beats_per_cycle,0.5
 gab_drain,bench_shared_slice_cycles_per_drain,21.3
 gab_drain,bench_workload_end_ns,6430.6
 gab_drain,bench_workload_start_ns,2680.6
-gab_drain,cell_area_um2,5355.89
+gab_drain,cell_area_um2,5345.25
 gab_drain,core_area_um2,14931.1
 gab_drain,die_area_um2,15467.4
 gab_drain,excepted_endpoints,0
 gab_drain,exceptions,2
-gab_drain,hold_slack_ns,0.003495
+gab_drain,hold_slack_ns,0.007011
 gab_drain,period_ns,1.25
-gab_drain,power_mw,14.4328
-gab_drain,setup_slack_ns,0.008419
+gab_drain,power_mw,14.4054
+gab_drain,setup_slack_ns,0.016406
 gab_drain,synth_cells,31921
 gab_drain,timed_endpoints,21236
-gab_drain,wire_length_um,368612
+gab_drain,wire_length_um,366848
 gab_slice,bench_cycles,3000
 gab_slice,cell_area_um2,2558.57
 gab_slice,core_area_um2,8744.5
