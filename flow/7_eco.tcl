@@ -204,12 +204,13 @@ proc hold_missed {tag} {
   return 0
 }
 set electrical_misses [expr {[dict get $figures before pins] > 0}]
-if {!$electrical_misses && ![hold_missed before]} {
+set setup_missed [expr {[dict get $figures before setup_slow] < 0}]
+if {!$electrical_misses && !$setup_missed && ![hold_missed before]} {
   # A copy keeps the input's time, which would leave make's target out of date
   file copy -force $out_dir/7_droute.odb $out_dir/7_eco.odb
   file mtime $out_dir/7_eco.odb [clock seconds]
   write_report unchanged
-  puts "ECO no slew or capacitance violators and hold met, database unchanged"
+  puts "ECO no slew or capacitance violators, setup and hold met, database unchanged"
   exit 0
 }
 
@@ -381,6 +382,25 @@ if {$electrical_misses} {
   dict set figures after [dict merge [electrical after] [timing after $spef]]
 } else {
   dict set figures after [dict get $figures before]
+}
+
+# -----------------------------------------------------------------------------
+# Setup repair
+# -----------------------------------------------------------------------------
+# A setup miss on the extracted wires is repaired in the functional mode, with
+# scan enable held. On the tile the misses were input paths whose shared stem
+# carries hold buffers for a later-clocked endpoint, so buffer removal stays
+# allowed; the hold round below restores any hold that the moves take.
+if {[dict get $figures after setup_slow] < 0} {
+  lassign [snapshot] masters connections
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning -verbose
+  route_changes $masters $connections
+  incr rounds
+
+  write_db $out_dir/7_eco.odb
+  read_parasitics $out_dir/7_eco.odb $spef
+  dict set figures after [dict merge [electrical after] [timing after $spef]]
 }
 
 # -----------------------------------------------------------------------------
