@@ -339,3 +339,158 @@ the mean at SS against 62.5 ps allowed, on the south band's tree. The structure 
 failed on two constant response bits and four unread address bits of the AXI4-Lite port, which the
 register map leaves unused. They are now listed under ``[[allow]]`` in ``signoff/gab_tile.toml``, and
 the check passes alone with them (``--only structure --out build/signoff/structure_tile_s3``, 7 of 7).
+
+13. Rebuild with the repair margins, stopped in the ECO stage
+=============================================================
+
+The tile was built again from its floorplan on the settings of commit cc46b64 (35% slew and
+capacitance margin in repair at placement and global route, 70 ps of hold uncertainty on the
+AXI4-Lite crossing at global route).
+
+=============================== =====================================================
+Stage                           Figures
+=============================== =====================================================
+Placement                       WNS +27.8 ps with ideal clocks
+Clock tree                      insertion 571 ps, skew 96 ps at SS
+Global route, after repair      WNS -0.5 ps, hold +46.6 ps SS and +22.6 ps FF
+Detailed route                  0 violations
+ECO stage, before repair        2 slew violators at SS (worst 340 ps)
+=============================== =====================================================
+
+On the extracted wires the ECO stage's own timing, with scan enable held, gave setup -38.2 ps at SS
+and hold +7.6 ps at FF, where a separate timing session on the same SPEF gave -8.5 ps at the
+enable pin of ``u_xbar.port_register[1].u_gate.u_icg`` and -9.0 ps of hold at FF. The difference
+between the two was not explained. The stage then stopped in its detailed route with DRT-1231, a pin
+without an access point (``u_xbar.port_register\[3\].data\[5\]_reg/SE``), on a net that the ECO had
+not touched. The session ended before another start, so this rebuild has no final database.
+The ECO stage now destroys the wires of each net that a DRT-1231 message names and routes again,
+up to five times (commit f60aa00).
+
+14. Rebuild against the drain engine's early views
+==================================================
+
+The build folder was empty on a new machine. Synthesis, the slice and the drain engine were rebuilt
+by make (``runs/route_gab_slice.rst`` section 7, ``runs/route_gab_drain.rst`` section 9). So that the
+tile need not wait for the drain engine's three hours of routing, the drain engine's early views were
+written from its clock tree database, and the tile was floorplanned, placed and routed against them,
+with the slice's final views. The tile's run was stopped as its detailed route started and began
+again there on six threads, beside the drain engine's on twelve, and stopped again as its ECO stage
+started, which then ran on the drain engine's final views.
+
+::
+
+   make views-early-gab_drain ROUTE_THREADS=4 -o build/gab_drain/5_cts.odb
+   make build/gab_tile/7_eco.odb ROUTE_THREADS=8 -o build/gab_drain/views/gab_drain_fast.lib
+   make build/gab_tile/7_eco.odb ROUTE_THREADS=6 -o build/gab_drain/views/gab_drain_fast.lib
+   make build/gab_tile/6_final.gds ROUTE_THREADS=8 -o build/gab_drain/views/gab_drain_fast.lib \
+     -o build/gab_slice/views/gab_slice_fast.lib
+
+The early abstract of this run had its obstructions over the core (commit 3233b38). On the slice it
+came out the same as the final one, line for line; on the drain engine the final one's obstructions
+begin at 0.529 um from the west edge, where the early one's begin at 1.08 um, because the routed
+shapes reach past the core there. The tile was routed against the early one, so its routes in that
+0.551 um strip are checked only by sign-off's DRC and LVS on the merged layout. The early abstract
+now covers the die, which holds whatever the partition's router does. ``flow/compare_views.py`` gave
+the following differences between early and final timing views, at SS (FF in brackets); the early
+views compared were written again by ``make views-early-<level>`` into folders of their own.
+
+=============================== ============================ ============================
+Arcs, final minus early, ps      Slice                        Drain engine
+=============================== ============================ ============================
+Median of the absolute change   7.3 (4.2)                    8.0 (3.7)
+Setup constraints               -37.5 to +48.6 (542 arcs)    -61.7 to +52.6 (706 arcs)
+Hold constraints                -48.2 to +40.3               -50.7 to +63.0 (-20.7 to +59.9)
+Clock to output                 -86.3 to +21.4 (542 arcs)    -123.1 to +26.0 (694 arcs)
+Clock tree paths                -8.0 to -5.7                 -7.1 to +1.4
+=============================== ============================ ============================
+
+The stages took 16 s (floorplan), 329 s (grid), 587 s (placement), 704 s (clock tree), 1,296 s
+(global route), 3,670 s (detailed route, six threads), 125 s (ECO stage) and 935 s (final).
+
+=============================== ============ ============ ============ ============
+Step                            WNS (ps)     TNS (ps)     Hold SS      Hold FF
+=============================== ============ ============ ============ ============
+Placed, ideal clocks            +26.1        0.0          +10.4        n/a
+Clock tree, legalized           +5.1         0.0          +37.1        +23.0
+Global route                    -28.5        -66.5        -26.8        -64.0
+Repair round 1                  -19.4        -59.1        +44.1        +9.4
+Repair round 2                  -19.4        -21.5        +44.1        +25.0
+Final, extracted                -14.5        -65.1        +34.0        +7.1
+=============================== ============ ============ ============ ============
+
+The clock tree came out with 575.5 ps of insertion and 95.3 ps of skew at SS, the farthest register
+74.3 ps from the mean. At global route the worst path ran from the drain engine's ``scan_out[0]`` to
+the port ``scan_out[4]``, where the early view gave 592.5 ps of clock to output. Detailed routing went
+through 8,834, 2,828, 2,552, 151, 17, 7, 6, 6 and 0 violations, with 401,412 um of wire and 231,008
+vias. The ECO stage, on the drain engine's final views, found no slew or capacitance violator (worst
+316.6 ps at SS, against 320 ps) and hold met, and copied the database unchanged. The final clock has
+590.3 ps of insertion and 141.3 ps of skew at SS over 1,563 registers, and 361.1 ps with 121.8 ps at
+FF.
+
+The setup misses of the final database are input paths from ``acc*_addr`` to the crossbar's drain
+request registers (``u_xbar.drain_register[3].open_any_reg``, -14.5 ps at SS, 5 endpoints below
+-8 ps): three hold buffers sit on each input's shared stem, for endpoints whose clocks come later,
+and the failing register's clock arrives at 538.7 ps, against 638.5 ps at the registers that the
+input budget counts from. The ECO stage did not repair setup, because it had no setup round.
+
+14.1 Whole sign-off run and own checks
+--------------------------------------
+
+The whole sign-off run read the tile's final database with the partitions' final views, GDS and
+sign-off reports (both SIGNOFF PASS), on ten jobs, beside flat timing, the scan shift simulation and a
+trial of the ECO stage's setup round.
+
+::
+
+   signoff run signoff/gab_tile.toml --out build/signoff/full_gab_tile -j 10 --record
+   make -j 3 flat-timing FLAT_THREADS=2 -o ...    (final netlists, SPEF and views given as old)
+   make scan-sim-gab_tile -o ...
+   make targets-gab_tile
+
+::
+
+   PASS  lvs          7 of 7 items passed, 2317 s
+   FAIL  electrical   13 of 14 items passed, 4386 s
+           fail pending/slew/*: nothing fails under the pending row gab_tile:electrical:slew/*: remove the row
+   OPEN  slack        29 of 30 items passed, 4386 s
+           fail setup/func/SS: -0.009254 ns (at least 0), acc1_addr[5] to u_xbar.drain_register[3].open_any_reg/D; 5 of 4750 endpoints miss, by 0.03897 ns in all
+   FAIL  clocks       11 of 16 items passed, 5150 s
+           fail slew/func/TT: 61.178 ps (at most 60), u_merge.cmt_addr[11]_reg/CLK; 1 of 1654 pins over
+           fail port_skew/func/SS/core_clk: 0.1158 ns (at most 0.0625), u_merge.cmt_addr[12]_reg/CLK at 0.7061, mean 0.5903; 1 of 1127 port registers over
+   PASS  drc          3 of 3 items passed, 5239 s
+   FAIL  ir           0 of 2 items passed, 6023 s
+           fail drop/VDD: 5.1789 % (at most 2), 36.3 mV at u_slice2 (195.264, 147.237)
+           fail drop/VSS: 5.4831 % (at most 2), 38.4 mV at u_slice3 (271.296, 146.853)
+   PASS  routing      6 of 6 items passed, 6105 s
+   FAIL  macros       10 of 11 items passed, 6130 s
+           fail lef/gab_drain: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF FAIL gab_tile (not signed off): 25 passed; failed: macros, ir, clocks, electrical; open: slack; not applicable: frozen, antenna, faults, record
+
+This is the tile's first whole run to reach its verdict (6,130 s). Hold passes at every corner in both
+modes (+7.1 ps), as do LVS, DRC, routing, the grid, crossings, exceptions, power (236.9 mW), the
+bench, coverage, mutants and the gate-level runs; the figures are in ``runs/signoff.csv``. Slew now
+passes everywhere, so the electrical check failed only on its stale pending row, now removed. The misses:
+
+- setup -9.3 ps at SS on 5 endpoints, the input paths described above;
+- the clock of the return merge's commit registers: ``cmt_addr[12]`` 115.8 ps after the port
+  registers' mean at SS (99.2 TT, 90.2 FF) against 62.5 ps, and 61.2 ps of clock slew at TT against
+  60 ps on ``cmt_addr[11]``, one leaf of the south band's tree;
+- static IR drop of 5.18% on VDD (at slice 2) and 5.48% on VSS (at slice 3) against 2% at the top,
+  measured here for the first time; the cause has not been analysed;
+- the macros check compares the drain engine's final abstract with the early one that the layout
+  was made with, and finds the obstructions of the 0.551 um strip apart. An early abstract that the
+  final one matches exactly needs the same die-wide obstructions written into both, which is not
+  done yet.
+
+Flat timing across both levels, at SS and FF in both modes, gave setup -8.3 ps at SS (6 endpoints,
+``scan_in[6]`` into the drain engine's bucket registers) and hold -5.5 ps at FF (``u_slice0/s_addr[2]_reg``
+to ``u_merge.cmt_addr[2]_reg``, and -2.0 ps from slice 2), where the earlier run had -37.7 ps of hold on
+the AXI4-Lite crossing; the crossing now holds. The scan shift simulation passed (24 of 24 chains,
+11,720 flops, 805 s). The targets check passed the outline (435.5 x 272.2 um, 1.600:1), the
+channels (10.368 um), the keep-out, SLVT (0.1% of 21,608 cells) and the latency bound (10 cycles),
+and failed the IR drop, as above.
+
+A trial of the ECO stage's new setup round on a copy of this run's routed database (commit 13e5807)
+resized 37 cells and rerouted 54 nets in 3,708 s, and gave setup -0.3 ps at SS with hold +33.4 ps at
+SS and +6.9 ps at FF.

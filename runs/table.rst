@@ -223,3 +223,39 @@ area with taps, without macros. Each run's record names its commands and the too
      - 0
      - n/a
      - ``route_gab_tile.rst``, ECO failed (103 slew violators), final from the detailed route
+   * - gab_tile
+     - ECO stage, repair margins
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - ``route_gab_tile.rst`` section 13, stopped on DRT-1231, no final database
+   * - gab_slice
+     - final, rebuild
+     - 33.1
+     - 0.0
+     - 10.9
+     - 0
+     - 0
+     - n/a
+     - ``route_gab_slice.rst`` section 7, SIGNOFF PASS
+   * - gab_drain
+     - final, rebuild
+     - 16.4
+     - 0.0
+     - 7.0
+     - 0
+     - 0
+     - n/a
+     - ``route_gab_drain.rst`` section 9, scan enable repaired at global route, SIGNOFF PASS
+   * - gab_tile
+     - final, rebuild on early drain views
+     - -14.5
+     - -65.1
+     - 7.1
+     - 0
+     - 0
+     - n/a
+     - ``route_gab_tile.rst`` section 14, SIGNOFF FAIL (setup -9.3 ps, clocks, IR, macros)

@@ -13,34 +13,36 @@ partitions of the top level `gab_tile`.
 
 RTL freeze: the RTL of commit 1d29912 is frozen. Later RTL changes need a reason from a report, a
 review or a failing test. Every figure below comes from that RTL, by the run that its source names.
-The design is not signed off. `gab_slice` and `gab_drain` each give SIGNOFF PASS. `gab_tile` is
-routed to GDS. Its whole sign-off run was stopped unfinished before DRC, IR drop and slack reported;
-of the checks that did report, electrical (slew) and clocks (one port register's skew) failed, and structure failed on unused AXI4-Lite
-bits that are now allowed. `signoff/pending` lists every open item with its figure.
+The design is not signed off. `gab_slice` and `gab_drain` each give SIGNOFF PASS on their rebuild of
+commit 3233b38. `gab_tile` is routed to GDS, placed and routed against the drain engine's early views
+and checked by sign-off against its final ones (`runs/route_gab_tile.rst` section 14). Its first whole sign-off run
+to reach a verdict gave SIGNOFF FAIL: 25 checks passed (LVS, DRC, hold, routing, bench, mutants among
+them); setup, clocks, IR drop and macros missed, and electrical failed on a stale pending row.
+`signoff/pending` lists every open item with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, extracted | 0 ps | slice +33.2 ps, drain +8.4 ps, tile -0.1 ps | sign-off runs, `runs/route_*.rst` |
-| Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +3.5 ps, tile -37.7 ps at FF (AXI4-Lite to bridge crossing) | sign-off runs, `runs/route_*.rst` |
+| Setup at SS, extracted | 0 ps | slice +33.2 ps, drain +16.4 ps, tile -9.3 ps (5 endpoints) | sign-off runs, `runs/route_*.rst` |
+| Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +7.0 ps, tile +7.1 ps; flat -5.5 ps at FF (slice 0 to the return merge) | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
 | Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.02 FP32 per cycle (ratio 1.0006) | top bench, `workload` |
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | `runs/synth_first.rst` |
 | Drain engine cells | about 18,000, ceiling 36,000 | 31,921 synthesized | `runs/synth_first.rst` |
 | Top-level cells | about 12,000, ceiling 24,000 | 7,984 synthesized | `runs/route_gab_tile.rst` |
-| SLVT share | at most 32% per level | slice 0.3%, drain 9.0% routed | `make targets` |
+| SLVT share | at most 32% per level | slice 0.3%, drain 7.5% routed | `make targets` |
 | Starting utilization | slice 54%, drain 52% | slice 54.2%, drain 51.9% | `make targets` |
 | Outline | about 1.6:1 | 435.456 x 272.160 um (1.60:1) | `doc/spec.rst` section 9.3 |
 | Plain channels | at most 12 um | 10.368 um, without rows | `runs/route_gab_tile.rst` |
-| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68%/0.69%, drain 0.24% | sign-off runs |
+| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68%/0.69%, drain 0.22%/0.24%, tile 5.18%/5.48% | sign-off runs |
 | Line and branch coverage | 90% each | 100% and 99.7% | `runs/mutants.rst` |
 | Mutants, tile bench | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, 3 survivors argued | `runs/mutants.rst` |
 | Mutants, drain engine | 85% | 29 of 30 (96.7%) | `runs/mutants.rst` section 4 |
 | Scan chains, routed netlists | every flop on a chain | slice 4 chains, drain 4,806 flops, tile 24 chains and 11,720 flops | `make scan-sim` |
 
-Every timing figure rests on the memories' typical-only Liberty views and is an estimate. The slice's
-figures come from its whole run on commit 1d29912, the drain engine's from its whole run on commit
-ec8bc20 after the ECO of `runs/route_gab_drain.rst` section 7, and the tile's from its final stage
-and whole run of `runs/route_gab_tile.rst` sections 9 and 10.
+Every timing figure rests on the memories' typical-only Liberty views and is an estimate. The
+figures of every level come from the rebuild on a new machine with the flow of commit 3233b38: the
+slice's from `runs/route_gab_slice.rst` section 7, the drain engine's from `runs/route_gab_drain.rst`
+section 9 and the tile's from `runs/route_gab_tile.rst` section 14.
 
 ## Layout of the repository
 
@@ -81,20 +83,30 @@ every routed netlist (`make scan-sim`), each with its broken cases. It takes hou
 `make test`, `make model` (Murphi, outside CI), `make synth`, `make place-<level>`,
 `make route-<level>`, `make views-<level>` and `make handoff`. Build output goes to `build/`.
 
+The drain engine's routing takes about three hours, so the tile can be started before it ends:
+`make views-early-gab_drain` writes the drain engine's abstract and timing views from its clock tree
+database with estimated parasitics, in place of the final views, and the tile's targets then run with
+`-o build/gab_drain/views/gab_drain_fast.lib`. The early abstract blocks the whole die on every
+layer up to M6, which covers the final abstract's obstructions; the early timing views differed from
+the final ones by a median of 7.3 ps (slice) and 8.0 ps (drain engine) at SS, and by up to 123 ps on
+the drain engine's `scan_out[0]` (`flow/compare_views.py`, `runs/route_gab_tile.rst` section 14). The
+drain engine's own run later writes the final views over them, and the tile's sign-off reads those.
+
 ## Status
 
 Closed: the RTL at full size and frozen, the benches, the reference model, the Murphi models, the
 flow from synthesis to GDS and views for every level, and the sign-off of the slice and of the drain
 engine (SIGNOFF PASS each). The own checks are written and each fails on its broken cases: the
-targets check, the scan shift simulation, the four-state reset check and the flat timing (two of
-its three broken cases ran; the third, a missing slice SPEF on the tile, was stopped unfinished in
-an earlier run). The scan shift simulation passes on all three routed netlists. An ECO stage after
-detailed routing cleared the drain engine's scan enable slew.
+targets check, the scan shift simulation, the four-state reset check and the flat timing (all three
+of its broken cases failed as expected in an earlier run). The scan shift simulation passes on all
+three routed netlists of the rebuild. The drain engine's scan enable is now repaired at global route,
+so its ECO stage found nothing to mend and no second detailed route was needed.
 
-Open, each with its figure in `signoff/pending`: the tile's whole sign-off run, which was stopped
-unfinished (`runs/route_gab_tile.rst` section 12), its targets check, and the tile's timing and slew. Flat timing across
-both levels at SS and FF gives setup +6.6 ps, and hold -2.9 ps at SS and -37.7 ps at FF, the worst
-on the crossing from the AXI4-Lite slave's request registers to the bridge, with -7.3 ps from slice 0
-and -3.0 ps from the drain engine to the top at FF (`build/flat/summary.txt`, `make flat-timing`).
-Extraction finds 103 slew violators at SS on crossbar outputs into the slices, which the ECO stage
-did not clear (`runs/route_gab_tile.rst` sections 9 and 10).
+Open, each with its figure in `signoff/pending`: the tile's setup on the acc*_addr inputs into the
+crossbar's drain request registers (-9.3 ps at SS in sign-off, for which the ECO stage now has a setup
+round, tried on a copy to -0.3 ps), the clock of the return merge's commit registers (115.8 ps after
+the mean at SS against 62.5 ps, and 61.2 ps of clock slew at TT against 60 ps), and flat timing across
+both levels: setup -8.3 ps at SS from scan_in[6] into the drain engine and hold -5.5 ps at FF from slice 0
+into the same commit registers (`build/flat/summary.txt`, `make flat-timing`). The tile's static IR
+drop is 5.18% on VDD and 5.48% on VSS against 2%, first measured in this run, and its drain engine
+abstract differs from the early one that the layout was made with (sign-off's macros check).
