@@ -50,24 +50,22 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${
 
 # The abstract is the same at every corner, so the slow session writes it.
 # A routed partition occupies every layer up to its top routing layer, so
-# the early abstract is given an obstruction over the die on each of them
-# (not saved). The final abstract's obstructions cover the bounding box of
-# the routed shapes, which can reach past the core (the drain engine's began
-# 0.529 um from its west edge, where the core begins at 1.08 um), so the die
-# is the bound that holds whatever the router does.
+# both the early and the final abstract get an obstruction over the die on
+# each of them (not saved). The routed shapes alone gave a bounding box that
+# depends on the router (the drain engine's began 0.529 um from its west
+# edge, where the core begins at 1.08 um), and the top must be routed with
+# exactly the abstract that sign-off reads.
 if {$corner eq "slow"} {
-  if {$stage eq "cts"} {
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set top_layer [[ord::get_db_tech] findLayer $::env(ROUTE_TOP_LAYER)]
-    foreach layer [[ord::get_db_tech] getLayers] {
-      if {[$layer getType] ne "ROUTING"} {
-        continue
-      }
-      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-      if {$layer eq $top_layer} {
-        break
-      }
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set top_layer [[ord::get_db_tech] findLayer $::env(ROUTE_TOP_LAYER)]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    if {$layer eq $top_layer} {
+      break
     }
   }
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
