@@ -1677,10 +1677,11 @@ module gab_tile_tb;
     rate = real'(window_beats + window_flits) * 8.0 / real'(window_end - window_start);
     $display("workload: %0d beats and %0d flits in %0d cycles, %0d port cycles idle, %0d stalled",
              window_beats, window_flits, window_end - window_start, window_idle, window_stall);
-    $display("FIGURE lanes 8");
+    // Slice lanes from the RTL package
+    $display("FIGURE lanes %0d", gab_pkg::LANES);
     $display("FIGURE fp32_per_cycle %0.3f", rate);
-    if (rate < 0.95 * 32.0) begin
-      fail($sformatf("throughput %0.3f FP32 per cycle is below 95%% of 32", rate));
+    if (rate < 0.95 * 4.0 * real'(gab_pkg::LANES)) begin
+      fail($sformatf("throughput %0.3f FP32 per cycle is below 95%% of %0d", rate, 4 * gab_pkg::LANES));
     end
   endtask
 
