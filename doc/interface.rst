@@ -341,8 +341,9 @@ accumulation buffer, section 3.3.
 The drain engine walks one bucket at a time and issues at most one word read per cycle. With
 ``drn_ready`` high and no accumulate traffic, flits leave at one per cycle. Under full accumulate load
 each slice serves about one drain read in six cycles, so a bucket drains at about four words in six
-cycles. The staging buffer holds 128 flits. While ``drn_ready`` is low, the walk stops once 128 flits
-wait, and accumulation goes on.
+cycles. The staging buffer holds 128 flits. While ``drn_ready`` is low, the walk stops once all 128
+staging entries are reserved, and accumulation goes on. The output register and the read outputs of the
+two staging banks hold up to three more flits, so up to 131 flits can wait.
 
 2.3 AXI4-Lite handshakes
 ------------------------
@@ -367,7 +368,7 @@ The time from an access to its response is given in section 3.4.
 ----------------
 
 The part of the clock period that the logic outside the tile takes at each port in functional mode is
-given in the following table. The tile's own paths close in the rest of the period.
+given in the following table. The tile's own paths must close in the rest of the period.
 
 .. list-table::
    :header-rows: 1
@@ -525,10 +526,12 @@ range holds the word. Enabling a bucket sets its counter to zero. Counting stops
 is more than 131,072 above the target.
 
 A bucket is pending when PENDING is set. Whenever the drain engine is free to start a bucket, it takes
-the lowest-numbered pending bucket and sets DRAINING. The target has been subtracted from the counter
-three cycles later, so a STATUS read in between shows the old count with DRAINING set. It then reads and clears the bucket's words and sends them as flits. DRAINING falls once the
-returns of all the bucket's words are in the staging buffer. The bucket stays enabled, and the notices
-of the next step keep counting.
+the lowest-numbered pending bucket and sets DRAINING. The target is subtracted from the counter at the
+end of the fourth cycle in which DRAINING is set, or later while a register access holds the bucket
+registers (section 3.4), so a STATUS read in those cycles shows the old count with DRAINING set. The
+drain engine then reads and clears the bucket's words and sends them as flits. DRAINING falls once the
+returns of all the bucket's words, and of every bucket taken before it, are in the staging buffer. The
+bucket stays enabled, and the notices of the next step keep counting.
 
 A STATUS read gives the bucket's state in one cycle of the access. OVERRUN is set as described in
 section 5.3 and cleared only by writing 1 to its bit in OVERRUN_LO or OVERRUN_HI, or by a core reset.
@@ -555,7 +558,8 @@ its counter keeps counting.
    * - Write to BOUNDS or BATCHES
      - The bucket is enabled.
    * - CTRL write of 1 to a disabled bucket
-     - BATCHES is zero, LAST is below FIRST, or the range overlaps the range of an enabled bucket.
+     - BATCHES is zero, LAST is below FIRST, or the range overlaps the range of a bucket that is
+       enabled or still draining (section 5.4).
    * - Any access during a core reset
      - See section 5.8.
 
@@ -583,8 +587,10 @@ left an earlier request running (section 5.9).
      - n + 4
 
 A CTRL enable checks one bucket per cycle for an overlapping range. The register access holds the
-bucket registers for 65 of its 66 cycles, and the drain engine can't start a bucket meanwhile. So a
-bucket that becomes pending during an enable starts its drain up to 65 cycles later.
+bucket registers for 65 of its 66 cycles, and every other access holds them for one cycle. The drain
+engine can take a pending bucket and set DRAINING meanwhile, but it reads the bucket's registers, and
+so starts the walk, only once the access has released them. A bucket taken during an enable therefore
+starts its walk up to 65 cycles later.
 
 4. Flits
 ========
@@ -644,16 +650,23 @@ whichever side of the read it falls.
 -----------
 
 A bucket's overrun window opens in the cycle in which its counter reaches the target. It closes when
-DRAINING falls, after the return of the bucket's last word. A commit notice counted in the window sets
-the bucket's OVERRUN bit and still counts toward the next step. The notices of one cycle are counted
-one at a time, so a group of notices that carries the counter past the target sets the bit. The
-beat's value leaves with this drain if the beat was granted before the read of its word, and stays
-for the next step otherwise.
+DRAINING falls, after every return of the drain has been written to the staging buffer. A commit
+notice counted in the window sets the bucket's OVERRUN bit and still counts toward the next step. The
+notices of one cycle are counted one at a time, so a group of notices that carries the counter past
+the target sets the bit. The beat's value leaves with this drain if the beat was granted before the
+read of its word, and stays for the next step otherwise.
 
-The window covers every beat whose value and count can fall into different steps. When OVERRUN is clear
-and every beat to the bucket's words was transferred while the bucket was enabled, each drained value
-therefore holds exactly the beats counted in its step. When it is set, software must treat the sums of
-this step and the next step of the bucket as unreliable.
+The sources must offer a beat of step s+1 of a bucket only after every beat of step s to it has been
+written, which is 10 cycles after the last of them transferred (section 2.1). A beat of step s+1
+offered earlier can be counted ahead of a late beat of step s, and the two steps then mix with OVERRUN
+clear. With this rule the window covers every beat whose value and count can fall into different
+steps. When OVERRUN is clear and every beat to the bucket's words was transferred while the bucket was
+enabled, each drained value therefore holds exactly the beats counted in its step.
+
+When OVERRUN is set, every drain of the bucket up to the one that takes the overrun notice's count is
+unreliable. While the drain engine is busy with other buckets the counter can collect more than one
+further step, and the first drain then carries all of them while the next ones carry zeros. Software
+must treat the bucket's drains as unreliable until one has completed after it cleared the bit.
 
 5.4 Bucket set-up
 -----------------
@@ -661,8 +674,15 @@ this step and the next step of the bucket as unreliable.
 The drain engine performs register accesses one at a time, so an enable always sees every bucket
 enabled before it. Of two overlapping ranges the second enable is refused, and the refused bucket
 stays disabled with its registers unchanged. A bucket that is still draining after a disable counts as
-enabled here, so an enable that overlaps it, its own included, is refused until DRAINING falls. BOUNDS and BATCHES can't change while a bucket is
-enabled. A write to them is refused, and the bucket must be disabled first.
+enabled here, so an enable that overlaps it, its own included, is refused until DRAINING falls. BOUNDS
+and BATCHES can't change while a bucket is enabled. A write to them is refused, and the bucket must be
+disabled first.
+
+BOUNDS can be written once a bucket is disabled, even while it still drains. Its walk keeps the range
+that it started with, but the overlap check compares against BOUNDS as they stand. An enable that
+overlaps the walked range but not the new BOUNDS is then accepted, and the walk can still read and
+clear words of the newly enabled bucket, whose beats then leave in flits under the old bucket's number.
+To avoid this, BOUNDS of a disabled bucket are written only after its DRAINING has fallen.
 
 A beat counts toward a bucket when its commit notice arrives while the bucket is enabled. Every beat
 transferred after the write response of an accepted enable counts. A beat transferred before the
@@ -678,7 +698,7 @@ not drained, and its words keep their sums. Whether a pending bucket is taken be
 effect depends on timing and is free. When a draining bucket is disabled, its walk completes. Every
 word from FIRST to LAST is read and cleared and leaves as a flit with the bucket's number, in address
 order. DRAINING stays set until the returns of all its words are in the staging buffer, and until then
-no enable that overlaps the bucket's range is accepted (section 5.4). The counter reads zero from the
+no enable that overlaps the bucket's BOUNDS is accepted (section 5.4). The counter reads zero from the
 disable on.
 
 5.6 Staging buffer
@@ -751,8 +771,10 @@ counters are not affected. The behaviour of the AXI4-Lite port is given in the f
 
    * - Event
      - Outcome
-   * - Readys, ``s_axi_bvalid`` and ``s_axi_rvalid``
+   * - Readys
      - Low from the cycle after A until B, high again from the cycle after B
+   * - ``s_axi_bvalid`` and ``s_axi_rvalid``
+     - Low from the cycle after A, and low after B until the next access is answered
    * - Channel transfer at edge A
      - Discarded without a response
    * - Response not transferred by edge A
@@ -920,7 +942,8 @@ in cycles r + 1 to r + 128, and ``ready`` is high from cycle r + 129.
      - in
      - 1
      - north
-     - Registered at the top. The drain request register of slice N is empty.
+     - Registered at the top. The drain request register of slice N is empty. Low in the cycle
+       after each cycle in which the top's core reset register holds the reset.
    * - ``drqN_addr``
      - out
      - 8

@@ -419,8 +419,54 @@ Required                        54 %         52 %
 =============================== ============ ============
 
 The synthesized logic cell averages 0.102 um2, 28% above the plan's estimate of 0.08 um2, and the drain
-engine holds 1.8 times its estimated cells, so both partitions are wider than the plan's 61 um and
-80 um.
+engine holds 1.8 times the 18,000 cells first estimated for it, so both partitions are wider than the
+plan's 61 um and 80 um.
+
+The drain engine's planned size is 31,921 standard cells, of which 29,028 are logic cells without
+buffers and ties, against its ceiling of 36,000. It is derived from its parts in the following table.
+The counts are taken from the netlist ``build/gab_drain/1_synth.v`` of the synthesis that ``make synth``
+ran in the drain engine's rebuild on a new machine (Clock tree, routing and sign-off of the drain
+engine, section 9), with the RTL of commit 1d29912. That run gave the same total as the first
+synthesis. Each cell is counted with the part whose registers or outputs it feeds. A cell that feeds
+the register access and the walker through the bucket record select, or the walker and the flags
+through the pending test, is counted with that select or test, and every other cell that feeds
+several parts is counted as common fan-out.
+
+========================== =============================================== ====== ======
+Part                       Content                                          Flops  Cells
+========================== =============================================== ====== ======
+Bucket registers           64 buckets of 50 bits (FIRST 10, LAST 10,        3,200  3,328
+                           BATCHES 8, enable 1, remaining count 19,
+                           DRAINING 1, OVERRUN 1), 128 clock gates
+Count update               per bucket, load of the target and decrement         0  9,006
+                           by up to four notices with the count stop
+Flags and register writes  next state of enable, DRAINING and OVERRUN,          0  1,090
+                           write path of BOUNDS and BATCHES
+Range compare              512 ten-bit compares (64 buckets, 4 notices,       228  6,976
+                           2 bounds), hit count, notice and hit registers
+Target compare and choice  pending test of every bucket and the                 0    700
+                           lowest-numbered pending bucket
+Bucket record select       64-way select of a 51-bit bucket record for the      0  2,844
+                           register access and the walker, with its decode
+Walker                     target subtraction and its 11 x 8 bit              329  2,072
+                           multiplier, walk, drain request registers,
+                           descriptor queue and completion
+Register access            request, access decode, overlap check, target      183  1,056
+                           multiply, STATUS and response, reset register
+Staging control            return register, entry reservation, slice          547  2,351
+                           slots, written bits and bank schedule
+Flit output                bank holding, header and output register           319  1,807
+Common fan-out             buffers and gates that feed several parts            0    687
+Ties                       ``scan_out`` before the chains are stitched          0      4
+Scan                       every flop replaced by its scan twin                 0      0
+Total                                                                       4,806 31,921
+========================== =============================================== ====== ======
+
+The buffers among these cells number 2,889, most of them in the count update (652), the range compare
+(506), the bucket record select (455) and the common fan-out (422). The five bucket parts come to
+21,100 cells, about 330 per bucket, two thirds of the total. The scan swap (``1_synth_scan.v``) keeps
+the count at 31,921, because each flop is replaced one for one. The chains' stitching at placement is
+not counted here.
 
 Each partition's die adds a margin of 1.08 um round its core, which gives the slice 65.664 x 139.860 um
 and the drain engine 110.592 x 139.860 um. The tile's outline follows from them as given in the
