@@ -1,0 +1,462 @@
+.. -----------------------------------------------------------------------------
+.. integration.rst : integration notes for the chip team
+.. -----------------------------------------------------------------------------
+
+===============================
+Mordenite-GAB integration notes
+===============================
+
+1. Design
+=========
+
+Mordenite-GAB (``gab_tile``) is a gradient accumulation buffer tile in ASAP7 at 800 MHz. The
+accelerator places 32 of them, one per matrix-array cluster. Four 256-bit accumulate ports enter on
+the north edge, the drain port to the reduce-scatter engine leaves on the east edge, and the AXI4-Lite
+slave sits on the south edge. The tile contains two hardened partition types, ``gab_slice`` placed
+four times (``u_slice0`` to ``u_slice3``) and ``gab_drain`` placed once (``u_drain``). The ports and
+their protocols are specified in Mordenite-GAB interface, and the design in Mordenite-GAB gradient
+accumulation buffer.
+
+The tile is not signed off. Section 9 lists what is open with its figure. Every timing figure in
+this document rests on the memories' typical-only Liberty views and is an estimate (section 8).
+
+2. Outline, keep-out and layers
+===============================
+
+2.1 Outline
+-----------
+
+The outlines and the partition placements are given in the following table, read from
+``build/gab_tile/6_final.def`` (``make pin-tables``). The partitions are placed in orientation N, and
+the core of every level is inset 1.08 um from its die.
+
+============ ============= =================== ==================================
+Instance     Cell          Size (um)           Origin in the tile (um)
+============ ============= =================== ==================================
+tile         ``gab_tile``  435.456 x 272.160   n/a, outline ratio 1.600:1
+``u_slice0`` ``gab_slice`` 65.664 x 139.860    (10.368, 77.760)
+``u_slice1`` ``gab_slice`` 65.664 x 139.860    (86.400, 77.760)
+``u_slice2`` ``gab_slice`` 65.664 x 139.860    (162.432, 77.760)
+``u_slice3`` ``gab_slice`` 65.664 x 139.860    (238.464, 77.760)
+``u_drain``  ``gab_drain`` 110.592 x 139.860   (314.496, 77.760)
+============ ============= =================== ==================================
+
+The channels between partitions and the side margins are 10.368 um wide and hold no rows, so they
+carry wires only. The north band above the partition row is 54.54 um high and the south band below it
+77.76 um. The targets check (``make targets-gab_tile`` on ``build/gab_tile/6_final.odb``,
+``route_gab_tile.rst`` section 14.1) measured the outline at 1.600:1 and each channel at 10.368 um.
+
+2.2 Keep-out
+------------
+
+The cluster's thermal sensor and process monitor take a keep-out of 25 x 25 um, from x = 132.652 to
+157.652 um and y = 237.160 to 262.160 um in tile coordinates. It is centred at a third of the width
+with its top edge 10 um below the north edge. Inside it the tile has a hard placement blockage and
+obstructions on M1 to M4, and it crosses the keep-out on M5 to M7 only. The targets check of
+``route_gab_tile.rst`` section 14.1 found no cell and no M1 to M4 shape of its 24,198 routed nets in
+it, so M1 to M4 inside the keep-out are left for the sensor and the monitor.
+
+2.3 Layers
+----------
+
+The use of each routing layer is given in the following table. The tile's signal wire lengths count
+its own nets only, from its sign-off run (``route_gab_tile.rst`` section 14.1).
+
+===== ========== ========================================== ==========================================
+Layer Direction  Tile                                       Partitions
+===== ========== ========================================== ==========================================
+M1    vertical   rails                                      rails, cells
+M2    horizontal rails, signals (71,208 um)                 rails, signals
+M3    vertical   signals (65,388 um)                        signals
+M4    horizontal signals (128,121 um), west pins            signals, memory supply pins
+M5    vertical   straps, signals (46,383 um), north and     straps, memory grid, signals, north and
+                 south pins                                 south pins
+M6    horizontal straps, signals (85,823 um), east pins     straps as supply pins, signals, drain
+                                                            engine's east pins
+M7    vertical   straps, signals over partitions            not used
+                 (4,490 um)
+M8    horizontal supply mesh over the whole die             not used
+M9    vertical   supply mesh over the whole die, supply     not used
+                 pins, bump sites
+Pad   horizontal not used                                   not used
+===== ========== ========================================== ==========================================
+
+The partitions route signals on M2 to M6, and their abstracts obstruct M1 to M6 over their area. The
+top routes signals on M2 to M7 and over the partitions on M7 only. M8 and M9 carry the tile's supply
+mesh over the whole die at a pitch of 20 um and nothing else. Only the Pad layer is left free above
+the tile. The tile's own abstract has not been written yet (section 8).
+
+3. Pin order
+============
+
+The tables of this section are generated by ``make pin-tables`` (``flow/pin_table.py``) from the final
+DEF of each level. Every table also has a CSV with the exact position of each pin beside it in
+``doc/``. Pins on the north and south edges stand on vertical layers and are measured from the west
+edge. Pins on the east and west edges stand on horizontal layers and are measured from the south edge.
+
+3.1 Tile
+--------
+
+.. include:: pins_gab_tile.rst
+
+3.2 Accumulation slice
+----------------------
+
+.. include:: pins_gab_slice.rst
+
+3.3 Drain engine
+----------------
+
+.. include:: pins_gab_drain.rst
+
+4. Clocks
+=========
+
+4.1 Clock ports
+---------------
+
+The clocks of the functional mode are given in the following table, as defined in the tile's
+functional constraints (``constraints/gab_tile.func.sdc``).
+
+============ ========== ============= ========================================================
+Clock        Period     Rise, fall    Domain
+============ ========== ============= ========================================================
+``core_clk`` 1,250 ps   0 ps, 625 ps  everything but the AXI4-Lite slave, both partitions
+``axi_clk``  2,500 ps   0 ps, 1250 ps AXI4-Lite slave and the AXI side of the register bridge
+============ ========== ============= ========================================================
+
+``axi_clk`` must be divided by two from the source of ``core_clk`` and be in phase with it, so that
+every second rising edge of ``core_clk`` is a rising edge of ``axi_clk``. The two clocks are timed as
+one synchronous pair, with no clock groups and no synchronizers between them, and the tile has no
+asynchronous input. Setup uncertainty is 40 ps and hold uncertainty 10 ps on both clocks. In the scan
+shift mode both clock ports carry the same 100 MHz shift clock (10,000 ps).
+
+4.2 Insertion delay and skew
+----------------------------
+
+The clock arrivals at the tile's registers are given in the following table, from the clocks check of
+the sign-off run of the tile (``route_gab_tile.rst`` section 14.1). The mean is taken over every
+register of the domain at the top level, and the range of all registers is that of flat timing on the
+same database (``build/flat/summary.txt``). The port registers are those on paths to and from the
+tile's ports, and the limit on their distance from the mean is 5% of the period.
+
+============ ====== ============ ================ ========================== ==========
+Clock        Corner Mean (ps)    All registers    Worst port register from   Limit (ps)
+                                 (ps)             the mean (ps)
+============ ====== ============ ================ ========================== ==========
+``core_clk`` SS     590.3        564.8 to 706.1   +115.8 (1 of 1,127 over)   62.5
+``core_clk`` FF     361.1        340.4 to 462.2   +90.2 (1 of 1,127 over)    62.5
+``axi_clk``  SS     513.6        509.5 to 538.6   +24.9                      125
+``axi_clk``  FF     324.2        320.8 to 338.2   +14.0                      125
+============ ====== ============ ================ ========================== ==========
+
+The one port register over the limit is the return merge's ``u_merge.cmt_addr[12]_reg``, on a leaf
+of the south band's clock tree (section 9). Inside the tile the ``axi_clk`` registers are clocked
+76.7 ps before the ``core_clk`` registers at SS and 36.9 ps before them at FF, and the crossing
+between the domains is timed with those arrivals.
+
+The registers inside the partitions are clocked as given in the following table, from flat timing
+across both levels (``make flat-timing``, ``build/flat/summary.txt``, ``route_gab_tile.rst`` section
+14.1).
+
+============ ====================== ======================
+Instance     Mean at SS (ps)        Mean at FF (ps)
+============ ====================== ======================
+``u_slice0`` 571.1                  332.7
+``u_slice1`` 574.7                  340.2
+``u_slice2`` 582.4                  352.8
+``u_slice3`` 585.1                  361.0
+``u_drain``  594.1                  380.6
+============ ====================== ======================
+
+5. Resets
+=========
+
+5.1 Reset ports
+---------------
+
+Both resets are active low and synchronous to their own clocks, because the ASAP7 scan flop has no
+reset pin. The tile has no reset synchronizer. Each reset is registered once at the top
+(``gab_reset_reg``, one flop for each domain) and once more inside each partition, so the chip must
+drive both edges of each reset synchronously to its clock, within the port budget of section 6.1.
+The clocks must run while a reset is low.
+
+============== ============ ===============================================================
+Port           Clock        Least low time
+============== ============ ===============================================================
+``core_rst_n`` ``core_clk`` one ``core_clk`` cycle
+``axi_rst_n``  ``axi_clk``  one ``axi_clk`` cycle, sampled at a rising edge of ``axi_clk``
+============== ============ ===============================================================
+
+5.2 Power-up
+------------
+
+After power-up both resets must be low together for at least two ``axi_clk`` cycles. The accumulate
+ports accept a beat 131 ``core_clk`` cycles after the first edge that samples ``core_rst_n`` high at
+the earliest, once every slice has cleared its memory.
+
+5.3 Core reset alone
+--------------------
+
+``core_rst_n`` can be asserted alone while the AXI domain runs. It clears every stored sum, the
+bucket registers, the staging buffer and the drain requests. Let F be the first ``core_clk`` edge
+that samples it low and R the first that samples it high again. The behaviour at the ports is given
+in the following table (Mordenite-GAB interface, section 5.8).
+
+============ ======================================= ==============================================
+Port         During the reset                        After the reset
+============ ======================================= ==============================================
+Accumulate   ready low from cycle F + 1, a beat      first transfer at edge R + 131 at the earliest
+             taken at edge F is discarded
+Drain        flits at edges F + 1 and F + 2 are      ``drn_valid`` stays low until a bucket enabled
+             valid, ``drn_valid`` low from F + 3     after the reset drains
+AXI4-Lite    readys low from the cycle after the     first transfer at R + 6 or R + 7
+             first AXI edge at or after F + 2,
+             open accesses answered with SLVERR
+============ ======================================= ==============================================
+
+5.4 AXI reset alone
+-------------------
+
+``axi_rst_n`` can be asserted alone while the core runs. It returns the AXI4-Lite slave and the AXI
+side of the bridge to idle and drops any response they owe. The bucket registers, the accumulate
+ports and the drain port are not affected. A request already handed to the core side is performed
+and its response is discarded. The slave's readys and response valids are low from the cycle after
+the first AXI edge that samples the reset low, and the first transfer is at the AXI edge after the
+first one that samples it high (Mordenite-GAB interface, section 5.9).
+
+6. Timing budgets
+=================
+
+6.1 Tile ports
+--------------
+
+Each port budget is the part of the period that the logic outside the tile may take. It is counted
+from the mean clock arrival at the tile's registers of section 4.2, not from the clock port, so the
+chip's registers that face the tile should be clocked at that arrival (590.3 ps after the
+``core_clk`` port edge at SS, 361.1 ps at FF). Any difference between their clock and the tile's
+mean adds to or takes from the budget. The budgets of the tile's constraints
+(``constraints/gab_tile.func.sdc`` and ``gab_tile.shift.sdc``) are given in the following table.
+Every minimum delay is 0 ps.
+
+=================================== ============ =========== ============ ==========================
+Ports                               Clock        Outside max Share of the Direction
+                                                 (ps)        period
+=================================== ============ =========== ============ ==========================
+``acc*_valid``, ``acc*_addr``,      ``core_clk`` 650         52%          in
+``acc*_data``
+``acc*_ready``                      ``core_clk`` 650         52%          out
+``drn_ready``                       ``core_clk`` 500         40%          in
+``drn_valid``, ``drn_header``,      ``core_clk`` 500         40%          out
+``drn_data``
+every ``s_axi_*`` port              ``axi_clk``  1,100       44%          in and out
+``core_rst_n``, ``scan_en``,        ``core_clk`` 625         50%          in
+``scan_in`` other than bit 3
+``scan_out`` other than bit 3       ``core_clk`` 625         50%          out
+``axi_rst_n``, ``scan_in[3]``       ``axi_clk``  625         25%          in
+``scan_out[3]``                     ``axi_clk``  625         25%          out
+every port in the shift mode        shift clock  2,500       25%          in and out
+=================================== ============ =========== ============ ==========================
+
+The constraints assume a BUFx4_ASAP7_75t_R driving each input, 10 fF on each ``acc*_ready`` and 5 fF
+on every other output. They take the mean arrival from ``at_mean_arrival`` of the installed sign-off
+command's ``sdc.tcl``. After the clock tree it gives each delay a reference pin at one of the clock's
+registers, chosen at each corner (``u_xbar.port_register[2].data[160]_reg/CLK`` at SS and
+``u_xbar.port_register[1].data[199]_reg/CLK`` at FF for ``core_clk`` in the sign-off run of
+``route_gab_tile.rst`` section 14.1). A chip flow without that command needs the same reference.
+
+6.2 Partition ports
+-------------------
+
+One budget set serves each partition type in every placement. It is derived from the tile's paths to
+the farthest slice placement, counted from the mean clock arrival at the partition's registers, out of
+1,210 ps (the period less the setup uncertainty). The budgets of the slice's functional constraints
+(``constraints/gab_slice.func.sdc``) are given in the following table.
+
+====================================== ========= ======== ======== =================
+Ports                                  Direction Max (ps) Min (ps) Share of 1,250 ps
+====================================== ========= ======== ======== =================
+``in_valid``, ``in_op``, ``in_addr``   in        900      50       72%
+``in_data``                            in        950      50       76%
+``ready``, ``ret_*``, ``cmt_*``        out       600      0        48%
+``rst_n``                              in        625      0        50%
+``scan_en``, ``scan_in``, ``scan_out`` in, out   825      0        66%
+====================================== ========= ======== ======== =================
+
+The budgets of the drain engine's functional constraints (``constraints/gab_drain.func.sdc``) are
+given in the following table.
+
+=========================================== ========= ======== ======== =================
+Ports                                       Direction Max (ps) Min (ps) Share of 1,250 ps
+=========================================== ========= ======== ======== =================
+``drq*_ready``                              in        600      0        48%
+``drq*_valid``, ``drq*_addr``               out       600      0        48%
+``ret_*``, ``cmt*_valid``, ``cmt*_addr``    in        600      0        48%
+``reg_req``, ``reg_write``, ``reg_addr``    in        600      0        48%
+``reg_wdata``, ``reg_wstrb``                in        600      0        48%
+``reg_ack``, ``reg_err``, ``reg_rdata``     out       600      0        48%
+``drn_ready``                               in        560      0        44.8%
+``drn_valid``, ``drn_header``, ``drn_data`` out       560      0        44.8%
+``rst_n``                                   in        625      0        50%
+``scan_en``, ``scan_in``, ``scan_out``      in, out   850      0        68%
+=========================================== ========= ======== ======== =================
+
+In the shift mode every partition port has 3,000 ps of the 10,000 ps period, and the slice's
+operation inputs keep their minimum of 50 ps. Both partitions close against these budgets in their
+sign-off runs (SIGNOFF PASS, setup +33.2 ps for the slice in ``route_gab_slice.rst`` section 7 and
++16.4 ps for the drain engine in ``route_gab_drain.rst`` section 9).
+
+6.3 Margins in each slice placement
+-----------------------------------
+
+The budgets were derived for the farthest placement, and the flat timing of both levels shows the
+margin that each placement leaves on the paths across its boundary. The worst slack of those paths is
+given in the following table, from ``make flat-timing`` (``build/flat/summary.txt``,
+``route_gab_tile.rst`` section 14.1), in the functional mode. Paths into a slice start at the
+crossbar's port and drain request registers, and paths out of it end at the return merge. Paths into
+and out of the drain engine start and end at the top's registers.
+
+============ ============ ============ ============ ============ ============ ============
+Instance     Into, setup  Into, hold   Into, hold   Out, setup   Out, hold    Out, hold
+             SS (ps)      SS (ps)      FF (ps)      SS (ps)      SS (ps)      FF (ps)
+============ ============ ============ ============ ============ ============ ============
+``u_slice0`` 22.7         191.2        105.9        424.4        129.3        -5.5
+``u_slice1`` 142.3        116.7        43.4         421.3        68.5         6.8
+``u_slice2`` 235.6        78.3         24.1         525.3        37.7         -2.0
+``u_slice3`` 179.5        79.7         19.6         470.2        55.8         2.8
+``u_drain``  385.1        125.1        50.0         455.9        65.0         5.8
+============ ============ ============ ============ ============ ============ ============
+
+Slice 0, the farthest placement, has the least setup margin into the slice, as the budget assumed.
+The hold misses out of slices 0 and 2 end at the return merge's commit and return registers, whose
+clock arrives 177.9 ps (slice 0) and 86.2 ps (slice 2) after the launching register's clock at FF.
+The drain engine's own ``drn_*`` paths to the tile's east edge have 82.6 ps of setup at SS and
+42.1 ps of hold at FF in the same run. The summary gives the worst path of each boundary group. A
+table of the budget's margin at each port of each placement has not been made.
+
+7. Power grid and IR drop
+=========================
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with a memory grid on M5 over the memories'
+M4 supply pins, and its M6 straps are its supply pins. The tile adds the same rails and straps in its
+bands, M7 straps that join the partitions' M6 pins and the bands' straps to an M8 and M9 mesh over
+the whole die, and the bump sites on M9. The top's M5 and M6 straps and its rows stop short of the
+partitions' edges, so that the top's wires can reach the partitions' pins. The bump map is written by
+the grid stage (``flow/3_pdn.tcl``) as ``build/gab_tile/power_sources.toml`` and committed as
+``signoff/gab_tile.bumps.toml``, which the sign-off's IR check reads. Every bump feeds its own M9
+strap at three points along it.
+
+The static IR drop limit is shared out between the top and each partition, because the drops add.
+Each level is analysed with ideal supplies at its own feed points, the tile at its bumps and each
+partition at its M6 pins, so the drop of the chip's package and bump connection is not included.
+The analysis takes the activity of the top bench's workload run at TT.
+
+The top's drop misses its limit (section 9), so its grid will change. Every figure of this section
+therefore stands in one table, which gives the grid and the measured drops. The grid rows are those of
+the current databases, built by ``flow/3_pdn.tcl`` as of commit 0a2b788.
+
+=========================== ========== ============================================= ==================================
+Item                        Level      Value                                         Source
+=========================== ========== ============================================= ==================================
+M1 and M2 rails             both       0.018 um, on every row                        ``flow/3_pdn.tcl``
+M5 straps                   both       0.120 um wide, 0.072 um apart, pitch 5.4 um   ``flow/3_pdn.tcl``
+M6 straps                   both       0.288 um wide, 0.096 um apart, pitch 5.4 um   ``flow/3_pdn.tcl``
+M5 memory grid              partitions 0.120 um wide, pitch 2.16 um, 1 um halo       ``flow/3_pdn.tcl``
+M7 straps                   tile       0.544 um wide, 0.544 um apart, pitch 20 um    ``flow/3_pdn.tcl``
+M8 mesh                     tile       1.6 um wide, 2.4 um apart, pitch 20 um        ``flow/3_pdn.tcl``
+M9 mesh                     tile       1.6 um wide, 2.4 um apart, pitch 20 um        ``flow/3_pdn.tcl``
+Via cut pitch               tile       78 nm on V6 and V7, 114 nm on V8              ``flow/3_pdn.tcl``
+Straps and rows kept back   tile       2 um from the partitions' edges               ``flow/3_pdn.tcl``
+Bump sites                  tile       11 columns 40 um apart, 13 rows 20 um apart,  ``signoff/gab_tile.bumps.toml``
+                                       VDD and VSS alternating
+Bumps                       tile       72 VDD (216 feed points), 71 VSS (213)        ``signoff/gab_tile.bumps.toml``
+First VDD bump              tile       (13.080, 11.080) um                           ``signoff/gab_tile.bumps.toml``
+Feed points of a bump       tile       3 on its M9 strap, 6 um apart                 ``signoff/gab_tile.bumps.toml``
+Supply in the analysis      all        0.7 V                                         sign-off runs
+Power, workload at TT       tile       236.9 mW, 54.16 mW for each slice and 14.41   sign-off run,
+                                       mW for the drain engine included              ``route_gab_tile.rst`` section 14.1
+IR limit                    slice      1%                                            ``signoff/gab_slice.limits.toml``
+IR drop VDD, VSS            slice      0.677% (4.74 mV), 0.688% (4.82 mV)            sign-off run,
+                                                                                     ``route_gab_slice.rst`` section 7
+IR limit                    drain      1%                                            ``signoff/gab_drain.limits.toml``
+IR drop VDD, VSS            drain      0.223% (1.56 mV), 0.239% (1.68 mV)            sign-off run,
+                                                                                     ``route_gab_drain.rst`` section 9
+IR limit                    tile       2%                                            ``signoff/gab_tile.limits.toml``
+IR drop VDD, VSS            tile       5.179% (36.3 mV at ``u_slice2``), 5.483%      sign-off run,
+                                       (38.4 mV at ``u_slice3``)                     ``route_gab_tile.rst`` section 14.1
+IR limit, levels summed     all        3%                                            Mordenite-GAB gradient accumulation buffer, section 10
+IR drop VDD, VSS, summed    slice and  5.856%, 6.171% against 3%                     ``make targets-gab_tile``
+                            tile
+IR drop VDD, VSS, summed    drain and  5.402%, 5.723% against 3%                     ``make targets-gab_tile``
+                            tile
+=========================== ========== ============================================= ==================================
+
+8. Views and corners
+====================
+
+``make handoff`` copies the views of each level into ``build/handoff/<level>/``. They are given in
+the following table.
+
+=================================== ============================ ============================================
+View                                File                         Corners and modes
+=================================== ============================ ============================================
+Layout                              ``<level>.gds``              n/a
+Abstract                            ``<level>.lef``              n/a
+Timing model                        ``<level>_slow.lib``,        SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V
+                                    ``<level>_typical.lib``,     0 C, functional mode
+                                    ``<level>_fast.lib``
+Netlist                             ``<level>.v``                n/a
+Parasitics                          ``<level>.spef``             one extraction, which serves every corner
+Constraints                         ``<level>.func.sdc``,        functional and scan shift modes
+                                    ``<level>.shift.sdc``
+=================================== ============================ ============================================
+
+The kit has one set of extraction rules, so one SPEF serves the three corners. Setup is closed at SS
+and hold at SS and FF, each with 5% on-chip variation. The timing models are written from the routed
+database with its extracted parasitics, one session per corner, without port drivers, so that the
+clock port's driver is not counted into every arc.
+
+The memories (``fakeregfile_128x64`` in the slices, ``fakeram7_64x256`` in the drain engine) have a
+typical Liberty view only, which serves every corner with a derate of 10% in place of 5%. Every
+timing model and every timing figure of a level that holds memories therefore rests on a typical view
+and is an estimate. The memories' power and the tile's IR drop rest on the same views.
+
+``make handoff`` has not been run on the current databases, and the tile's own views
+(``make views-gab_tile``) have not been written yet, so ``build/handoff/`` and
+``build/gab_tile/views/`` do not exist. The views of both partitions stand in
+``build/<level>/views/``.
+
+9. Open items
+=============
+
+The tile is not signed off. Its whole sign-off run gave SIGNOFF FAIL, with setup, the clocks, the IR
+drop and the macros check missed (``route_gab_tile.rst`` section 14.1), while both partitions gave
+SIGNOFF PASS. The open items are given in the following table, as listed in ``signoff/pending``.
+
+=========================== ==================================================== ==============
+Item                        Figure                                               Target
+=========================== ==================================================== ==============
+Tile setup at SS            -9.3 ps on 5 of 4,750 endpoints (-39.0 ps in all),   0 ps
+                            ``acc1_addr[5]`` to the crossbar's drain request
+                            registers. The ECO stage's setup round gave -0.3 ps
+                            on a copy.
+Port register clock         ``u_merge.cmt_addr[12]_reg`` 115.8 ps after the      62.5 ps
+                            mean at SS (99.2 TT, 90.2 FF), 1 of 1,127 port
+                            registers
+Clock slew at TT            61.2 ps at ``u_merge.cmt_addr[11]_reg/CLK``, 1 of    60 ps
+                            1,654 clock pins
+Flat timing setup at SS     -8.3 ps on 6 endpoints (-26.3 ps in all),            0 ps
+                            ``scan_in[6]`` into the drain engine
+Flat timing hold at FF      -5.5 ps from ``u_slice0`` to                         0 ps
+                            ``u_merge.cmt_addr[2]_reg``, -2.0 ps from
+                            ``u_slice2``
+Tile IR drop                5.179% on VDD, 5.483% on VSS, cause not analysed     2%
+Slice and tile IR drop      5.856% on VDD, 6.171% on VSS                         3%
+Drain engine abstract       12 obstruction differences between the final         0
+                            abstract and the early one that the tile was routed
+                            with
+=========================== ==================================================== ==============
+
+The tile's views and the hand-off folder have not been built (section 8). The figures of the
+partitions come from their rebuilds (``route_gab_slice.rst`` section 7, ``route_gab_drain.rst``
+section 9) and those of the tile from ``route_gab_tile.rst`` section 14.
