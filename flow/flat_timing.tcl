@@ -181,6 +181,11 @@ foreach clock [all_clocks] {
 }
 step arrival
 
+# A script that sources this one for the loaded design alone stops here.
+if {[info exists ::flat_load_only] && $::flat_load_only} {
+  return
+}
+
 # -----------------------------------------------------------------------------
 # Path groups
 # -----------------------------------------------------------------------------
