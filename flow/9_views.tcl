@@ -34,6 +34,11 @@ if {$stage eq "final"} {
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
   }
+  # The model subtracts its output driver's delay at the pin's own wire load
+  # but keeps the arrival timed with the SDC's load, which OpenSTA takes into
+  # the parasitics read after it. That load is removed before the second read
+  # so that both sides use the same load and the tables carry no offset.
+  set_load 0 [all_outputs]
   read_spef $out_dir/6_final.spef
 } else {
   # As in the clock tree stage: the tree's wires estimated on M5.
