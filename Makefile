@@ -7,7 +7,8 @@ BUILD      := build
 PYTHON     ?= /usr/bin/python3
 SIGNOFF_J  ?= 8
 
-.PHONY: all test test-model ci ci-bench ci-early signoff clean $(addprefix signoff-,gab_slice gab_drain gab_tile)
+.PHONY: all test test-model ci ci-lanes ci-lane-slice ci-lane-others ci-bench ci-early \
+        $(addprefix ci-early-,gab_slice gab_drain gab_tile) signoff clean $(addprefix signoff-,gab_slice gab_drain gab_tile)
 
 all: place-gab_tile
 
@@ -15,17 +16,20 @@ include flow/platform.mk
 include flow/synth.mk
 include flow/pnr.mk
 include flow/route.mk
+include flow/handoff.mk
 include tb/tb.mk
 include tb/scan/scan.mk
 include model/murphi/model.mk
 include tb/xcheck/xcheck.mk
 include flow/targets.mk
 include flow/flat.mk
+include flow/ir.mk
+include flow/docs.mk
 
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
-test: test-model test-units xcheck xcheck-broken targets-broken
+test: test-model test-units xcheck xcheck-broken targets-broken ir-report-broken pin-tables-broken
 
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -35,19 +39,40 @@ test-model:
 # -----------------------------------------------------------------------------
 # Bench and mutants of the tile, then every level's constraints on its
 # synthesized netlist, and the slice's placement with its floorplan check.
-ci: test ci-bench synth ci-place ci-early
+# Three lanes run side by side, each on one make job: the slice's synthesis,
+# placement and early run, which form the longest chain, the bench with its
+# mutants, and the other levels with the tests. A lane takes a second job
+# only when another lane has ended, so the slice never waits for one.
+# Sign-off runs take CI_SIGNOFF_J processes, which keeps CI near 15 threads
+# while the mutants and the slice's placement overlap. Each step's output is
+# printed in one piece when it ends.
+CI_SIGNOFF_J ?= 6
+
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-lanes SIGNOFF_J=$(CI_SIGNOFF_J)
+
+ci-lanes: ci-lane-slice ci-bench ci-lane-others
+
+ci-lane-slice:
+	$(MAKE) --no-print-directory ci-place ci-early-gab_slice
+
+ci-lane-others:
+	$(MAKE) --no-print-directory synth-gab_drain synth-gab_tile test ci-early-gab_drain ci-early-gab_tile
 
 ci-bench:
 	signoff run signoff/gab_tile.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci_gab_tile -j $(SIGNOFF_J)
 
-ci-early: synth ci-place
-	signoff run signoff/gab_slice.toml --early $(BUILD)/gab_slice/4_place.odb \
-	  --out $(BUILD)/signoff/early_gab_slice -j $(SIGNOFF_J)
-	signoff run signoff/gab_drain.toml --early $(BUILD)/gab_drain/1_synth_scan.v \
-	  --out $(BUILD)/signoff/early_gab_drain -j $(SIGNOFF_J)
-	signoff run signoff/gab_tile.toml --early $(BUILD)/gab_tile/1_synth_scan.v \
-	  --out $(BUILD)/signoff/early_gab_tile -j $(SIGNOFF_J)
+# Each level's early run starts when its own database is ready.
+CI_EARLY_INPUT_gab_slice := $(BUILD_DIR)/gab_slice/4_place.odb
+CI_EARLY_INPUT_gab_drain := $(BUILD_DIR)/gab_drain/1_synth_scan.v
+CI_EARLY_INPUT_gab_tile  := $(BUILD_DIR)/gab_tile/1_synth_scan.v
+
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval ci-early-$(level): $(CI_EARLY_INPUT_$(level)) ; \
+	signoff run signoff/$(level).toml --early $(CI_EARLY_INPUT_$(level)) \
+	  --out $(BUILD)/signoff/early_$(level) -j $(SIGNOFF_J)))
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -65,6 +90,11 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) handoff
 	$(MAKE) targets
 	$(MAKE) flat-timing
 	$(MAKE) flat-timing-broken
+	$(MAKE) flat-budget
+	$(MAKE) flat-budget-broken
+	$(MAKE) ir-report
+	$(MAKE) handoff-boundary
+	$(MAKE) handoff-check-broken
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-broken
 

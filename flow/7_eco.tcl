@@ -197,7 +197,7 @@ dict set figures before [dict merge [electrical before] [timing before $spef]]
 set hold_keys {hold_slow hold_fast}
 proc hold_missed {tag} {
   foreach key $::hold_keys {
-    if {[dict get $::figures $tag $key] < 0} {
+    if {[dict get $::figures $tag $key] < $::env(HOLD_ECO_BELOW_PS)} {
       return 1
     }
   }
@@ -394,7 +394,13 @@ if {$electrical_misses} {
 if {[dict get $figures after setup_slow] < 0} {
   lassign [snapshot] masters connections
   global_route -start_incremental
+  foreach cell $::env(HOLD_DELAY_CELLS) {
+    set_dont_use [get_lib_cells */$cell]
+  }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning -verbose
+  foreach cell $::env(HOLD_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells */$cell]
+  }
   route_changes $masters $connections
   incr rounds
 

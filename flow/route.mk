@@ -32,6 +32,13 @@ HOLD_MARGIN_PS       := 15
 # short at FF, where the partitions' timing views gave them slack.
 HOLD_MARGIN_PS_gab_tile := 25
 
+# The ECO stage repairs hold on the extracted wires where it is below this
+# figure. The tile times its partitions by their views, whose clock to output
+# arcs are the partitions' latest paths and whose input checks carry no
+# derate, so hold there reads 8 to 16 ps better than in flat timing at FF.
+HOLD_ECO_BELOW_PS          := 0
+HOLD_ECO_BELOW_PS_gab_tile := 20
+
 # Global route's hold repair counts extra clock uncertainty on a crossing
 # whose two trees part in the layout: LAUNCH CAPTURE UNCERTAINTY_PS. The
 # AXI4-Lite requests (axi_clk) into the bridge (core_clk) lost 52 ps of hold
@@ -96,7 +103,7 @@ define route_stage
 	CLOCK_VT=$(CLOCK_VT) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
 	HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS_$(1))" HOLD_MAX_BUFFER_PCT=$(or $(HOLD_MAX_BUFFER_PCT_$(1)),$(HOLD_MAX_BUFFER_PCT)) \
-	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) SCAN_EN_REPAIR_MARGIN_PCT="$(SCAN_EN_REPAIR_MARGIN_PCT_$(1))" GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(GRT_REPAIR_ROUNDS) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) DROUTE_MIN_HOLD_PS=$(DROUTE_MIN_HOLD_PS) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) HOLD_ECO_BELOW_PS=$(or $(HOLD_ECO_BELOW_PS_$(1)),$(HOLD_ECO_BELOW_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) SCAN_EN_REPAIR_MARGIN_PCT="$(SCAN_EN_REPAIR_MARGIN_PCT_$(1))" GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(GRT_REPAIR_ROUNDS) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) DROUTE_MIN_HOLD_PS=$(DROUTE_MIN_HOLD_PS) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
 	FILL_CELLS="$(FINAL_FILL_CELLS)" KLAYOUT_TECH="$(KLAYOUT_TECH)" PYTHON_EXE=$(PYTHON_EXE) \
 	SC_GDS="$(SC_GDS)" MACRO_GDS="$(ROUTE_MACRO_GDS_$(1))" OPENROAD=$(OPENROAD) $(3) \
 	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2)$(4).log 2>&1 \
@@ -160,27 +167,6 @@ $(foreach level,$(PARTITIONS),$(eval $(call views_early_rule,$(level))))
 $(BUILD_DIR)/gab_tile/5_cts.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib) flow/5_cts_top.tcl
 
 # -----------------------------------------------------------------------------
-# Hand-off views
-# -----------------------------------------------------------------------------
-# GDS, abstract, Liberty at three corners, netlist, parasitics and the
-# constraints of both modes, in one folder a level.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-
-define handoff_rule
-handoff-$(1): $(BUILD_DIR)/$(1)/views/$(1)_fast.lib
-	@mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(BUILD_DIR)/$(1)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(BUILD_DIR)/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(BUILD_DIR)/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp $(BUILD_DIR)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib) \
-	  $(HANDOFF_DIR)/$(1)/
-	cp $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
-
-handoff: $(addprefix handoff-,$(LEVELS))
-
-# -----------------------------------------------------------------------------
 # Pictures of the routed levels
 # -----------------------------------------------------------------------------
 .PHONY: $(foreach level,$(LEVELS),picture-routed-$(level))
@@ -188,3 +174,16 @@ $(foreach level,$(LEVELS),$(eval picture-routed-$(level): $(BUILD_DIR)/$(level)/
 	$(PYTHON_EXE) flow/picture.py --def $(BUILD_DIR)/$(level)/6_final.def \
 	  --lef $(TECH_LEF) $(SC_LEFS) $(PNR_MACRO_LEFS_$(level)) --png runs/$(level)_routed.png \
 	  $(if $(filter $(level),$(PARTITIONS)),,--no-grid --width 640)))
+
+# The README's picture of the tile: partitions with their memories, keep-out,
+# rows, top-level cell density and pin sides. It is committed, so it is
+# written to runs/. No database is a prerequisite, since make would rebuild
+# an older one, and the script fails on a missing DEF instead.
+README_PICTURE ?= runs/gab_tile_readme.png
+
+.PHONY: picture-readme
+picture-readme:
+	$(PYTHON_EXE) flow/picture_tile.py --def $(BUILD_DIR)/gab_tile/6_final.def \
+	  --partition-def $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/6_final.def) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(ROUTE_MACRO_LEFS_gab_tile) $(MACRO_LEF_REGFILE) $(MACRO_LEF_STAGE) \
+	  --png $(README_PICTURE)
