@@ -466,6 +466,9 @@ report_slack "tree built"
 report_paths built
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 report_slack "setup repaired"
+if {[llength $partitions]} {
+  repair_port_hold_at_endpoints $::env(HOLD_MARGIN_PS) 30.0 5.0
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose
 report_slack "hold repaired"
 

@@ -131,9 +131,34 @@ proc port_loads {port} {
   return $loads
 }
 
+# Register groups of at most 96 clock pins and 40 um a side, by halving the
+# longer side at the median. The tree builder, given a whole band, hung the
+# return merge's commit registers, a row 175 um long under the partitions,
+# on leaf buffers up to 115 um away: 115.8 ps after the mean and 61 ps of
+# clock slew at the final tile.
+set group_sinks  96
+set group_extent 40.0
+
+proc split_group {iterms} {
+  global group_sinks group_extent
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs  [lmap iterm $iterms {[[$iterm getInst] getBBox] xMin}]
+  set ys  [lmap iterm $iterms {[[$iterm getInst] getBBox] yMin}]
+  set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $iterms] <= $group_sinks && $width <= $group_extent && $height <= $group_extent} {
+    return [list $iterms]
+  }
+  set keyed  [lmap iterm $iterms x $xs y $ys {list [expr {$width >= $height ? $x : $y}] $iterm}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+}
+
 # Root of one band's registers: a buffer at the trunk's end for the clock
-# gates, and a second one below it for the ungated registers, so that each
-# gated and ungated branch has an entry pin where the balance can add delay.
+# gates and for one buffer at the centre of each group of ungated registers,
+# so that every gated branch and every group has an entry pin where the
+# balance can add delay. The tree builder then builds each group's own tree.
 proc build_band_root {label feed x y sinks} {
   global tree_nets ungated_entries
   set root_net [clock_stage ${label}_register_root $feed $x $y]
@@ -148,16 +173,24 @@ proc build_band_root {label feed x y sinks} {
       lappend ungated $iterm
     }
   }
-  if {$ungated ne ""} {
-    lassign [centre_of $ungated] ux uy
-    set ungated_net [clock_stage ${label}_ungated $root_net $ux $uy]
-    foreach iterm $ungated {
-      $iterm connect $ungated_net
+  set groups [expr {$ungated eq "" ? {} : [split_group $ungated]}]
+  set index  0
+  foreach group $groups {
+    incr index
+    lassign [centre_of $group] group_x group_y
+    set name      ${label}_group_$index
+    set group_net [clock_stage $name $root_net $group_x $group_y]
+    foreach iterm $group {
+      $iterm connect $group_net
     }
-    lappend tree_nets [$ungated_net getName]
-    dict set ungated_entries [$ungated_net getName] ${label}_ungated/[[[input_of [[ord::get_db_block] findInst ${label}_ungated]] getMTerm] getName]
+    lappend tree_nets [$group_net getName]
+    dict set ungated_entries [$group_net getName] $name/[[[input_of [[ord::get_db_block] findInst $name]] getMTerm] getName]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts [format "CTS %s group %d: %d clock pins around (%.1f, %.1f)" $label $index [llength $group] \
+      [expr {$group_x / double($dbu)}] [expr {$group_y / double($dbu)}]]
   }
-  puts [format "CTS %s registers: %d clock pins, %d ungated" $label [llength $sinks] [llength $ungated]]
+  puts [format "CTS %s registers: %d clock pins, %d ungated in %d groups" $label [llength $sinks] [llength $ungated] \
+    [llength $groups]]
 }
 
 proc build_top_trunks {} {
@@ -287,7 +320,7 @@ proc partition_register_arrival {inst pin master} {
 # pins are STA objects, since names with brackets do not match as patterns.
 # Buffers and nets take different names, since a netlist reader refuses a
 # cell and a wire of the same name.
-proc delay_clock_at {pins label count} {
+proc delay_clock_at {pins label count {estimate 1}} {
   global delay_buffers
   for {set index 0} {$index < $count} {incr index} {
     incr delay_buffers
@@ -296,7 +329,9 @@ proc delay_clock_at {pins label count} {
     set buffer [net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
     set pins   [get_pins "[$buffer getName]/[[[input_of $buffer] getMTerm] getName]"]
   }
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   return $pins
 }
 set delay_buffers 0
@@ -379,23 +414,52 @@ proc core_branches {} {
   return $branches
 }
 
+# Every branch that is 10 ps or more early against the latest one gets, in
+# one round, as many delay buffers as close three quarters of its gap at its
+# own last delay a buffer, and the parasitics are estimated once a round: a
+# round for each branch took most of an hour with a group of ungated
+# registers a branch. The first round puts one buffer on each, to measure it.
+# The target stays the latest branch before the balance, because a branch
+# that overshot it would otherwise pull every other one after it.
 proc balance_core_branches {} {
   global branches
-  set branches [core_branches]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set target [tcl::mathfunc::max {*}[lmap name [dict keys $branches] {branch_arrival $name}]]
-    puts [format "CTS balance pass %d: latest branch %.1f ps" $pass $target]
-    set moved 0
-    foreach name [dict keys $branches] {
-      if {[branch_gap $name $target] >= 10.0} {
-        close_gap [list [list [dict get $branches $name entry]]] [regsub -all {\W} $name _] \
-          [list branch_gap $name $target] "$name registers"
-        set moved 1
+  set branches   [core_branches]
+  set arrivals   [dict create]
+  foreach name [dict keys $branches] {
+    dict set arrivals $name [branch_arrival $name]
+  }
+  set target     [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set per_buffer [dict create]
+  for {set round 0} {$round < 12} {incr round} {
+    set moved [dict create]
+    dict for {name arrival} $arrivals {
+      set gap [expr {$target - $arrival}]
+      if {$gap < 10.0} {
+        continue
       }
+      set count [expr {[dict exists $per_buffer $name] ? max(1, int(0.75 * $gap / [dict get $per_buffer $name])) : 1}]
+      set old_entry [dict get $branches $name entry]
+      set entry [delay_clock_at $old_entry [regsub -all {\W} $name _] $count 0]
+      dict set branches $name entry $entry
+      dict set moved $name [list $count $old_entry $entry]
     }
-    if {!$moved} {
+    puts [format "CTS balance round %d: target %.1f ps, %d branches delayed" $round $target [dict size $moved]]
+    if {[dict size $moved] == 0} {
       break
     }
+    estimate_parasitics -placement
+
+    # A buffer's delay is read across its own chain, since the loads that the
+    # chains take off the trunks make every branch a little earlier at once.
+    dict for {name move} $moved {
+      lassign $move count old_entry entry
+      set chain [expr {[mean_arrival $old_entry slow] - [mean_arrival $entry slow]}]
+      dict set per_buffer $name [expr {max(5.0, $chain / $count)}]
+      dict set arrivals $name [branch_arrival $name]
+    }
+  }
+  if {[dict size $moved] != 0} {
+    fail "branches still apart after $round balance rounds: [dict keys $moved]"
   }
   foreach name [dict keys $branches] {
     puts [format "CTS branch %-36s %6.1f ps" $name [branch_arrival $name]]
@@ -438,4 +502,97 @@ proc balance_secondary_clocks {} {
     close_gap [list [get_pins $loads]] $name [list expr "\[clock_mean core_clk\] - \[clock_mean $name\]"] "$name registers"
     puts [format "CTS clock %s mean %.1f ps, core_clk %.1f ps" $name [clock_mean $name] [clock_mean core_clk]]
   }
+}
+
+# -----------------------------------------------------------------------------
+# Hold at the ports
+# -----------------------------------------------------------------------------
+# An input port's stem is shared by endpoints whose clocks arrive early and
+# late. General hold repair delayed the stem, and so the early endpoints'
+# setup: three hold buffers on each acc*_addr stem left 9.3 ps of setup
+# missing at the first tile's sign-off. Here a delay cell goes in front of
+# each late endpoint's own data pin instead, one a round, where its setup
+# can take it, and general repair mends what is left. A cell after which the
+# endpoint's setup misses its margin is made the smallest delay cell, and
+# taken out if that misses too: an HB4 (77 ps at SS) put in on a setup
+# reserve of 40 ps left 25.8 ps of setup missing.
+set hold_parasitics -placement
+
+proc repair_port_hold_at_endpoints {margin setup_reserve setup_margin} {
+  set cells [lsort -dictionary $::env(HOLD_DELAY_CELLS)]
+  set small [lindex $cells 0]
+  set cell  [lindex $cells 1]
+  set added 0
+  set taken 0
+  for {set round 0} {$round < 4} {incr round} {
+    set found {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      lappend found [list [get_full_name [get_property $path startpoint]] [get_property $path endpoint]]
+    }
+
+    # Path ends die with the next search, so names are taken first. A port's
+    # pin has no hierarchy separator in its name.
+    set pins {}
+    foreach pair $found {
+      lassign $pair start pin
+      if {[string first / $start] >= 0 || [string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      if {[endpoint_setup $pin] < $setup_reserve} {
+        continue
+      }
+      lappend pins $pin
+    }
+    if {$pins eq ""} {
+      break
+    }
+    set inserted {}
+    # insert_buffer appends a number to the names, so each new cell is
+    # found again as its endpoint's driver.
+    foreach pin $pins {
+      incr added
+      insert_buffer -load_pins $pin -buffer_cell $cell \
+        -buffer_name port_hold_$added -net_name port_hold_net_$added
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend inserted [list [[$iterm getInst] getName] $pin]
+        }
+      }
+    }
+    estimate_parasitics $::hold_parasitics
+
+    # Setup check of each new cell
+    set resized {}
+    foreach pair $inserted {
+      lassign $pair name pin
+      if {[endpoint_setup $pin] < $setup_margin} {
+        replace_cell [get_cells $name] $small
+        lappend resized $pair
+      }
+    }
+    if {$resized ne ""} {
+      estimate_parasitics $::hold_parasitics
+      set removed {}
+      foreach pair $resized {
+        lassign $pair name pin
+        if {[endpoint_setup $pin] < $setup_margin} {
+          lappend removed $name
+        }
+      }
+      if {$removed ne ""} {
+        remove_buffers {*}$removed
+        incr taken [llength $removed]
+        estimate_parasitics $::hold_parasitics
+      }
+    }
+    puts [format "CTS port hold round %d: %d endpoints delayed, %d made %s, worst hold %.1f ps, setup %.1f ps" \
+      $round [llength $pins] [llength $resized] $small [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
+  }
+  puts "CTS port hold: [expr {$added - $taken}] delay cells at endpoints, $taken taken out again"
+}
+
+proc endpoint_setup {pin} {
+  set path [find_timing_paths -path_delay max -corner slow -to $pin]
+  return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
 }

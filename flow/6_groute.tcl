@@ -106,9 +106,23 @@ if {$::env(REPAIR_MARGIN_PCT) > 0} {
 if {$::env(GRT_REPAIR_ROUNDS) > 0} {
   repair_design {*}$repair_margins
 }
+
+# The delay cells serve hold repair only: free for setup repair, they were
+# taken as buffers, one HB2 driving ten loads in 110 ps on an acc1_valid
+# path. Hold at the ports goes to the late endpoints' own data pins at the
+# clock tree stage only: here, within the incremental global route, its own
+# parasitics estimate left repair_timing in an inconsistent state (EST-0104).
+set delay_cells [lmap cell $::env(HOLD_DELAY_CELLS) {get_lib_cells */$cell}]
+
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
+  foreach cell $delay_cells {
+    set_dont_use $cell
+  }
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+  foreach cell $delay_cells {
+    unset_dont_use $cell
+  }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose
   detailed_placement {*}$legalize_args
   check_placement -verbose
