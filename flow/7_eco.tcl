@@ -394,13 +394,7 @@ if {$electrical_misses} {
 if {[dict get $figures after setup_slow] < 0} {
   lassign [snapshot] masters connections
   global_route -start_incremental
-  foreach cell $::env(HOLD_DELAY_CELLS) {
-    set_dont_use [get_lib_cells */$cell]
-  }
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning -verbose
-  foreach cell $::env(HOLD_DELAY_CELLS) {
-    unset_dont_use [get_lib_cells */$cell]
-  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
   route_changes $masters $connections
   incr rounds
 
