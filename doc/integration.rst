@@ -394,8 +394,9 @@ IR drop VDD, VSS, summed    drain and  5.402%, 5.723% against 3%                
 8. Views and corners
 ====================
 
-``make handoff`` copies the views of each level into ``build/handoff/<level>/``. They are given in
-the following table.
+``make handoff`` writes the views of each level into ``build/handoff/<level>/`` from its final
+database, reads each one back with the tools and lists every file with its corner, source, date,
+checksum and commit in ``manifest.txt``. The views are given in the following table.
 
 =================================== ============================ ============================================
 View                                File                         Corners and modes
@@ -407,24 +408,26 @@ Timing model                        ``<level>_slow.lib``,        SS 0.63 V 100 C
                                     ``<level>_fast.lib``
 Netlist                             ``<level>.v``                n/a
 Parasitics                          ``<level>.spef``             one extraction, which serves every corner
-Constraints                         ``<level>.func.sdc``,        functional and scan shift modes
-                                    ``<level>.shift.sdc``
+Constraints                         ``<level>_<mode>_<corner>    functional and scan shift modes, each at
+                                    .sdc``                       SS, TT and FF
 =================================== ============================ ============================================
 
 The kit has one set of extraction rules, so one SPEF serves the three corners. Setup is closed at SS
 and hold at SS and FF, each with 5% on-chip variation. The timing models are written from the routed
-database with its extracted parasitics, one session per corner, without port drivers, so that the
-clock port's driver is not counted into every arc.
+database with its extracted parasitics, one session per corner, without port drivers and with no load
+on the outputs. The constraints stand alone: each port budget's reference register is resolved to a
+number for its corner, and each file matches the project's own constraints within 0.001 ps of slack.
+
+The timing models carry no on-chip variation and one clock-to-output arc a pin, which also serves
+hold. On the tile they read its inputs 14 to 44 ps better than its netlist with parasitics, and hold
+on ``acc*_ready`` 236 ps better at SS (``runs/handoff.rst``, on the session-6 tile). Timing at the
+chip level should therefore take the tile's boundary from its netlist and SPEF where margins are
+small.
 
 The memories (``fakeregfile_128x64`` in the slices, ``fakeram7_64x256`` in the drain engine) have a
 typical Liberty view only, which serves every corner with a derate of 10% in place of 5%. Every
 timing model and every timing figure of a level that holds memories therefore rests on a typical view
 and is an estimate. The memories' power and the tile's IR drop rest on the same views.
-
-``make handoff`` has not been run on the current databases, and the tile's own views
-(``make views-gab_tile``) have not been written yet, so ``build/handoff/`` and
-``build/gab_tile/views/`` do not exist. The views of both partitions stand in
-``build/<level>/views/``.
 
 9. Open items
 =============

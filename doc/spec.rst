@@ -500,13 +500,51 @@ M1 to M4, and the top crosses it on M5 to M7.
 10. Power
 =========
 
+10.1 Grid
+---------
+
 Each partition has M1 and M2 rails, M5 and M6 straps and a macro grid on M5 over its memories' M4
-supply pins, and its supply pins are its M6 straps. The tile adds rails and straps in its bands, M7
-straps that join the partitions' M6 pins and the bands' straps to an M8 and M9 mesh over the whole die,
-and bumps on M9. The bump map is a grid of sites 40 um apart across the die and 20 um apart along each
-column, alternating VDD and VSS, 72 VDD and 71 VSS bumps, each feeding its M9 strap at three points
-6 um apart. The static drop of 3% is split as 2% at the top and 1% in each partition, because the drops
-add. Memory power is taken as 1.2 mW per 128x64 register file and 2.0 mW per 64x256 memory.
+supply pins, and its supply pins are its M6 straps, in VDD and VSS pairs 0.384 um apart and 5.4 um
+from pair to pair. The tile adds rails and straps in its bands, M7 straps that join the bands' M6
+straps to the mesh above, an M8 and M9 mesh over the whole die, two M7 feed straps on each
+partition's centre line, and bumps on M9. The grid is built by ``flow/3_pdn.tcl`` and, for the top,
+``flow/3_pdn_top.tcl``. Its straps above M6 are given in the following table.
+
+======= ========= ========= ========================= ============================================
+Layer   Width     Spacing   Pitch of a VDD-VSS pair   Placement
+======= ========= ========= ========================= ============================================
+M7      0.544 um  0.544 um  20 um                     whole die, for the bands and channels
+M7      0.544 um  0.2 um    one pair a partition      on the partition's centre line
+M8      1.7 um    1.0 um    5.4 um                    whole die, each pair over a pin pair
+M9      2.0 um    1.0 um    6.0 um                    whole die
+======= ========= ========= ========================= ============================================
+
+The rule deck allows M7 up to 0.64 um wide and M8 and M9 up to 2 um, with long M8 and M9 edges at
+least 1 um apart, which sets the M8 and M9 widths and spacings. Vias from M6 up stand 78 nm apart on
+V6 and V7 and 114 nm on V8. Memory power is taken as 1.2 mW per 128x64 register file and 2.0 mW per
+64x256 memory.
+
+10.2 Drop budget
+----------------
+
+The static drop of 3% of 0.7 V is split as 2% (14 mV) at the top and 1% (7 mV) in each partition,
+because the drops add. Sign-off feeds each partition's current, its own run's power (54.2 mW for a
+slice, 14.4 mW for the drain engine), into the centre of each of its supply pin shapes, so each of a
+slice's 27 pin pairs takes about 2.9 mA per rail at the partition's centre line. The first tile fed
+the pins from M7 straps up to 10 um from that line, and the M6 run from the via to the centre alone
+lost 21.3 mV of the 36.3 mV measured at slice 2 (``runs/route_gab_tile.rst`` section 15). The grid
+above therefore brings each pin pair's current down beside the centre: the M8 pair stands over the
+pin pair, and the feed straps stand 0.372 um from the centre line. The thin M8 and M9 (0.401 ohm a
+square in sign-off) carry the current sideways from the bumps, so both are dense.
+
+10.3 Bumps
+----------
+
+The bump sites form a grid of columns 40 um apart, with sites 20 um apart along each column,
+alternating VDD and VSS along a column and between columns: 72 VDD and 71 VSS bumps. A bump's 16 um
+pad lands on every M9 strap of its net beneath it, at three points 6 um apart, which gives 552 VDD
+and 504 VSS feed points. ``flow/3_pdn_top.tcl`` writes the map, and ``signoff/gab_tile.bumps.toml``
+is its committed copy.
 
 11. Clocking and budgets
 ========================
@@ -521,16 +559,24 @@ the register branches, so that the memories are clocked with the registers and n
 
 The tile's clock has two parts below the ``core_clk`` port. The partitions' clock pins are fed by a
 trunk of their own, a BUFx12f every 60 um in the north band just above the partition row and one
-BUFx12f at each pin. The top registers (port registers, drain request registers, return and commit
-registers and the AXI4-Lite slave) get a register tree from the tree builder, which never sees the
-partitions. The registers inside a partition are clocked at its pin's arrival plus its own insertion,
-which its timing model gives as the minimum and maximum clock tree path. Delay buffers are then added
-at the register tree's root until the top registers' mean arrival is within 10 ps of the latest
-partition's registers, at each other partition's pin until its registers are within 10 ps of the top
-registers, and at the ``axi_clk`` root until its registers are within 10 ps of the ``core_clk``
-registers. Every crossing path between the levels therefore starts and ends on registers with the
-same mean arrival, and the port budgets of the partitions hold as derived. The figures of each build
-are printed by the clock tree stage and recorded in the run records.
+BUFx12f at each pin. The top registers hang on a second trunk in each band. Each band's registers
+without a clock gate are split into groups of at most 96 clock pins and 40 um a side, by halving the
+longer side at the median, and each group gets a BUFx12f at its centre, from which the tree builder
+builds the group's own tree. The clock gates' registers get their trees from the gates. With the
+whole band given to it, the tree builder hung the commit registers, a row 175 um long under the
+partitions, on leaf buffers up to 115 um away, and the first tile's sign-off found one of them
+115.8 ps after the port registers' mean. The registers inside a partition are clocked at its pin's
+arrival plus its own insertion, which its timing model gives as the minimum and maximum clock tree
+path.
+
+The branches (each partition, each register group and each clock gate) are then balanced in rounds.
+In each round every branch whose registers' mean arrival at SS is 10 ps or more before the latest
+branch gets delay buffers at its entry, as many as close three quarters of its gap at the delay a
+buffer that its own chain showed in the round before. The ``axi_clk`` root gets delay buffers until
+its registers are within 10 ps of the ``core_clk`` registers. Every crossing path between the levels
+therefore starts and ends on registers with nearly the same mean arrival, and the port budgets of
+the partitions hold as derived. The figures of each build are printed by the clock tree stage and
+recorded in the run records.
 
 11.2 Partition port budgets
 ---------------------------
@@ -558,6 +604,16 @@ drain ``drn_*``                 60 ps      560 ps     the tile's 500 ps port bud
 The minimum input delay of the slice's operation inputs is 50 ps, the nearest path at FF. The slice
 placement leaves 12 ps of setup slack on ``in_addr`` after its clock tree, because the address reaches
 eight memories spread over 137 um, so this budget has the least margin of all.
+
+Flat timing of the routed tile checks these budgets in all four slice placements
+(``make flat-budget``, ``runs/flat_budget.rst`` section 4, on the session-6 databases). The tile's
+worst operation path took 666.0 ps (slice 0) and the slice needed 311.0 ps at most (slice 1), so any
+budget from 666 to 899 ps holds both sides, and 900 ps leaves slice 1 short by 1.0 ps. The budget of
+the operation inputs is therefore to move to 780 ps, which leaves 114 ps to the tile and 119 ps to
+the slice; that change needs the slice's constraints, its sign-off port entry and a new sign-off of
+the slice, and is not made yet. No data budget holds both sides on slice 0 (the tile took 1,041.5 ps
+and the slice accepts at most 1,039.9 ps on another pin), so the data budget stays at 950 ps and the
+tile's grant to data select path to slice 0 must become 91.5 ps faster.
 
 12. Verification
 ================

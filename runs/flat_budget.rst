@@ -253,8 +253,11 @@ the last AND-OR 19.4 fF).
 5. Not checked
 ==============
 
-The shift mode's budgets were not reported. The proposed changes to the view writing, the ECO stage
-and the budgets were not run, and the figures that they give are estimates from the runs above. The
+The shift mode's budgets were not reported. The figures here come from before the changes that they
+led to: the views are now written with no load on their outputs, and the tile's ECO stage repairs hold
+below 20 ps, while the budgets are unchanged. The figures that those changes give were estimated
+from the runs above, and the tile's rebuild with them is recorded in ``route_gab_tile.rst``
+section 15. The
 early views, written from the clock tree database, were not compared. The drain engine's flit and
 scan outputs' view error was not separated from their wires. A group's figure comes from
 independent worst pins, and its outside and inside parts can be of different transitions.

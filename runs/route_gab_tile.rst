@@ -494,3 +494,147 @@ and failed the IR drop, as above.
 A trial of the ECO stage's new setup round on a copy of this run's routed database (commit 13e5807)
 resized 37 cells and rerouted 54 nets in 3,708 s, and gave setup -0.3 ps at SS with hold +33.4 ps at
 SS and +6.9 ps at FF.
+
+15. Power grid, clock groups and hold at the ports
+==================================================
+
+15.1 Where the first tile lost its supply
+-----------------------------------------
+
+``flow/ir_split.py`` was run on the IR folder of the whole sign-off run of section 14.1 (the check's
+own ``ir/NET.current.csv`` and ``NET.voltage.csv``, the resistances from its ``ir/NET.tcl``). It
+follows the worst slice's worst node upstream by the path with the least sum of current times
+resistance, which for feed points at the supply voltage is the node's real path, and sums the drop by
+layer. The check uses 0.38 ohm a square on M6, 0.401 on M7, M8 and M9, and 8.2, 8.2 and 6.3 ohm a cut
+on V6, V7 and V8. It feeds a hardened block's current, here its own run's power (54.2 mW a slice,
+77.4 mA), into the centre of each of its supply pin shapes, 27 a rail on a slice. The split is given
+in the following table, in mV.
+
+=============================== ====================== ======================
+Segment                         VDD, ``u_slice2``      VSS, ``u_slice3``
+=============================== ====================== ======================
+M9 from the feed point          6.10                   1.90
+V8                              0.01                   0.02
+M8                              3.37                   12.61
+V7                              0.02                   0.01
+M7                              4.62                   1.70
+V6                              0.37                   0.53
+M6 pin to its centre            21.29                  20.59
+Not resolved (split via arrays) 0.48                   1.02
+Check's figure                  36.25 (5.18%)          38.38 (5.48%)
+=============================== ====================== ======================
+
+The M7 straps crossed each slice's pins at 20 um intervals, and the nearest stood 10 um from the
+slice's centre line, so the pin's own M6 (0.288 um wide) carried about 3.2 mA over those 10 um. The
+pictures ``runs/gab_tile_ir_before_vdd.png`` and ``runs/gab_tile_ir_before_vss.png``
+(``flow/ir_map.py``, limit 14 mV in red, above it magenta) show every slice over the limit.
+The routed tile used no M7 track over the partitions (a count of the M7 wires of its DEF).
+
+15.2 New grid
+-------------
+
+The grid of ``doc/spec.rst`` section 10 was designed from this split: a VDD and a VSS M7 feed strap
+on each partition's centre line, the M8 pairs over the pin pairs, and a denser M9 with each bump
+landing on every strap of its net under its pad. Widths and spacings were set within the deck's
+rules (M7 at most 0.64 um wide, M8 and M9 at most 2 um, long M8 and M9 edges 1 um apart). Each grid
+was judged on the tile's floorplan before placement, with OpenROAD's own solver given the check's
+resistances, its bumps and the partitions' powers, in a scratch folder:
+
+=============================== ============ ============ =========================================
+Grid                            VDD          VSS          Note
+=============================== ============ ============ =========================================
+First tile                      5.16%        n/a          the check gave 5.18% on the routed tile
+Feeds, M8 off the pin pairs     0.90%        1.51%        M8 offset misread (pdngen takes the strap
+                                                          centre), M9 4 um wide
+Feeds and M8 on the pin pairs   1.02%        0.89%        M9 4 um wide, M8 spacing 0.4 um, both
+                                                          outside the deck's rules
+Within the deck's rules         1.18%        1.29%        the committed grid
+=============================== ============ ============ =========================================
+
+On the committed grid the split at slice 2 (VDD, 8.03 mV) was 1.55 mV on M9, 1.38 on M8, 1.42 on
+M7, 0.92 on V6, 1.54 on the M6 run to the centre and 1.1 not resolved.
+
+15.3 Clock groups and hold at the ports
+---------------------------------------
+
+The clock tree stage now splits each band's ungated registers into groups of at most 96 clock pins
+and 40 um a side and balances every branch in rounds (``doc/spec.rst`` section 11.1). At the ports,
+hold goes first to each late endpoint's own data pin (``repair_port_hold_at_endpoints`` in
+``flow/5_cts_top.tcl``), and general hold repair mends the rest. The tile was rebuilt from its grid
+on the session-6 floorplan. The clock tree stage read the partitions' views of session 6; global
+route and the later stages read them as written again with no load on their outputs
+(section 15.4):
+
+::
+
+   make build/gab_tile/4_place.odb PNR_THREADS=8 -o build/gab_slice/views/gab_slice_fast.lib \
+     -o build/gab_drain/views/gab_drain_fast.lib -o build/gab_tile/2_floorplan.odb
+   make build/gab_tile/6_groute.odb ROUTE_THREADS=8 (the same -o flags)
+   make build/gab_tile/6_final.gds ROUTE_THREADS=12 (the same -o flags, and -o build/gab_tile/5_cts.odb)
+
+The clock tree as built and after each step is given in the following table (SS, the top's
+registers, from the stage's own lines).
+
+=============================== ============ ============ ==========================
+Tree                            Insertion    Skew         Farthest from the mean
+=============================== ============ ============ ==========================
+Session 6, final, SS            590.3        141.3        n/a
+Built, SS                       399.5        291.1        159.9
+Balanced, SS (FF)               557.5        56.8 (28.7)  43.3 (14.5)
+After timing repair, SS (FF)    556.8        63.1 (27.9)  44.3 (14.7)
+=============================== ============ ============ ==========================
+
+The balance took six rounds. A first version, which took the latest branch again in every round,
+chased branches that had overshot it from 557 to 624 ps in twelve rounds, and its per-buffer delay,
+read from the branch's arrival, was thrown off by the loads that the chains took off the trunks,
+so north groups came out up to 97 ps late. The target now stays the latest branch before the
+balance, and each chain's delay is read across the chain itself.
+
+Timing through the stages is given in the following table (ps).
+
+=============================== ============ ============ ============ ============
+Step                            WNS          TNS          Hold SS      Hold FF
+=============================== ============ ============ ============ ============
+Placed, ideal clocks            +30.5        0.0          +10.8        n/a
+Clock tree built                -17.0        -60.7        -86.0        -55.7
+Setup repaired                  +11.6        0.0          -86.0        -55.7
+Hold repaired, legalized        +10.9        0.0          +25.5        +19.9
+Global route                    -21.2        -41.8        -30.8        -63.6
+Repair round 1                  +2.4         0.0          +30.8        +10.0
+Electrical repair               -5.3         -5.3         +25.3        +5.4
+=============================== ============ ============ ============ ============
+
+Port hold put 4,308 HB2 cells at 1,139 endpoints in four rounds, and general repair then 2,259
+buffers (session 6: 5,452 buffers by general repair alone). Three runs failed on the way:
+
+- With an HB4 (77 ps at SS) at each endpoint on a setup reserve of 40 ps, setup at the clock tree
+  stage fell to -25.8 ps at ``u_xbar.drain_register[0].open_any_reg``. The pass now puts in an HB2,
+  makes it an HB1 and takes it out again where the endpoint's setup falls below 5 ps.
+- The second repair round at global route took setup from +2.4 to -66.6 ps, twice: its hold
+  repair put an HB2 on the shared stem of ``acc1_valid`` driving ten loads (109.8 ps) and one behind
+  the input buffer. Keeping the delay cells out of setup repair did not change it, and the port
+  pass inside the incremental global route stopped with EST-0104. The tile now runs one round and
+  leaves hold at FF to the ECO stage.
+- Detailed routing refused the -66.6 ps database (its limit is -25 ps).
+
+The stages took 373 s (grid), 676 s (placement), 307 s (clock tree) and 1,200 s (global route).
+
+15.4 Partition views
+--------------------
+
+``flow/9_views.tcl`` now gives the final abstract the same die-wide obstructions as the early one,
+and writes the timing models with no load on the outputs (``runs/flat_budget.rst`` section 3). The
+drain engine's early and final abstracts came out the same, line for line (``make views-early-gab_drain``
+and ``make views-gab_drain``, diffed). The slice's new fast view has its clock-to-output arcs 6.2 to
+12.2 ps earlier, and every other arc unchanged (``flow/compare_views.py``).
+
+15.5 Detailed route and ECO stage
+---------------------------------
+
+Detailed routing on twelve threads took about 40 minutes and went through 7,983, 2,366, 2,142, 146,
+11 and 0 violations, with 200,932 vias. The ECO stage read the extracted wires and found no slew or
+capacitance violator (worst slew 312.0 ps at SS, against 320 ps), setup -10.8 ps at SS and hold
++3.8 ps at SS and -10.2 ps at FF. Its setup round stopped twice with signal 11 inside
+``repair_timing`` (once with the delay cells kept out of it, once without), after its buffering move
+had failed on the driver ``_11814_/Y`` (RSZ-0075). The round now runs with ``-skip_buffering``, so it
+resizes and removes only; on this database it resized 15 cells and rerouted 38 nets.

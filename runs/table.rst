@@ -259,3 +259,30 @@ area with taps, without macros. Each run's record names its commands and the too
      - 0
      - n/a
      - ``route_gab_tile.rst`` section 14, SIGNOFF FAIL (setup -9.3 ps, clocks, IR, macros)
+   * - gab_tile
+     - clock tree, register groups
+     - 10.9
+     - 0.0
+     - 19.9
+     - n/a
+     - n/a
+     - n/a
+     - ``route_gab_tile.rst`` section 15.3, skew 63.1 ps at SS, farthest 44.3 ps from the mean
+   * - gab_tile
+     - global route, one repair round
+     - -5.3
+     - -5.3
+     - 5.4
+     - 0
+     - n/a
+     - n/a
+     - ``route_gab_tile.rst`` section 15.3, second round took setup to -66.6 ps (two runs)
+   * - gab_tile
+     - detailed route, extracted in the ECO stage
+     - -10.8
+     - n/a
+     - -10.2
+     - n/a
+     - 0
+     - n/a
+     - ``route_gab_tile.rst`` section 15.5, ECO setup round stopped twice with signal 11

@@ -7,42 +7,44 @@ the slices and streams it as flits to the reduce-scatter engine. An AXI4-Lite sl
 buckets. The slice (`gab_slice`, placed four times) and the drain engine (`gab_drain`) are hardened
 partitions of the top level `gab_tile`.
 
-![Routed slice](runs/gab_slice_routed.png)
+![Tile floorplan](runs/gab_tile_readme.png)
 
 ## Targets and results
 
 RTL freeze: the RTL of commit 1d29912 is frozen. Later RTL changes need a reason from a report, a
 review or a failing test. Every figure below comes from that RTL, by the run that its source names.
 The design is not signed off. `gab_slice` and `gab_drain` each give SIGNOFF PASS on their rebuild of
-commit 3233b38. `gab_tile` is routed to GDS, placed and routed against the drain engine's early views
-and checked by sign-off against its final ones (`runs/route_gab_tile.rst` section 14). Its first whole sign-off run
-to reach a verdict gave SIGNOFF FAIL: 25 checks passed (LVS, DRC, hold, routing, bench, mutants among
-them); setup, clocks, IR drop and macros missed, and electrical failed on a stale pending row.
-`signoff/pending` lists every open item with its figure.
+commit 3233b38. The last whole sign-off run of `gab_tile` (`runs/route_gab_tile.rst` section 14.1)
+gave SIGNOFF FAIL on setup, clocks and IR drop. The tile has since been rebuilt from its power grid
+with a new top grid, a clock tree built by register group and hold repair at the late endpoints
+(section 15). That rebuild reached a clean detailed route, and its ECO stage has not yet completed,
+so it has no sign-off run yet. `signoff/pending` lists every open item with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, extracted | 0 ps | slice +33.2 ps, drain +16.4 ps, tile -9.3 ps (5 endpoints) | sign-off runs, `runs/route_*.rst` |
+| Setup at SS, extracted | 0 ps | slice +33.2 ps, drain +16.4 ps, tile -9.3 ps (5 endpoints); rebuild -10.8 ps after detailed route | sign-off runs, `runs/route_*.rst` |
 | Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +7.0 ps, tile +7.1 ps; flat -5.5 ps at FF (slice 0 to the return merge) | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
 | Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.02 FP32 per cycle (ratio 1.0006) | top bench, `workload` |
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | `runs/synth_first.rst` |
-| Drain engine cells | about 18,000, ceiling 36,000 | 31,921 synthesized | `runs/synth_first.rst` |
+| Drain engine cells | 31,921 planned (`doc/spec.rst` section 9.3), ceiling 36,000 | 31,921 synthesized | `runs/synth_first.rst` |
 | Top-level cells | about 12,000, ceiling 24,000 | 7,984 synthesized | `runs/route_gab_tile.rst` |
 | SLVT share | at most 32% per level | slice 0.3%, drain 7.5% routed | `make targets` |
 | Starting utilization | slice 54%, drain 52% | slice 54.2%, drain 51.9% | `make targets` |
-| Outline | about 1.6:1 | 435.456 x 272.160 um (1.60:1) | `doc/spec.rst` section 9.3 |
+| Outline | about 1.6:1, die area at most 9,183.8, 15,467.4 and 118,514 um2 | 435.456 x 272.160 um (1.60:1), 118,513.7 um2 | `doc/spec.rst` section 9.3 |
 | Plain channels | at most 12 um | 10.368 um, without rows | `runs/route_gab_tile.rst` |
-| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68%/0.69%, drain 0.22%/0.24%, tile 5.18%/5.48% | sign-off runs |
+| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68%/0.69%, drain 0.22%/0.24%, tile 5.18%/5.48% in the last whole run; new grid 1.18%/1.29% in OpenROAD before placement, not yet signed off | sign-off runs, `runs/route_gab_tile.rst` section 15.2 |
+| Clock at the top's port registers | within 62.5 ps of the mean | 115.8 ps in the last whole run; rebuild's tree 44.3 ps at SS at the clock tree stage | sign-off, `runs/route_gab_tile.rst` section 15.3 |
 | Line and branch coverage | 90% each | 100% and 99.7% | `runs/mutants.rst` |
 | Mutants, tile bench | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, 3 survivors argued | `runs/mutants.rst` |
 | Mutants, drain engine | 85% | 29 of 30 (96.7%) | `runs/mutants.rst` section 4 |
 | Scan chains, routed netlists | every flop on a chain | slice 4 chains, drain 4,806 flops, tile 24 chains and 11,720 flops | `make scan-sim` |
 
 Every timing figure rests on the memories' typical-only Liberty views and is an estimate. The
-figures of every level come from the rebuild on a new machine with the flow of commit 3233b38: the
-slice's from `runs/route_gab_slice.rst` section 7, the drain engine's from `runs/route_gab_drain.rst`
-section 9 and the tile's from `runs/route_gab_tile.rst` section 14.
+partitions' figures come from the rebuild with the flow of commit 3233b38 (`runs/route_gab_slice.rst`
+section 7, `runs/route_gab_drain.rst` section 9), the tile's sign-off figures from
+`runs/route_gab_tile.rst` section 14 and its rebuild's from section 15, all of commit 22d65ec's flow
+or earlier as those sections say.
 
 ## Layout of the repository
 
@@ -73,21 +75,26 @@ The test command, which CI runs, is:
 
 It runs the model tests, the unit benches, the four-state reset check and the broken cases of the own
 checks, the top testbench with mutants and coverage through `signoff`, synthesis of every level, the
-slice's placement with the floorplan check, and the early constraint checks of every level.
+slice's placement with the floorplan check, and the early constraint checks of every level, in three
+lanes side by side (11 min on a clean clone of commit b55883b).
 
 `make signoff` builds every level from its sources to GDS and views, runs the whole `signoff` of the
-slice, the drain engine and the tile, copies the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
-SDC) to `build/handoff`, and runs the project's own checks: the targets that `signoff` does not measure
-(`make targets`), flat timing across both levels (`make flat-timing`) and the scan shift simulation of
-every routed netlist (`make scan-sim`), each with its broken cases. It takes hours. Other targets are
+slice, the drain engine and the tile, writes the hand-off views to `build/handoff/<level>/` (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of each mode and corner, and a manifest, each
+read back by the tools), and runs the project's own checks: the targets that `signoff` does not
+measure (`make targets`), flat timing across both levels (`make flat-timing`), the partition budget
+table (`make flat-budget`), the IR split and map (`make ir-report`), the boundary of the tile's
+Liberty view against its netlist (`make handoff-boundary`) and the scan shift simulation of every
+routed netlist (`make scan-sim`), each with its broken cases. It takes hours. Other targets are
 `make test`, `make model` (Murphi, outside CI), `make synth`, `make place-<level>`,
-`make route-<level>`, `make views-<level>` and `make handoff`. Build output goes to `build/`.
+`make route-<level>`, `make views-<level>`, `make handoff`, `make pin-tables` and
+`make picture-readme`. Build output goes to `build/`.
 
 The drain engine's routing takes about three hours, so the tile can be started before it ends:
 `make views-early-gab_drain` writes the drain engine's abstract and timing views from its clock tree
 database with estimated parasitics, in place of the final views, and the tile's targets then run with
-`-o build/gab_drain/views/gab_drain_fast.lib`. The early abstract blocks the whole die on every
-layer up to M6, which covers the final abstract's obstructions; the early timing views differed from
+`-o build/gab_drain/views/gab_drain_fast.lib`. The early and the final abstract both block the whole
+die on every layer up to M6, so they are the same; the early timing views differed from
 the final ones by a median of 7.3 ps (slice) and 8.0 ps (drain engine) at SS, and by up to 123 ps on
 the drain engine's `scan_out[0]` (`flow/compare_views.py`, `runs/route_gab_tile.rst` section 14). The
 drain engine's own run later writes the final views over them, and the tile's sign-off reads those.
@@ -95,18 +102,24 @@ drain engine's own run later writes the final views over them, and the tile's si
 ## Status
 
 Closed: the RTL at full size and frozen, the benches, the reference model, the Murphi models, the
-flow from synthesis to GDS and views for every level, and the sign-off of the slice and of the drain
-engine (SIGNOFF PASS each). The own checks are written and each fails on its broken cases: the
-targets check, the scan shift simulation, the four-state reset check and the flat timing (all three
-of its broken cases failed as expected in an earlier run). The scan shift simulation passes on all
-three routed netlists of the rebuild. The drain engine's scan enable is now repaired at global route,
-so its ECO stage found nothing to mend and no second detailed route was needed.
+flow from synthesis to GDS and views for every level, the sign-off of the slice and of the drain
+engine (SIGNOFF PASS each), the hand-off views (`make handoff`, `runs/handoff.rst`), the
+integration notes (`doc/integration.rst`) with pin tables generated from the layouts, and the
+partition budget table from flat timing (`runs/flat_budget.rst`). The own checks are written and
+each fails on its broken cases: the targets check, the scan shift simulation, the four-state reset
+check, flat timing, the budget table, the IR split and map, the pin tables and the hand-off read-back.
+The drain engine's early and final abstracts are now the same, so sign-off's macros check has
+nothing left to find there.
 
-Open, each with its figure in `signoff/pending`: the tile's setup on the acc*_addr inputs into the
-crossbar's drain request registers (-9.3 ps at SS in sign-off, for which the ECO stage now has a setup
-round, tried on a copy to -0.3 ps), the clock of the return merge's commit registers (115.8 ps after
-the mean at SS against 62.5 ps, and 61.2 ps of clock slew at TT against 60 ps), and flat timing across
-both levels: setup -8.3 ps at SS from scan_in[6] into the drain engine and hold -5.5 ps at FF from slice 0
-into the same commit registers (`build/flat/summary.txt`, `make flat-timing`). The tile's static IR
-drop is 5.18% on VDD and 5.48% on VSS against 2%, first measured in this run, and its drain engine
-abstract differs from the early one that the layout was made with (sign-off's macros check).
+Open, each with its figure in `signoff/pending`. The tile's last whole sign-off run missed setup
+(-9.3 ps at SS on acc*_addr inputs), the clock of the return merge's commit registers (115.8 ps after
+the mean against 62.5 ps) and IR drop (5.18% and 5.48% against 2%). The split of that drop
+(`make ir-report`) put 21.3 of 36.3 mV in the slices' own M6 pins, between the top's vias and the pin
+centre where sign-off feeds a block's current. The tile's rebuild has the grid, the clock tree and
+the hold repair designed from those findings (`runs/route_gab_tile.rst` section 15). It reached a
+clean detailed route with -10.8 ps of setup at SS and -10.2 ps of hold at FF, and its ECO stage's
+setup round stopped twice with signal 11 inside `repair_timing`. Flat timing on the session-6
+databases missed setup by 8.3 ps and hold by 5.5 ps, from the partitions' views, which are now
+written with no output load. The slice's operation budget is to move from 900 to 780 ps, with a new
+sign-off of the slice, and the tile's grant to data select path to slice 0 must become 91.5 ps faster
+(`doc/spec.rst` section 11.2). No release run has been made.
