@@ -637,4 +637,19 @@ capacitance violator (worst slew 312.0 ps at SS, against 320 ps), setup -10.8 ps
 +3.8 ps at SS and -10.2 ps at FF. Its setup round stopped twice with signal 11 inside
 ``repair_timing`` (once with the delay cells kept out of it, once without), after its buffering move
 had failed on the driver ``_11814_/Y`` (RSZ-0075). The round now runs with ``-skip_buffering``, so it
-resizes and removes only; on this database it resized 15 cells and rerouted 38 nets.
+resizes and removes only. On this database it resized 15 cells and rerouted 38 nets, and setup on the
+extracted wires came to +10.2 ps at SS (hold -10.6 ps at FF). The hold round, which runs below 20 ps
+at the tile, then added 157 cells and rerouted 313 nets, whose incremental detailed route went through 1,860,
+177 and 0 violations. The stage took 3,539 s on twelve threads and ended with the following figures
+on the extracted wires, from its own lines:
+
+::
+
+   ECO routing violations 0
+   ECO after    slew violators SS    0  FF    0  capacitance SS    0  FF    0  worst slew SS  312.1 ps
+   ECO after    setup SS    10.3  FF   174.3 ps  hold SS    42.5  FF    20.3 ps
+
+The final stage (``8_final.tcl``) was started on this database at the end of the session and had not
+finished, so there is no GDS, no sign-off run, no flat timing and no scan shift simulation of the
+rebuild yet. Its setup and hold above are the ECO stage's own timing, not sign-off's, and its clock
+skew and IR drop are those of the clock tree stage and of the grid trial.

@@ -286,3 +286,12 @@ area with taps, without macros. Each run's record names its commands and the too
      - 0
      - n/a
      - ``route_gab_tile.rst`` section 15.5, ECO setup round stopped twice with signal 11
+   * - gab_tile
+     - ECO stage, setup and hold rounds, extracted
+     - 10.3
+     - n/a
+     - 20.3
+     - n/a
+     - 0
+     - n/a
+     - ``route_gab_tile.rst`` section 15.5, no final stage or sign-off yet

@@ -17,12 +17,12 @@ The design is not signed off. `gab_slice` and `gab_drain` each give SIGNOFF PASS
 commit 3233b38. The last whole sign-off run of `gab_tile` (`runs/route_gab_tile.rst` section 14.1)
 gave SIGNOFF FAIL on setup, clocks and IR drop. The tile has since been rebuilt from its power grid
 with a new top grid, a clock tree built by register group and hold repair at the late endpoints
-(section 15). That rebuild reached a clean detailed route, and its ECO stage has not yet completed,
-so it has no sign-off run yet. `signoff/pending` lists every open item with its figure.
+(section 15). That rebuild reached a clean detailed route and, after its ECO stage, setup +10.3 ps at SS and hold
++20.3 ps at FF by the stage's own timing; its final stage and sign-off have not run yet. `signoff/pending` lists every open item with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, extracted | 0 ps | slice +33.2 ps, drain +16.4 ps, tile -9.3 ps (5 endpoints); rebuild -10.8 ps after detailed route | sign-off runs, `runs/route_*.rst` |
+| Setup at SS, extracted | 0 ps | slice +33.2 ps, drain +16.4 ps, tile -9.3 ps (5 endpoints); rebuild -10.8 ps after detailed route, +10.3 ps after its ECO stage (not signed off) | sign-off runs, `runs/route_*.rst` |
 | Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +7.0 ps, tile +7.1 ps; flat -5.5 ps at FF (slice 0 to the return merge) | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
 | Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.02 FP32 per cycle (ratio 1.0006) | top bench, `workload` |
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
@@ -117,8 +117,10 @@ the mean against 62.5 ps) and IR drop (5.18% and 5.48% against 2%). The split of
 (`make ir-report`) put 21.3 of 36.3 mV in the slices' own M6 pins, between the top's vias and the pin
 centre where sign-off feeds a block's current. The tile's rebuild has the grid, the clock tree and
 the hold repair designed from those findings (`runs/route_gab_tile.rst` section 15). It reached a
-clean detailed route with -10.8 ps of setup at SS and -10.2 ps of hold at FF, and its ECO stage's
-setup round stopped twice with signal 11 inside `repair_timing`. Flat timing on the session-6
+clean detailed route with -10.8 ps of setup at SS and -10.2 ps of hold at FF. Its ECO stage's setup
+round stopped twice with signal 11 inside `repair_timing` and, run without buffering moves, brought
+the tile to +10.3 ps at SS and +20.3 ps of hold at FF with no routing violation (3,539 s); the final
+stage, sign-off, flat timing and scan simulation of the rebuild have not run yet. Flat timing on the session-6
 databases missed setup by 8.3 ps and hold by 5.5 ps, from the partitions' views, which are now
 written with no output load. The slice's operation budget is to move from 900 to 780 ps, with a new
 sign-off of the slice, and the tile's grant to data select path to slice 0 must become 91.5 ps faster
