@@ -7,10 +7,20 @@ BUILD      := build
 PYTHON     ?= /usr/bin/python3
 SIGNOFF_J  ?= 8
 
-.PHONY: all test test-model ci ci-lanes ci-lane-slice ci-lane-others ci-bench ci-early \
+.PHONY: all test test-model test-stamps ci ci-lanes ci-lane-slice ci-lane-others ci-bench ci-early \
         $(addprefix ci-early-,gab_slice gab_drain gab_tile) signoff clean $(addprefix signoff-,gab_slice gab_drain gab_tile)
 
 all: place-gab_tile
+
+# Every tracked source is dated by its content before make reads a date
+# (flow/content_stamps.py), so that a build folder kept from an earlier
+# checkout is rebuilt only where an input's content changed.
+ifeq ($(MAKELEVEL),0)
+CONTENT_STAMPS := $(shell $(PYTHON) flow/content_stamps.py --quiet --manifest $(BUILD)/.content_stamps.json 2>&1; echo "rc=$$?")
+ifneq ($(lastword $(CONTENT_STAMPS)),rc=0)
+$(error content stamps failed: $(CONTENT_STAMPS))
+endif
+endif
 
 include flow/platform.mk
 include flow/synth.mk
@@ -29,10 +39,13 @@ include flow/docs.mk
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
-test: test-model test-units xcheck xcheck-broken targets-broken ir-report-broken pin-tables-broken
+test: test-model test-stamps test-units xcheck xcheck-broken targets-broken ir-report-broken pin-tables-broken
 
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py
+
+test-stamps:
+	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_content_stamps.py
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -81,10 +94,19 @@ $(foreach level,$(LEVELS),$(eval ci-early-$(level): $(CI_EARLY_INPUT_$(level)) ;
 # each, partitions first, then the project's own checks of the layouts.
 SIGNOFF_LEVELS := gab_slice gab_drain gab_tile
 
-$(foreach level,$(SIGNOFF_LEVELS),$(eval signoff-$(level): views-$(level) ; \
-	signoff run signoff/$(level).toml --out $(BUILD)/signoff/full_$(level) -j $(SIGNOFF_J)))
+# A level's whole run is remade when its layout or views, or any tracked file
+# but the records and documents, changed since its last run that ended with a
+# verdict of PASS or OPEN; the run writes its figures to runs/signoff.csv.
+SIGNOFF_SOURCES      := $(shell git ls-files 2>/dev/null | grep -v -e '^runs/' -e '^doc/' -e '^README.md$$')
+SIGNOFF_INPUTS_gab_slice := $(BUILD_DIR)/gab_slice/views/gab_slice_fast.lib $(BUILD_DIR)/gab_slice/6_final.gds
+SIGNOFF_INPUTS_gab_drain := $(BUILD_DIR)/gab_drain/views/gab_drain_fast.lib $(BUILD_DIR)/gab_drain/6_final.gds
+SIGNOFF_INPUTS_gab_tile  := $(BUILD_DIR)/gab_tile/6_final.gds $(BUILD)/signoff/full_gab_slice.done $(BUILD)/signoff/full_gab_drain.done
 
-signoff-gab_tile: signoff-gab_slice signoff-gab_drain
+$(foreach level,$(SIGNOFF_LEVELS),$(eval signoff-$(level): $(BUILD)/signoff/full_$(level).done))
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(BUILD)/signoff/full_$(level).done: $(SIGNOFF_INPUTS_$(level)) $(SIGNOFF_SOURCES) ; \
+	rm -f $$@ && signoff run signoff/$(level).toml --out $(BUILD)/signoff/full_$(level) -j $(SIGNOFF_J) --record \
+	  && $(PYTHON) -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" \
+	       $(BUILD)/signoff/full_$(level)/report.json > $$@))
 
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) handoff
 	$(MAKE) targets

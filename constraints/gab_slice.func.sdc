@@ -55,7 +55,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # out of 1210 (period less setup uncertainty):
 #
 #   Ports                    Tile part  Slice part  Budget  Tile margin  Slice margin
-#   in_valid in_op in_addr         680         200     900          220           110
+#   in_valid in_op in_addr         680         200     780          100           330
 #   in_data                        680          90     950          270           170
 #   ready ret_* cmt_*              230         140     600          370           470
 #   rst_n                          260          50     625          365           535
@@ -70,6 +70,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # setup 10 and buffering 25 at the tile. Test ports carry the tile's own 625
 # plus up to 250 um of wire to its west edge.
 #
+# The operation budget was 900 and moved to 780 from flat timing of all four
+# placements (Port budgets against flat timing, section 4): the tile used at
+# most 666.0 ps (slice 0) and the slice needed at most 311.0 ps (slice 1,
+# driven with a 592 ps transition), so 900 left the slice -1.0 ps and 780
+# leaves the tile 114 ps and the slice 119 ps.
+#
 # Minimum input delay of in_* is the nearest path at FF (register 20, AND-OR
 # 15, one buffer 15), so the tile must keep at least 50 there.
 source /opt/signoff/sdc.tcl
@@ -77,7 +83,7 @@ set outside [at_mean_arrival core_clk]
 
 # Operation from the arbiter
 set operation_inputs [get_ports {in_valid in_op in_addr*}]
-set_input_delay {*}$outside -max 900 $operation_inputs
+set_input_delay {*}$outside -max 780 $operation_inputs
 set_input_delay {*}$outside -min 50  $operation_inputs
 set_input_delay {*}$outside -max 950 [get_ports in_data*]
 set_input_delay {*}$outside -min 50  [get_ports in_data*]

@@ -276,7 +276,7 @@ the farthest slice placement, counted from the mean clock arrival at the partiti
 ====================================== ========= ======== ======== =================
 Ports                                  Direction Max (ps) Min (ps) Share of 1,250 ps
 ====================================== ========= ======== ======== =================
-``in_valid``, ``in_op``, ``in_addr``   in        900      50       72%
+``in_valid``, ``in_op``, ``in_addr``   in        780      50       62.4%
 ``in_data``                            in        950      50       76%
 ``ready``, ``ret_*``, ``cmt_*``        out       600      0        48%
 ``rst_n``                              in        625      0        50%

@@ -589,7 +589,7 @@ in the following table as input and output delays against the mean clock arrival
 =============================== ========== ========== ==========================================
 Ports                           Tile part  Budget     Basis
 =============================== ========== ========== ==========================================
-slice ``in_valid``, ``in_op``,  680 ps     900 ps     grant logic and wire to slice 0, 180 um
+slice ``in_valid``, ``in_op``,  680 ps     780 ps     grant logic and wire to slice 0, 180 um
 ``in_addr``
 slice ``in_data``               680 ps     950 ps     AND-OR select and wire
 slice ``ready``, ``ret_*``,     230 ps     600 ps     wire to the return and commit registers
@@ -608,10 +608,10 @@ eight memories spread over 137 um, so this budget has the least margin of all.
 Flat timing of the routed tile checks these budgets in all four slice placements
 (``make flat-budget``, ``runs/flat_budget.rst`` section 4, on the session-6 databases). The tile's
 worst operation path took 666.0 ps (slice 0) and the slice needed 311.0 ps at most (slice 1), so any
-budget from 666 to 899 ps holds both sides, and 900 ps leaves slice 1 short by 1.0 ps. The budget of
-the operation inputs is therefore to move to 780 ps, which leaves 114 ps to the tile and 119 ps to
-the slice; that change needs the slice's constraints, its sign-off port entry and a new sign-off of
-the slice, and is not made yet. No data budget holds both sides on slice 0 (the tile took 1,041.5 ps
+budget from 666 to 899 ps holds both sides, and 900 ps left slice 1 short by 1.0 ps. The budget of
+the operation inputs was therefore moved from 900 to 780 ps, which leaves 114 ps to the tile and
+119 ps to the slice, in the slice's constraints and its sign-off port entry (inputs 0.05 to
+0.78 ns). No data budget holds both sides on slice 0 (the tile took 1,041.5 ps
 and the slice accepts at most 1,039.9 ps on another pin), so the data budget stays at 950 ps and the
 tile's grant to data select path to slice 0 must become 91.5 ps faster.
 

@@ -28,7 +28,7 @@ load_ff   = 5
 [[timing.port]]
 name      = "in_*"
 modes     = ["func"]
-input_ns  = [0.05, 0.9]
+input_ns  = [0.05, 0.78]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 

@@ -90,6 +90,14 @@ routed netlist (`make scan-sim`), each with its broken cases. It takes hours. Ot
 `make route-<level>`, `make views-<level>`, `make handoff`, `make pin-tables` and
 `make picture-readme`. Build output goes to `build/`.
 
+make dates every tracked source by its content before it reads a date (`flow/content_stamps.py`,
+with its manifest in `build/.content_stamps.json`): a file whose content is the one last recorded
+gets its recorded date back, so a build folder kept from an earlier checkout is rebuilt only from the
+stages whose inputs changed, and `make signoff` stopped part way resumes at the stage that was
+running. A level's whole sign-off run is a file target too (`build/signoff/full_<level>.done`, which
+holds its verdict), remade when its layout, its views or a tracked file other than the records and
+documents changed.
+
 The drain engine's routing takes about three hours, so the tile can be started before it ends:
 `make views-early-gab_drain` writes the drain engine's abstract and timing views from its clock tree
 database with estimated parasitics, in place of the final views, and the tile's targets then run with
