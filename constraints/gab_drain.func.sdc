@@ -65,7 +65,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 #   reg_ack reg_err reg_rdata           110         110     600          490           500
 #   drn_valid drn_header drn_data       540         100     560           20           550
 #   rst_n                               260          50     625          365           535
-#   scan_en scan_in scan_out            825         100     850           25           260
+#   scan_en scan_in                    1021         100    1050           29            60
+#   scan_out                            483         100     650           77           460
 #
 # Inputs from tile registers count clock to output 60 and their wire; request
 # ready 290 um, returns 90 um, commits 260 um, register bus 50 um. Inside, the
@@ -73,6 +74,17 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # about 100 earlier than the flops'. The drn_* ports carry the tile's own 500
 # plus its port buffer and about 10 um to the east edge. Test ports carry the
 # tile's own 625 plus up to 350 um of wire to its west edge.
+#
+# The test budgets were 850 ps both ways with a minimum of 0 ps, from that
+# estimate. Flat timing of the routed tile (Port budgets against flat timing,
+# sections 2 and 3.2) showed the tile taking 1,020.7 ps to scan_in[2] and
+# 482.5 ps from scan_out, and delivering the scan inputs no earlier than
+# 120.4 ps at FF, while the minimum of 0 ps made the drain engine put about
+# 95 ps of hold buffers on each scan input. The inputs therefore take
+# 1,050 ps with a minimum of 100 ps, and the outputs 650 ps. The test paths
+# are timed in the functional mode because the scan flops' data and scan
+# inputs share one clock and the Liberty gives their checks no condition on
+# the scan enable.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -109,7 +121,7 @@ set_input_delay {*}$outside -min 0   [get_ports rst_n]
 
 # Test
 set test_inputs [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$outside -max 850 $test_inputs
-set_input_delay  {*}$outside -min 0   $test_inputs
-set_output_delay {*}$outside -max 850 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0   [get_ports scan_out*]
+set_input_delay  {*}$outside -max 1050 $test_inputs
+set_input_delay  {*}$outside -min 100  $test_inputs
+set_output_delay {*}$outside -max 650  [get_ports scan_out*]
+set_output_delay {*}$outside -min 0    [get_ports scan_out*]

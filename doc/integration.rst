@@ -298,7 +298,8 @@ Ports                                       Direction Max (ps) Min (ps) Share of
 ``drn_ready``                               in        560      0        44.8%
 ``drn_valid``, ``drn_header``, ``drn_data`` out       560      0        44.8%
 ``rst_n``                                   in        625      0        50%
-``scan_en``, ``scan_in``, ``scan_out``      in, out   850      0        68%
+``scan_en``, ``scan_in``                    in        1,050    100      84%
+``scan_out``                                out       650      0        52%
 =========================================== ========= ======== ======== =================
 
 In the shift mode every partition port has 3,000 ps of the 10,000 ps period, and the slice's

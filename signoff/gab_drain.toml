@@ -29,8 +29,8 @@ load_ff   = 5
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.85]
-output_ns = [0.0, 0.85]
+input_ns  = [0.1, 1.05]
+output_ns = [0.0, 0.65]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
