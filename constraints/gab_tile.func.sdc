@@ -15,6 +15,16 @@ create_clock -name axi_clk  -period 2500 -waveform {0 1250} [get_ports axi_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
+# Flow margin, which sign-off does not read: the flow's clock tree, global
+# route and ECO stages set PARTITION_SETUP_MARGIN_PS, and the checks at the
+# partitions' inputs then carry that much more setup uncertainty, for what
+# the partitions' timing views leave out of those checks (their derates and
+# the input transition). A pin's uncertainty replaces the clock's.
+if {[info exists ::env(PARTITION_SETUP_MARGIN_PS)] && $::env(PARTITION_SETUP_MARGIN_PS) > 0} {
+  set_clock_uncertainty -setup [expr {40 + $::env(PARTITION_SETUP_MARGIN_PS)}] \
+    [get_pins {u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk u_drain/clk}]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

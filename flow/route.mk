@@ -39,6 +39,14 @@ HOLD_MARGIN_PS_gab_tile := 25
 HOLD_ECO_BELOW_PS          := 0
 HOLD_ECO_BELOW_PS_gab_tile := 20
 
+# The tile's clock tree, global route and ECO stages time the checks at the
+# partitions' inputs with this much more setup uncertainty (the tile's SDC
+# reads it; sign-off and the final stage time without it). The partitions'
+# timing views give those checks no derate and an ideal input edge: on the
+# rebuilt tile flat timing read u_slice0/in_data[240] 54.0 ps and the drain
+# engine's scan_in[2] 64.5 ps worse than the tile with the views at SS.
+PARTITION_SETUP_MARGIN_PS_gab_tile := 60
+
 # Global route's hold repair counts extra clock uncertainty on a crossing
 # whose two trees part in the layout: LAUNCH CAPTURE UNCERTAINTY_PS. The
 # AXI4-Lite requests (axi_clk) into the bridge (core_clk) lost 52 ps of hold
@@ -109,6 +117,7 @@ define route_stage
 	CLOCK_VT=$(CLOCK_VT) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
 	HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS_$(1))" HOLD_MAX_BUFFER_PCT=$(or $(HOLD_MAX_BUFFER_PCT_$(1)),$(HOLD_MAX_BUFFER_PCT)) \
+	PARTITION_SETUP_MARGIN_PS=$(if $(filter 5_cts 6_groute 7_eco,$(2)),$(or $(PARTITION_SETUP_MARGIN_PS_$(1)),0),0) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) HOLD_ECO_BELOW_PS=$(or $(HOLD_ECO_BELOW_PS_$(1)),$(HOLD_ECO_BELOW_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) SCAN_EN_REPAIR_MARGIN_PCT="$(SCAN_EN_REPAIR_MARGIN_PCT_$(1))" GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(or $(GRT_REPAIR_ROUNDS_$(1)),$(GRT_REPAIR_ROUNDS)) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) DROUTE_MIN_HOLD_PS=$(DROUTE_MIN_HOLD_PS) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
 	FILL_CELLS="$(FINAL_FILL_CELLS)" KLAYOUT_TECH="$(KLAYOUT_TECH)" PYTHON_EXE=$(PYTHON_EXE) \
 	SC_GDS="$(SC_GDS)" MACRO_GDS="$(ROUTE_MACRO_GDS_$(1))" OPENROAD=$(OPENROAD) $(3) \
