@@ -112,8 +112,13 @@ foreach master_name $partitions {
 # Bumps stand in columns 40 um apart, 20 um apart along each column, and
 # alternate VDD and VSS along it and between columns. A bump's 16 um pad
 # lands on every M9 strap of its net beneath it, at three points 6 um apart.
+source [file dirname [info script]]/pdn_vias.tcl
+
+# The bump map is written once pdngen has built the grid, so the grid's
+# partial vias are removed first (flow/pdn_vias.tcl).
 proc write_bump_map {} {
   global block dbu core out_dir level bump_pitch_x bump_pitch_y bump_pad m9_width
+  puts "PDN partial vias removed: [remove_partial_vias $block]"
   set straps [dict create VDD {} VSS {}]
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {

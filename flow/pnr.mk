@@ -67,7 +67,7 @@ $(BUILD_DIR)/%/4_place.odb: $(BUILD_DIR)/%/3_pdn.odb flow/4_place.tcl $(SCAN_STI
 # The top reads each partition as a routed block with its final abstract and
 # slow-corner model.
 $(BUILD_DIR)/gab_tile/2_floorplan.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib)
-$(BUILD_DIR)/gab_tile/3_pdn.odb: flow/3_pdn_top.tcl
+$(BUILD_DIR)/gab_tile/3_pdn.odb: flow/3_pdn_top.tcl flow/pdn_vias.tcl
 
 # -----------------------------------------------------------------------------
 # Checks and pictures
