@@ -352,9 +352,9 @@ Each level is analysed with ideal supplies at its own feed points, the tile at i
 partition at its M6 pins, so the drop of the chip's package and bump connection is not included.
 The analysis takes the activity of the top bench's workload run at TT.
 
-The top's drop misses its limit (section 9), so its grid will change. Every figure of this section
-therefore stands in one table, which gives the grid and the measured drops. The grid rows are those of
-the current databases, built by ``flow/3_pdn.tcl`` as of commit 0a2b788.
+Every figure of this section stands in the following table, which gives the grid and the measured
+drops. The grid rows are those of the databases built by ``flow/3_pdn.tcl`` and, above M6 at the tile,
+``flow/3_pdn_top.tcl``; the specification (section 10) derives them from the drop budget.
 
 =========================== ========== ============================================= ==================================
 Item                        Level      Value                                         Source
@@ -363,19 +363,22 @@ M1 and M2 rails             both       0.018 um, on every row                   
 M5 straps                   both       0.120 um wide, 0.072 um apart, pitch 5.4 um   ``flow/3_pdn.tcl``
 M6 straps                   both       0.288 um wide, 0.096 um apart, pitch 5.4 um   ``flow/3_pdn.tcl``
 M5 memory grid              partitions 0.120 um wide, pitch 2.16 um, 1 um halo       ``flow/3_pdn.tcl``
-M7 straps                   tile       0.544 um wide, 0.544 um apart, pitch 20 um    ``flow/3_pdn.tcl``
-M8 mesh                     tile       1.6 um wide, 2.4 um apart, pitch 20 um        ``flow/3_pdn.tcl``
-M9 mesh                     tile       1.6 um wide, 2.4 um apart, pitch 20 um        ``flow/3_pdn.tcl``
-Via cut pitch               tile       78 nm on V6 and V7, 114 nm on V8              ``flow/3_pdn.tcl``
-Straps and rows kept back   tile       2 um from the partitions' edges               ``flow/3_pdn.tcl``
-Bump sites                  tile       11 columns 40 um apart, 13 rows 20 um apart,  ``signoff/gab_tile.bumps.toml``
-                                       VDD and VSS alternating
-Bumps                       tile       72 VDD (216 feed points), 71 VSS (213)        ``signoff/gab_tile.bumps.toml``
-First VDD bump              tile       (13.080, 11.080) um                           ``signoff/gab_tile.bumps.toml``
-Feed points of a bump       tile       3 on its M9 strap, 6 um apart                 ``signoff/gab_tile.bumps.toml``
+M7 straps                   tile       0.544 um wide, 0.544 um apart, pitch 20 um    ``flow/3_pdn_top.tcl``
+M7 feed straps              tile       0.544 um wide, 0.2 um apart, one VDD-VSS      ``flow/3_pdn_top.tcl``
+                                       pair on each partition's centre line
+M8 mesh                     tile       1.7 um wide, 1.0 um apart, a pair each 5.4 um ``flow/3_pdn_top.tcl``
+                                       over the partitions' pin pairs
+M9 mesh                     tile       2.0 um wide, 1.0 um apart, pitch 6.0 um       ``flow/3_pdn_top.tcl``
+Via cut pitch               tile       78 nm on V6 and V7, 114 nm on V8              ``flow/3_pdn_top.tcl``
+Straps and rows kept back   tile       2 um from the partitions' edges               ``flow/3_pdn_top.tcl``
+Bump sites                  tile       columns 40 um apart, sites 20 um apart,       ``signoff/gab_tile.bumps.toml``
+                                       VDD and VSS alternating, 16 um pads
+Bumps                       tile       72 VDD (552 feed points), 71 VSS (504)        ``signoff/gab_tile.bumps.toml``
+Feed points of a bump       tile       every M9 strap of its net under its pad, at   ``signoff/gab_tile.bumps.toml``
+                                       3 points 6 um apart
 Supply in the analysis      all        0.7 V                                         sign-off runs
-Power, workload at TT       tile       236.9 mW, 54.16 mW for each slice and 14.41   sign-off run,
-                                       mW for the drain engine included              ``route_gab_tile.rst`` section 14.1
+Power, workload at TT       tile       236.7 mW, 54.16 mW for each slice and 14.41   first sign-off run of the
+                                       mW for the drain engine included              rebuild, ``route_gab_tile.rst`` 15.6
 IR limit                    slice      1%                                            ``signoff/gab_slice.limits.toml``
 IR drop VDD, VSS            slice      0.677% (4.74 mV), 0.688% (4.82 mV)            sign-off run,
                                                                                      ``route_gab_slice.rst`` section 7
@@ -383,14 +386,15 @@ IR limit                    drain      1%                                       
 IR drop VDD, VSS            drain      0.223% (1.56 mV), 0.239% (1.68 mV)            sign-off run,
                                                                                      ``route_gab_drain.rst`` section 9
 IR limit                    tile       2%                                            ``signoff/gab_tile.limits.toml``
-IR drop VDD, VSS            tile       5.179% (36.3 mV at ``u_slice2``), 5.483%      sign-off run,
-                                       (38.4 mV at ``u_slice3``)                     ``route_gab_tile.rst`` section 14.1
+IR drop VDD, VSS            tile       1.168% (8.17 mV at ``u_slice3``), 1.282%      first sign-off run of the
+                                       (8.97 mV at ``u_slice2``)                     rebuild, ``route_gab_tile.rst`` 15.6
 IR limit, levels summed     all        3%                                            Mordenite-GAB gradient accumulation buffer, section 10
-IR drop VDD, VSS, summed    slice and  5.856%, 6.171% against 3%                     ``make targets-gab_tile``
-                            tile
-IR drop VDD, VSS, summed    drain and  5.402%, 5.723% against 3%                     ``make targets-gab_tile``
-                            tile
 =========================== ========== ============================================= ==================================
+
+The tile's worst VSS drop splits along its path from the nearest feed point as 1.68 mV in M9,
+2.14 mV in M8, 1.19 mV in M7, 0.86 mV in the vias from M7 to M6 and 1.44 mV in the slice's M6 pins
+(``make ir-report``). The drops of a level and of the tile add where a partition stands, and the
+targets script gives their sums (section 9).
 
 8. Views and corners
 ====================

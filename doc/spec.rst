@@ -537,6 +537,12 @@ above therefore brings each pin pair's current down beside the centre: the M8 pa
 pin pair, and the feed straps stand 0.372 um from the centre line. The thin M8 and M9 (0.401 ohm a
 square in sign-off) carry the current sideways from the bumps, so both are dense.
 
+On the tile rebuilt with this grid, sign-off's IR check measured 1.168% (8.17 mV at ``u_slice3``)
+on VDD and 1.282% (8.97 mV at ``u_slice2``) on VSS, against 5.18% and 5.48% with the first grid
+(first sign-off run of the rebuild, ``runs/route_gab_tile.rst`` section 15.6). Along the worst VSS
+path the drop splits as 1.68 mV in M9, 2.14 mV in M8, 1.19 mV in M7, 0.86 mV in the vias from M7
+to M6 and 1.44 mV in the slice's M6 pins, so no layer takes more than a sixth of the top's 14 mV.
+
 10.3 Bumps
 ----------
 
@@ -577,6 +583,12 @@ its registers are within 10 ps of the ``core_clk`` registers. Every crossing pat
 therefore starts and ends on registers with nearly the same mean arrival, and the port budgets of
 the partitions hold as derived. The figures of each build are printed by the clock tree stage and
 recorded in the run records.
+
+On the rebuilt tile, sign-off measured 573.4 ps of insertion at SS and the farthest of the 1,127
+``core_clk`` port registers (``u_merge.cmt_addr[12]_reg``) 43.2, 46.7 and 48.1 ps from their mean at
+SS, TT and FF, against 62.5 ps allowed and 115.8 ps with the first tree. The worst clock pin slew at
+TT was 53.9 ps, against 60 ps (first sign-off run of the rebuild, ``runs/route_gab_tile.rst``
+section 15.6).
 
 11.2 Partition port budgets
 ---------------------------

@@ -653,3 +653,133 @@ The final stage (``8_final.tcl``) was started on this database at the end of the
 finished, so there is no GDS, no sign-off run, no flat timing and no scan shift simulation of the
 rebuild yet. Its setup and hold above are the ECO stage's own timing, not sign-off's, and its clock
 skew and IR drop are those of the clock tree stage and of the grid trial.
+
+15.6 Final stage and first sign-off of the rebuild
+--------------------------------------------------
+
+The final stage ran on the ECO stage's database of section 15.5 (23 December 2026, 1,057 s on twelve
+threads) and gave, from its own lines:
+
+::
+
+   make build/gab_tile/6_final.gds ROUTE_THREADS=12 -o ... (every earlier stage given as old)
+   FINAL antenna violations 0
+   FINAL extracted WNS    10.3 ps  TNS       0.0 ps  hold SS    42.5 ps  FF    20.3 ps
+   FINAL clock core_clk slow: insertion  573.4 ps  skew  72.1 ps over 1563 registers
+   FINAL clock core_clk fast: insertion  351.8 ps  skew  68.0 ps over 1563 registers
+
+The whole sign-off run (``signoff run signoff/gab_tile.toml --out build/signoff/full_gab_tile -j 8
+--record``, 6,831 s on a loaded machine) ended with SIGNOFF FAIL. Three of the five failed checks
+failed only because their pending rows had nothing left under them. The figures of the three items
+that this rebuild set out to close were as follows.
+
+=============================== ============================== ==============================
+Item                            Last whole run (section 14.1)  This run
+=============================== ============================== ==============================
+Setup at SS, extracted          -9.3 ps                        +10.4 ps (``acc3_addr[0]``)
+Hold at FF                      +7.1 ps                        +20.3 ps
+Port registers from the mean    115.8 ps at SS                 43.2 / 46.7 / 48.1 ps (SS/TT/FF)
+Clock pin slew at TT            61.2 ps                        53.9 ps
+IR drop, VDD                    5.18% (36.3 mV)                1.17% (8.17 mV, ``u_slice3``)
+IR drop, VSS                    5.48% (38.4 mV)                1.28% (8.97 mV, ``u_slice2``)
+=============================== ============================== ==============================
+
+The limits are 62.5 ps from the mean, 60 ps of slew and 2% of drop. Two checks failed on their own:
+
+- ``drc``: seven V7 cuts of one via lay 8 nm below their M8 strap (V7.AUX.1, at (431.06, 120.54)).
+  pdngen had split a VSS M7 strap beside the crossing M8 strap and left a one-row via, 16 nm tall,
+  in the sliver where the lower segment's end overlaps M8. ``flow/pdn_vias.tcl`` now removes every
+  via on the M7, M8 and M9 straps that does not lie inside a shape of its own net on both layers.
+  On the tile's grid it found that one via and nothing on a second pass, and the bump map it writes
+  stayed the same (a trial of the grid stage on the tile's floorplan, 454 s).
+  ``flow/3_pdn_top.tcl`` calls it, and ``eco/gab_tile_partial_vias.tcl`` applies it to the routed
+  tile. The deck ran on 247 of the die's 1,232 windows. The script looks at every via of the grid.
+- ``macros``: the abstracts of both partitions differ from the ones that the tile was laid out with
+  in the obstructions on M1 to M6 and the threshold implant layers. This tile's floorplan database
+  dates from 22 December 16:46, before ``flow/9_views.tcl`` gave the final abstracts obstructions
+  over the whole die (section 15.4). The session-7 rebuild started at the grid and kept that
+  floorplan, and with it the partitions' earlier masters, whose obstructions begin 1.08 um inside
+  each side edge. Only a new floorplan on the final abstracts clears this, which the release run
+  builds.
+
+The IR split of ``make ir-report`` on this run's current and voltage files gives the following
+figures along the worst path of each rail from its nearest feed point, in mV (as in section 15.1).
+
+=============================== ====================== ======================
+Segment                         VDD at ``u_slice3``    VSS at ``u_slice2``
+=============================== ====================== ======================
+M9                              2.11                   1.68
+V8 (M8 to M9)                   0.03                   0.09
+M8                              1.59                   2.14
+V7 (M7 to M8)                   0.04                   0.01
+M7                              0.66                   1.19
+V6 (M6 to M7)                   0.94                   0.86
+M6 pin to its centre            1.57                   1.44
+Not resolved (split via arrays) 1.23                   1.56
+Check's figure                  8.17 (1.17%)           8.97 (1.28%)
+=============================== ====================== ======================
+
+The slices' M6 pins now carry 1.4 to 1.6 mV of drop, against 20.6 to 21.3 mV in the last whole run,
+and the slices stand at 5.19 to 8.17 mV (VDD) and 5.58 to 8.97 mV (VSS), the drain engine at 1.50
+and 1.38 mV. The maps are committed as ``gab_tile_ir_after_vdd.png`` and
+``gab_tile_ir_after_vss.png`` in ``runs/``, drawn by ``flow/ir_map.py`` from this run's voltage files.
+
+15.7 Flat timing of the first sign-off, and the partitions' input margin
+------------------------------------------------------------------------
+
+``make flat-timing FLAT_THREADS=2`` on the same databases (12 sessions, 765 to 781 s each for the tile's
+four on a loaded machine) found hold met at both corners (+8.1 ps at FF, inside the drain engine, and
++14.4 ps from ``u_slice0`` into the return merge, which was -5.5 ps in session 6) and the shift mode
+met. It failed on setup in the functional mode at SS (``build/flat/summary.txt``):
+
+=================================================== =========== ===========
+Path                                                Flat        Tile, views
+=================================================== =========== ===========
+``u_xbar.drain_register[2].open_any_reg`` to        -19.4 ps    +34.6 ps
+``u_slice0/x_data[56]_reg`` (12 endpoints)
+``scan_in[6]`` to the drain engine's bucket         -38.4 ps    +26.1 ps
+registers (through ``u_drain/scan_in[2]``)
+=================================================== =========== ===========
+
+The views' column comes from the tile's final netlist and SPEF timed with the partitions' final views
+in a session of its own (OpenSTA, SS). The difference, 54.0 and 64.5 ps, is again the views' input
+checks: ``write_timing_model`` sets the partition's derates aside and gives each check as a scalar from
+an ideal input edge (``runs/flat_budget.rst`` section 3.2). Two changes followed.
+
+- The tile's clock tree, global route and ECO stages now time the checks at the partitions' inputs with
+  60 ps more setup uncertainty (``PARTITION_SETUP_MARGIN_PS_gab_tile`` in ``flow/route.mk``, read by the
+  tile's SDC from the environment, so that sign-off, the final stage and flat timing time without it).
+  The uncertainty is set on the partitions' clock pins, where OpenSTA puts it in place of the clock's
+  40 ps (checked in the same session: the slice 0 path then read 75 ps of uncertainty with a 35 ps
+  margin).
+- The drain engine's test budgets move to what the tile delivers: scan inputs -max 1,050 ps and -min
+  100 ps, scan outputs 650 ps (``constraints/gab_drain.func.sdc``). The old minimum of 0 ps made the drain
+  engine put 69.6 and 25.4 ps of hold buffers on ``scan_in[2]``, whose path inside took 164 ps in all
+  at SS. The drain engine of the development build was made with the old budgets, and only the release
+  run builds it with the new ones.
+
+15.8 ECO stage with the partition margin, and the partial via
+--------------------------------------------------------------
+
+The ECO stage ran again on the detailed route of section 15.5 with the 60 ps margin at the partitions'
+inputs (``make build/gab_tile/7_eco.odb -W flow/7_eco.tcl ROUTE_THREADS=8 -o ...``). Its first attempt
+was stopped by the kernel's out-of-memory killer during the hold round's detailed route (18.1 GB,
+beside the first sign-off run's rule deck and the release run), and it was started again alone. The
+second took 5,620 s on eight threads and gave, from its own lines (setup counted with the margin):
+
+::
+
+   ECO before   setup SS   -70.8  FF   174.4 ps  hold SS     3.8  FF   -10.2 ps
+   ECO cells added 0, resized 36, removed 0
+   ECO nets rerouted 93
+   ECO after    setup SS     3.1  FF   174.4 ps  hold SS     3.8  FF   -10.6 ps
+   ECO cells added 156, resized 0, removed 0
+   ECO nets rerouted 311
+   ECO routing violations 0
+   ECO after    slew violators SS    0  FF    0  capacitance SS    0  FF    0  worst slew SS  312.0 ps at place4480/Y
+   ECO after    setup SS     3.0  FF   174.3 ps  hold SS    42.4  FF    20.1 ps
+
+Setup with the margin thus went from -70.8 to +3.0 ps by resizing 36 cells, so every check at a
+partition's input has at least 63 ps by the views. The hold round's detailed route went through 1,774,
+159, 5 and 0 violations. ``eco/gab_tile_partial_vias.tcl`` then removed the grid's one partial via from
+the ECO stage's database (``ECO removed 1 partial vias``), and the final stage wrote the GDS from it.
