@@ -66,7 +66,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 #   drn_valid drn_header drn_data       540         100     560           20           550
 #   rst_n                               260          50     625          365           535
 #   scan_en scan_in                    1021         100    1050           29            60
-#   scan_out                            483         100     650           77           460
+#   scan_out                           1001         211    1000           -1            -1
 #
 # Inputs from tile registers count clock to output 60 and their wire; request
 # ready 290 um, returns 90 um, commits 260 um, register bus 50 um. Inside, the
@@ -78,10 +78,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # The test budgets were 850 ps both ways with a minimum of 0 ps, from that
 # estimate. Flat timing of the routed tile (Port budgets against flat timing,
 # sections 2 and 3.2) showed the tile taking 1,020.7 ps to scan_in[2] and
-# 482.5 ps from scan_out, and delivering the scan inputs no earlier than
-# 120.4 ps at FF, while the minimum of 0 ps made the drain engine put about
-# 95 ps of hold buffers on each scan input. The inputs therefore take
-# 1,050 ps with a minimum of 100 ps, and the outputs 650 ps. The test paths
+# delivering the scan inputs no earlier than 120.4 ps at FF, while the
+# minimum of 0 ps made the drain engine put about 95 ps of hold buffers on
+# each scan input. The inputs therefore take 1,050 ps with a minimum of
+# 100 ps. From scan_out the rebuilt tile takes 1,000.8 ps to its own scan_out
+# port and its 625 ps budget there, and the drain engine 211 ps from its
+# clock, 2 ps more than the cycle in all: the outputs take 1,000 ps, and the
+# drain engine's flow must find the 1 ps. The test paths
 # are timed in the functional mode because the scan flops' data and scan
 # inputs share one clock and the Liberty gives their checks no condition on
 # the scan enable.
@@ -123,5 +126,5 @@ set_input_delay {*}$outside -min 0   [get_ports rst_n]
 set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -max 1050 $test_inputs
 set_input_delay  {*}$outside -min 100  $test_inputs
-set_output_delay {*}$outside -max 650  [get_ports scan_out*]
+set_output_delay {*}$outside -max 1000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0    [get_ports scan_out*]

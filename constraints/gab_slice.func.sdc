@@ -59,7 +59,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 #   in_data                        680          90     950          270           170
 #   ready ret_* cmt_*              230         140     600          370           470
 #   rst_n                          260          50     625          365           535
-#   scan_en scan_in scan_out       775         100     825           50           285
+#   scan_en scan_in                913         242     940           27            28
+#   scan_out                       922         196     960           38            54
 #
 # Tile part of in_*: port register 60, same-word bar 80, port choice 100,
 # drain choice 100, grant 40, select fanout 60, AND-OR 50, wire 100, and 90
@@ -75,6 +76,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # most 666.0 ps (slice 0) and the slice needed at most 311.0 ps (slice 1,
 # driven with a 592 ps transition), so 900 left the slice -1.0 ps and 780
 # leaves the tile 114 ps and the slice 119 ps.
+#
+# The test budgets were 825 ps both ways, from the estimate. Flat timing of
+# the rebuilt tile (Port budgets against flat timing, section 2) showed the
+# tile taking up to 912.6 ps to slice 3's scan inputs and 922.3 ps from its
+# scan outputs, where the slice needs 242 and 196 ps of the 1,210: the inputs
+# take 940 ps and the outputs 960 ps. The minimum stays 0 ps, because the
+# tile delivers slice 0's scan inputs only 20.7 ps after it at FF.
 #
 # Minimum input delay of in_* is the nearest path at FF (register 20, AND-OR
 # 15, one buffer 15), so the tile must keep at least 50 there.
@@ -99,7 +107,7 @@ set_input_delay {*}$outside -min 0   [get_ports rst_n]
 
 # Test
 set test_inputs [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$outside -max 825 $test_inputs
+set_input_delay  {*}$outside -max 940 $test_inputs
 set_input_delay  {*}$outside -min 0   $test_inputs
-set_output_delay {*}$outside -max 825 [get_ports scan_out*]
+set_output_delay {*}$outside -max 960 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

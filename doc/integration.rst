@@ -280,7 +280,8 @@ Ports                                  Direction Max (ps) Min (ps) Share of 1,25
 ``in_data``                            in        950      50       76%
 ``ready``, ``ret_*``, ``cmt_*``        out       600      0        48%
 ``rst_n``                              in        625      0        50%
-``scan_en``, ``scan_in``, ``scan_out`` in, out   825      0        66%
+``scan_en``, ``scan_in``               in        940      0        75.2%
+``scan_out``                           out       960      0        76.8%
 ====================================== ========= ======== ======== =================
 
 The budgets of the drain engine's functional constraints (``constraints/gab_drain.func.sdc``) are
@@ -299,7 +300,7 @@ Ports                                       Direction Max (ps) Min (ps) Share of
 ``drn_valid``, ``drn_header``, ``drn_data`` out       560      0        44.8%
 ``rst_n``                                   in        625      0        50%
 ``scan_en``, ``scan_in``                    in        1,050    100      84%
-``scan_out``                                out       650      0        52%
+``scan_out``                                out       1,000    0        80%
 =========================================== ========= ======== ======== =================
 
 In the shift mode every partition port has 3,000 ps of the 10,000 ps period, and the slice's
@@ -437,34 +438,28 @@ and is an estimate. The memories' power and the tile's IR drop rest on the same 
 9. Open items
 =============
 
-The tile is not signed off. Its whole sign-off run gave SIGNOFF FAIL, with setup, the clocks, the IR
-drop and the macros check missed (``route_gab_tile.rst`` section 14.1), while both partitions gave
-SIGNOFF PASS. The open items are given in the following table, as listed in ``signoff/pending``.
+The tile is not signed off, and no release run has ended (``runs/release.rst``). The development
+build's tile, rebuilt from its power grid, met setup (+10.4 ps at SS), hold (+20.3 ps at FF), the port
+registers' clock (48.1 ps from the mean at most, against 62.5 ps), the clock pin slew (53.9 ps at TT,
+against 60 ps) and the IR drop (1.17% and 1.28%, against 2%) in its first whole sign-off run
+(``route_gab_tile.rst`` section 15.6), and flat timing of its final databases passed at both corners
+(+3.3 ps of setup at SS, +8.1 ps of hold at FF, section 15.8). The open items are given in the following
+table, as listed in ``signoff/pending``.
 
 =========================== ==================================================== ==============
 Item                        Figure                                               Target
 =========================== ==================================================== ==============
-Tile setup at SS            -9.3 ps on 5 of 4,750 endpoints (-39.0 ps in all),   0 ps
-                            ``acc1_addr[5]`` to the crossbar's drain request
-                            registers. The ECO stage's setup round gave -0.3 ps
-                            on a copy.
-Port register clock         ``u_merge.cmt_addr[12]_reg`` 115.8 ps after the      62.5 ps
-                            mean at SS (99.2 TT, 90.2 FF), 1 of 1,127 port
-                            registers
-Clock slew at TT            61.2 ps at ``u_merge.cmt_addr[11]_reg/CLK``, 1 of    60 ps
-                            1,654 clock pins
-Flat timing setup at SS     -8.3 ps on 6 endpoints (-26.3 ps in all),            0 ps
-                            ``scan_in[6]`` into the drain engine
-Flat timing hold at FF      -5.5 ps from ``u_slice0`` to                         0 ps
-                            ``u_merge.cmt_addr[2]_reg``, -2.0 ps from
-                            ``u_slice2``
-Tile IR drop                5.179% on VDD, 5.483% on VSS, cause not analysed     2%
-Slice and tile IR drop      5.856% on VDD, 6.171% on VSS                         3%
-Drain engine abstract       12 obstruction differences between the final         0
-                            abstract and the early one that the tile was routed
-                            with
+Partition abstracts         12 obstruction differences between each final        0
+                            abstract and the masters in the development tile's
+                            database, whose floorplan predates the die-wide
+                            abstracts
+Targets script              refuses the drain engine's sign-off report, which    every report
+                            predates its new test budgets; every measured        current
+                            target passes
+Drain engine's sign-off     not run with the test budgets of section 6.2         SIGNOFF PASS
+Data inputs of slice 0      the tile takes 1,081 ps, the slice accepts           one budget
+                            1,042.7 ps; flat timing passes                       for both
 =========================== ==================================================== ==============
 
-The tile's views and the hand-off folder have not been built (section 8). The figures of the
-partitions come from their rebuilds (``route_gab_slice.rst`` section 7, ``route_gab_drain.rst``
-section 9) and those of the tile from ``route_gab_tile.rst`` section 14.
+The hand-off views in ``build/handoff/`` were written from the development build (``runs/handoff.rst``
+section 7). The views that go to integration come from the release run.

@@ -627,6 +627,15 @@ the operation inputs was therefore moved from 900 to 780 ps, which leaves 114 ps
 and the slice accepts at most 1,039.9 ps on another pin), so the data budget stays at 950 ps and the
 tile's grant to data select path to slice 0 must become 91.5 ps faster.
 
+The test ports' budgets moved to what the rebuilt tile takes and each partition needs in the flat
+run of 23 December 2026 (``runs/flat_budget.rst`` section 6): the slice's scan inputs from 825 to
+940 ps and its scan outputs from 825 to 960 ps, the drain engine's scan inputs from 850 to 1,050 ps
+with a minimum of 100 ps (which spares its hold buffers) and its scan outputs from 850 to 1,000 ps.
+The drain engine's scan output is 2 ps over the cycle between the two sides, so its flow must find
+them. On the data inputs the rebuilt tile takes 1,081 ps on slice 0 and the slice accepts at most
+1,042.7 ps, which no budget reconciles; flat timing passes there (worst setup +3.3 ps at SS)
+because the worst pins of the two sides differ.
+
 12. Verification
 ================
 

@@ -261,3 +261,36 @@ section 15. The
 early views, written from the clock tree database, were not compared. The drain engine's flit and
 scan outputs' view error was not separated from their wires. A group's figure comes from
 independent worst pins, and its outside and inside parts can be of different transitions.
+
+6. The rebuilt tile
+===================
+
+``make flat-budget FLAT_THREADS=2`` was run again on 23 December 2026 on the rebuilt tile after its
+ECO stage with the partition margin (``route_gab_tile.rst`` section 15.8) and the partitions'
+unchanged databases, with the slice's operation budget at 780 ps and the drain engine's scan inputs
+at 1,050/100 ps (``BUDGET PASS: 6 sessions``, 33 outside figures below zero,
+``build/flat/budget/budget.txt``). Flat timing of the same databases met setup at SS by 3.3 ps and
+hold at FF by 8.1 ps (``make flat-timing``, ``FLAT PASS``). The groups that changed the budgets, in ps
+(SS setup, outside and inside):
+
+======================= ========== ============ ============ ==========================================
+Group                   Budget     Outside      Inside       Result
+======================= ========== ============ ============ ==========================================
+slice operation inputs  780        +84.9 (s0)   +121.7 (s0)  holds in all four placements
+slice data inputs       950        -131.0 (s0)  +92.7 (s0)   no budget holds both sides on slice 0
+slice scan inputs       825        -87.6 (s3)   +143.0 (s1)  moves to 940 ps (tile 912.6, slice 242)
+slice scan outputs      825        -97.3 (s3)   +188.6 (s3)  moves to 960 ps (tile 922.3, slice 196)
+drain scan inputs       1,050/100  +76.3        -85.6        inside is the old build's; see below
+drain scan outputs      650        -350.8       +348.7       moves to 1,000 ps (tile 1,000.8, drain 211)
+======================= ========== ============ ============ ==========================================
+
+The drain engine's scan output budget had been lowered from 850 to 650 ps in the same session on a
+misreading of the table: for an output the budget is the delay that the tile takes after the pin, so
+it had to rise. At 1,000 ps the tile lacks 0.8 ps and the drain engine 1.3 ps as built now, so the
+drain engine's flow must find a few ps on its scan output path. The drain engine's inside figure on
+its scan inputs (-85.6 ps) comes from the development build, which was made with the 850/0 ps budget
+and 95 ps of hold buffers on each scan input; the release run builds it with the new budget. On the
+slice's data inputs the tile takes 1,081 ps at ``in_data[227]`` and the slice accepts at most
+1,042.7 ps, so neither side's budget can move alone; flat timing passes there because the two worst
+pins differ. The hold figures below zero outside are as in section 2, outputs into late clocked tile
+registers, which the tile repairs below 20 ps; flat hold is met.

@@ -170,3 +170,22 @@ for the functional mode only, with scan enable held low, so ``scan_en`` has no a
 abstracts and Liberty views were copied as ``flow/9_views.tcl`` wrote them and not written again.
 No sign-off run was made on the views, and the shift mode's reference registers are those that
 OpenSTA clocks with scan enable held high.
+
+7. Views of the rebuilt tile
+============================
+
+On 23 December 2026 the views were written again from the rebuilt tile's final database (after the ECO
+stage of ``route_gab_tile.rst`` section 15.8) and the partitions' unchanged databases, with the
+partitions' standalone constraints resolved from their new budgets:
+
+::
+
+   make -j 2 handoff -o ...          (final databases and views given as old)     848 s
+   make handoff-boundary -o ...                                                 exit 0
+
+The tile's boundary (``build/handoff/reports/gab_tile/boundary.txt``) keeps the pattern of section 4.
+With its derates the netlist has setup +10.4 ps on the accumulate inputs at SS, where the Liberty
+view reads +52.9 ps, 42.4 ps apart, and 1.0 ps apart without derates. The largest difference is still
+hold on the accumulate outputs (``acc*_ready``), 246.3 ps at SS and 120.4 ps at FF, which the
+Liberty view gives from its latest path. These views are of a tile that is not signed off, and the
+release run writes the views that go to integration.

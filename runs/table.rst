@@ -295,3 +295,39 @@ area with taps, without macros. Each run's record names its commands and the too
      - 0
      - n/a
      - ``route_gab_tile.rst`` section 15.5, no final stage or sign-off yet
+   * - gab_slice
+     - sign-off again, operation budget 780 ps
+     - 42.2
+     - 0.0
+     - 10.9
+     - n/a
+     - 0
+     - n/a
+     - sign-off run of 23 December 2026, SIGNOFF PASS, 28 checks passed
+   * - gab_tile
+     - final stage and first whole sign-off of the rebuild
+     - 10.4
+     - 0.0
+     - 20.3
+     - n/a
+     - 7
+     - 2,220.5
+     - ``route_gab_tile.rst`` section 15.6, SIGNOFF FAIL on the rule deck (one partial via) and the macros check
+   * - gab_tile
+     - ECO stage again, 60 ps margin at the partitions' inputs
+     - 3.0 (with the margin)
+     - n/a
+     - 20.1
+     - n/a
+     - 0
+     - n/a
+     - ``route_gab_tile.rst`` section 15.8, 36 cells resized, 156 hold cells
+   * - gab_slice
+     - release run, whole sign-off
+     - 47.7
+     - 0.0
+     - 5.5
+     - n/a
+     - 0
+     - 2,534.2
+     - ``release.rst`` section 2.2, SIGNOFF PASS, lock not compared

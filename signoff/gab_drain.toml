@@ -30,7 +30,7 @@ load_ff   = 5
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.1, 1.05]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 1.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 

@@ -35,8 +35,8 @@ load_ff   = 5
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.825]
-output_ns = [0.0, 0.825]
+input_ns  = [0.0, 0.94]
+output_ns = [0.0, 0.96]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 

@@ -13,38 +13,43 @@ partitions of the top level `gab_tile`.
 
 RTL freeze: the RTL of commit 1d29912 is frozen. Later RTL changes need a reason from a report, a
 review or a failing test. Every figure below comes from that RTL, by the run that its source names.
-The design is not signed off. `gab_slice` and `gab_drain` each give SIGNOFF PASS on their rebuild of
-commit 3233b38. The last whole sign-off run of `gab_tile` (`runs/route_gab_tile.rst` section 14.1)
-gave SIGNOFF FAIL on setup, clocks and IR drop. The tile has since been rebuilt from its power grid
-with a new top grid, a clock tree built by register group and hold repair at the late endpoints
-(section 15). That rebuild reached a clean detailed route and, after its ECO stage, setup +10.3 ps at SS and hold
-+20.3 ps at FF by the stage's own timing; its final stage and sign-off have not run yet. `signoff/pending` lists every open item with its figure.
+The design is not signed off, and no release run has ended. `gab_slice` gives SIGNOFF PASS on its
+development build with its budgets of 23 December 2026, and `gab_drain` gave SIGNOFF PASS on its
+rebuild of commit 3233b38 with the test budgets that it had then. The tile, rebuilt from
+its power grid with a new top grid, a clock tree built by register group and hold repair at the late
+endpoints, passed setup, hold, the clocks and IR drop in its first whole sign-off run of 23 December
+(`runs/route_gab_tile.rst` section 15.6), and failed the rule deck on one partial grid via and the
+macros check, because its floorplan predates the die-wide abstracts. `signoff/pending` lists every
+open item with its figure. A release run (`runs/release.rst`) has started; it built and signed off
+the slice, and its next start rebuilds both partitions on the test budgets that moved since.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, extracted | 0 ps | slice +33.2 ps, drain +16.4 ps, tile -9.3 ps (5 endpoints); rebuild -10.8 ps after detailed route, +10.3 ps after its ECO stage (not signed off) | sign-off runs, `runs/route_*.rst` |
-| Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +7.0 ps, tile +7.1 ps; flat -5.5 ps at FF (slice 0 to the return merge) | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
+| Setup at SS, extracted | 0 ps | slice +42.2 ps, drain +16.4 ps, tile +10.4 ps; flat -38.4 ps (`scan_in[6]` into the drain engine) and -19.4 ps (crossbar to slice 0 data) | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
+| Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +7.0 ps, tile +20.3 ps; flat +8.1 ps at FF | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
 | Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.02 FP32 per cycle (ratio 1.0006) | top bench, `workload` |
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | `runs/synth_first.rst` |
 | Drain engine cells | 31,921 planned (`doc/spec.rst` section 9.3), ceiling 36,000 | 31,921 synthesized | `runs/synth_first.rst` |
 | Top-level cells | about 12,000, ceiling 24,000 | 7,984 synthesized | `runs/route_gab_tile.rst` |
-| SLVT share | at most 32% per level | slice 0.3%, drain 7.5% routed | `make targets` |
+| SLVT share | at most 32% per level | slice 0.3%, drain 7.5%, tile 0.0% routed | `make targets` |
 | Starting utilization | slice 54%, drain 52% | slice 54.2%, drain 51.9% | `make targets` |
 | Outline | about 1.6:1, die area at most 9,183.8, 15,467.4 and 118,514 um2 | 435.456 x 272.160 um (1.60:1), 118,513.7 um2 | `doc/spec.rst` section 9.3 |
 | Plain channels | at most 12 um | 10.368 um, without rows | `runs/route_gab_tile.rst` |
-| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68%/0.69%, drain 0.22%/0.24%, tile 5.18%/5.48% in the last whole run; new grid 1.18%/1.29% in OpenROAD before placement, not yet signed off | sign-off runs, `runs/route_gab_tile.rst` section 15.2 |
-| Clock at the top's port registers | within 62.5 ps of the mean | 115.8 ps in the last whole run; rebuild's tree 44.3 ps at SS at the clock tree stage | sign-off, `runs/route_gab_tile.rst` section 15.3 |
+| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68%/0.69%, drain 0.22%/0.24%, tile 1.17%/1.28%; slice and tile together 1.85%/1.97% | sign-off runs, `make targets`, `runs/route_gab_tile.rst` section 15.6 |
+| Clock at the top's port registers | within 62.5 ps of the mean, clock pin slew at most 60 ps at TT | 43.2, 46.7 and 48.1 ps at SS, TT and FF; slew 53.9 ps | sign-off, `runs/route_gab_tile.rst` section 15.6 |
+| Power on the workload run | reported | tile 236.7 mW at TT, of which 54.2 mW per slice and 14.4 mW in the drain engine | sign-off, `runs/route_gab_tile.rst` section 15.6 |
 | Line and branch coverage | 90% each | 100% and 99.7% | `runs/mutants.rst` |
 | Mutants, tile bench | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, 3 survivors argued | `runs/mutants.rst` |
 | Mutants, drain engine | 85% | 29 of 30 (96.7%) | `runs/mutants.rst` section 4 |
 | Scan chains, routed netlists | every flop on a chain | slice 4 chains, drain 4,806 flops, tile 24 chains and 11,720 flops | `make scan-sim` |
 
 Every timing figure rests on the memories' typical-only Liberty views and is an estimate. The
-partitions' figures come from the rebuild with the flow of commit 3233b38 (`runs/route_gab_slice.rst`
-section 7, `runs/route_gab_drain.rst` section 9), the tile's sign-off figures from
-`runs/route_gab_tile.rst` section 14 and its rebuild's from section 15, all of commit 22d65ec's flow
-or earlier as those sections say.
+slice's figures come from its development build (`runs/route_gab_slice.rst` section 7, signed off
+again on 23 December 2026 with the 780 ps operation budget), the drain engine's from its rebuild with
+the flow of commit 3233b38 (`runs/route_gab_drain.rst` section 9), and the tile's from its first whole
+sign-off run of 23 December on the rebuild (`runs/route_gab_tile.rst` section 15.6) and the flat
+timing of the same databases (section 15.7).
 
 ## Layout of the repository
 
@@ -110,26 +115,27 @@ drain engine's own run later writes the final views over them, and the tile's si
 ## Status
 
 Closed: the RTL at full size and frozen, the benches, the reference model, the Murphi models, the
-flow from synthesis to GDS and views for every level, the sign-off of the slice and of the drain
-engine (SIGNOFF PASS each), the hand-off views (`make handoff`, `runs/handoff.rst`), the
-integration notes (`doc/integration.rst`) with pin tables generated from the layouts, and the
-partition budget table from flat timing (`runs/flat_budget.rst`). The own checks are written and
-each fails on its broken cases: the targets check, the scan shift simulation, the four-state reset
-check, flat timing, the budget table, the IR split and map, the pin tables and the hand-off read-back.
-The drain engine's early and final abstracts are now the same, so sign-off's macros check has
-nothing left to find there.
+flow from synthesis to GDS and views for every level, the hand-off views (`make handoff`,
+`runs/handoff.rst`), the integration notes (`doc/integration.rst`) with pin tables generated from the
+layouts, and the partition budget table from flat timing (`runs/flat_budget.rst`). The own checks are
+written and each fails on its broken cases: the targets check, the scan shift simulation, the
+four-state reset check, flat timing, the budget table, the IR split and map, the pin tables and the
+hand-off read-back. On the development build the tile's setup, hold, clocks and IR drop now pass
+sign-off (`runs/route_gab_tile.rst` section 15.6), and flat timing passes at both corners after the
+ECO stage that keeps 60 ps of setup margin at the partitions' inputs (section 15.8).
 
-Open, each with its figure in `signoff/pending`. The tile's last whole sign-off run missed setup
-(-9.3 ps at SS on acc*_addr inputs), the clock of the return merge's commit registers (115.8 ps after
-the mean against 62.5 ps) and IR drop (5.18% and 5.48% against 2%). The split of that drop
-(`make ir-report`) put 21.3 of 36.3 mV in the slices' own M6 pins, between the top's vias and the pin
-centre where sign-off feeds a block's current. The tile's rebuild has the grid, the clock tree and
-the hold repair designed from those findings (`runs/route_gab_tile.rst` section 15). It reached a
-clean detailed route with -10.8 ps of setup at SS and -10.2 ps of hold at FF. Its ECO stage's setup
-round stopped twice with signal 11 inside `repair_timing` and, run without buffering moves, brought
-the tile to +10.3 ps at SS and +20.3 ps of hold at FF with no routing violation (3,539 s); the final
-stage, sign-off, flat timing and scan simulation of the rebuild have not run yet. Flat timing on the session-6
-databases missed setup by 8.3 ps and hold by 5.5 ps, from the partitions' views, which are now
-written with no output load. The slice's operation budget is to move from 900 to 780 ps, with a new
-sign-off of the slice, and the tile's grant to data select path to slice 0 must become 91.5 ps faster
-(`doc/spec.rst` section 11.2). No release run has been made.
+Open, each with its figure in `signoff/pending`:
+
+- The development tile's floorplan predates the die-wide partition abstracts, so sign-off's macros
+  check finds 12 obstruction differences per partition; the release run floorplans the tile on the
+  final abstracts.
+- The drain engine's and the slice's test budgets, and the drain engine's scan inputs' minimum, moved
+  to what the rebuilt tile takes (`runs/flat_budget.rst` section 6). The development build's drain
+  engine was made with the old ones, so its sign-off report is stale and the targets script refuses
+  it. The release run builds both partitions with the new budgets.
+- On slice 0's data inputs the tile takes 1,081 ps and the slice accepts 1,042.7 ps, so one budget
+  cannot hold for both sides, although flat timing passes there.
+- The release run (`runs/release.rst`) built and signed off the slice and reached the drain engine's
+  detailed route before the test budgets moved again, so its next start rebuilds both partitions
+  from the step that reads their constraints. No level has had `signoff run --release`, and there
+  is no release 1.0.
