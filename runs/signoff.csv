@@ -30,7 +30,7 @@ gab_slice,exceptions,2
 gab_slice,hold_slack_ns,0.010866
 gab_slice,period_ns,1.25
 gab_slice,power_mw,54.1584
-gab_slice,setup_slack_ns,0.042188
+gab_slice,setup_slack_ns,0.019227
 gab_slice,synth_cells,20652
 gab_slice,timed_endpoints,7090
 gab_slice,wire_length_um,150632
@@ -44,16 +44,16 @@ gab_tile,bench_same_word_beats_per_cycle,0.5
 gab_tile,bench_shared_slice_cycles_per_drain,21.3
 gab_tile,bench_workload_end_ns,6430.6
 gab_tile,bench_workload_start_ns,2680.6
-gab_tile,cell_area_um2,2220.48
+gab_tile,cell_area_um2,2220.94
 gab_tile,core_area_um2,116990
 gab_tile,die_area_um2,118514
 gab_tile,excepted_endpoints,0
 gab_tile,exceptions,2
-gab_tile,hold_slack_ns,0.020299
+gab_tile,hold_slack_ns,0.020063
 gab_tile,period_ns,1.25
-gab_tile,power_mw,236.678
-gab_tile,setup_slack_ns,0.010443
+gab_tile,power_mw,236.679
+gab_tile,setup_slack_ns,0.010434
 gab_tile,synth_cells,7984
 gab_tile,throughput_ratio,1.00059
 gab_tile,timed_endpoints,10180
-gab_tile,wire_length_um,383320
+gab_tile,wire_length_um,383316

@@ -331,3 +331,21 @@ area with taps, without macros. Each run's record names its commands and the too
      - 0
      - 2,534.2
      - ``release.rst`` section 2.2, SIGNOFF PASS, lock not compared
+   * - gab_tile
+     - final stage and second whole sign-off, after the margin ECO
+     - 10.4
+     - 0.0
+     - 20.1
+     - n/a
+     - 0
+     - 2,220.9
+     - ``route_gab_tile.rst`` section 15.9, SIGNOFF OPEN (macros pending); flat +3.3 / +8.1 ps
+   * - gab_slice
+     - sign-off again, test budgets 940 and 960 ps
+     - 19.2
+     - 0.0
+     - 10.9
+     - n/a
+     - 0
+     - n/a
+     - sign-off run of 23 December 2026, SIGNOFF PASS, 28 checks passed

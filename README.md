@@ -17,16 +17,16 @@ The design is not signed off, and no release run has ended. `gab_slice` gives SI
 development build with its budgets of 23 December 2026, and `gab_drain` gave SIGNOFF PASS on its
 rebuild of commit 3233b38 with the test budgets that it had then. The tile, rebuilt from
 its power grid with a new top grid, a clock tree built by register group and hold repair at the late
-endpoints, passed setup, hold, the clocks and IR drop in its first whole sign-off run of 23 December
-(`runs/route_gab_tile.rst` section 15.6), and failed the rule deck on one partial grid via and the
-macros check, because its floorplan predates the die-wide abstracts. `signoff/pending` lists every
+endpoints, gave SIGNOFF OPEN in its second whole sign-off run of 23 December (`runs/route_gab_tile.rst`
+section 15.9): 29 checks passed, setup, hold, the clocks, IR drop and the rule deck among them, and
+only the macros check is open, because its floorplan predates the die-wide abstracts. `signoff/pending` lists every
 open item with its figure. A release run (`runs/release.rst`) has started; it built and signed off
 the slice, and its next start rebuilds both partitions on the test budgets that moved since.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, extracted | 0 ps | slice +42.2 ps, drain +16.4 ps, tile +10.4 ps; flat -38.4 ps (`scan_in[6]` into the drain engine) and -19.4 ps (crossbar to slice 0 data) | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
-| Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +7.0 ps, tile +20.3 ps; flat +8.1 ps at FF | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
+| Setup at SS, extracted | 0 ps | slice +19.2 ps, drain +16.4 ps, tile +10.4 ps; flat +3.3 ps | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
+| Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +7.0 ps, tile +20.1 ps; flat +8.1 ps at FF | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
 | Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.02 FP32 per cycle (ratio 1.0006) | top bench, `workload` |
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | `runs/synth_first.rst` |
@@ -37,7 +37,7 @@ the slice, and its next start rebuilds both partitions on the test budgets that 
 | Outline | about 1.6:1, die area at most 9,183.8, 15,467.4 and 118,514 um2 | 435.456 x 272.160 um (1.60:1), 118,513.7 um2 | `doc/spec.rst` section 9.3 |
 | Plain channels | at most 12 um | 10.368 um, without rows | `runs/route_gab_tile.rst` |
 | Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68%/0.69%, drain 0.22%/0.24%, tile 1.17%/1.28%; slice and tile together 1.85%/1.97% | sign-off runs, `make targets`, `runs/route_gab_tile.rst` section 15.6 |
-| Clock at the top's port registers | within 62.5 ps of the mean, clock pin slew at most 60 ps at TT | 43.2, 46.7 and 48.1 ps at SS, TT and FF; slew 53.9 ps | sign-off, `runs/route_gab_tile.rst` section 15.6 |
+| Clock at the top's port registers | within 62.5 ps of the mean, clock pin slew at most 60 ps at TT | 43.5, 46.9 and 48.3 ps at SS, TT and FF; slew 52.9 ps | sign-off, `runs/route_gab_tile.rst` section 15.9 |
 | Power on the workload run | reported | tile 236.7 mW at TT, of which 54.2 mW per slice and 14.4 mW in the drain engine | sign-off, `runs/route_gab_tile.rst` section 15.6 |
 | Line and branch coverage | 90% each | 100% and 99.7% | `runs/mutants.rst` |
 | Mutants, tile bench | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, 3 survivors argued | `runs/mutants.rst` |
@@ -46,10 +46,10 @@ the slice, and its next start rebuilds both partitions on the test budgets that 
 
 Every timing figure rests on the memories' typical-only Liberty views and is an estimate. The
 slice's figures come from its development build (`runs/route_gab_slice.rst` section 7, signed off
-again on 23 December 2026 with the 780 ps operation budget), the drain engine's from its rebuild with
-the flow of commit 3233b38 (`runs/route_gab_drain.rst` section 9), and the tile's from its first whole
-sign-off run of 23 December on the rebuild (`runs/route_gab_tile.rst` section 15.6) and the flat
-timing of the same databases (section 15.7).
+again on 23 December 2026 with its 780 ps operation and 940/960 ps test budgets), the drain engine's from its rebuild with
+the flow of commit 3233b38 (`runs/route_gab_drain.rst` section 9), and the tile's from its second whole
+sign-off run of 23 December on the rebuild (`runs/route_gab_tile.rst` section 15.9) and the flat
+timing of the same databases (section 15.8).
 
 ## Layout of the repository
 
