@@ -54,8 +54,12 @@ proc scan_stitch::distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Flops in bands across the shorter side of their box, alternating direction
-proc scan_stitch::serpentine {flops} {
+# Flops in bands across the shorter side of their box, alternating direction.
+# The band count balances the runs along the bands against the steps within
+# them; parity, when given (0 even, 1 odd), takes the nearest count of that
+# parity, which puts the two ends at the same end of the box (even) or at
+# opposite ends (odd). flip runs the first band downwards.
+proc scan_stitch::serpentine {flops {parity ""} {flip 0}} {
   set xs {}
   set ys {}
   foreach flop $flops {
@@ -79,16 +83,22 @@ proc scan_stitch::serpentine {flops} {
     set base [tcl::mathfunc::min {*}$xs]
   }
 
-  # Band count that balances the runs along the bands against the steps
-  # within them
-  set bands [expr {max(1, int(round(sqrt([llength $flops] * double($short) / (3.0 * $long)))))}]
+  set ideal [expr {sqrt([llength $flops] * double($short) / (3.0 * $long))}]
+  set bands [expr {max(1, int(round($ideal)))}]
+  if {$parity ne "" && $bands % 2 != $parity} {
+    if {$bands > 1 && $ideal < $bands} {
+      incr bands -1
+    } else {
+      incr bands
+    }
+  }
   set pitch [expr {double($short) / $bands}]
   set keyed {}
   foreach flop $flops {
     set point [lindex $flop 1]
     set band  [expr {min($bands - 1, int(([lindex $point $across] - $base) / $pitch))}]
     set key   [lindex $point $along]
-    if {$band % 2} {
+    if {($band + $flip) % 2} {
       set key [expr {-$key}]
     }
     lappend keyed [list $band $key $flop]
@@ -111,6 +121,17 @@ proc scan_stitch::driver {net} {
 
 proc scan_stitch::is_a {inst pattern} {
   return [expr {$inst ne "" && [string match $pattern [[$inst getMaster] getName]]}]
+}
+
+# A point of the core next to a port: its location pulled inside the core
+# by 1 um, which detailed placement legalizes
+proc scan_stitch::inside {block point} {
+  set core   [$block getCoreArea]
+  set margin [$block getDbUnitsPerMicron]
+  lassign $point x y
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  return [list $x $y]
 }
 
 # A port buffer, at a point that detailed placement legalizes
@@ -186,6 +207,54 @@ proc scan_stitch::qn_net {block flop} {
 # -----------------------------------------------------------------------------
 # Stitch
 # -----------------------------------------------------------------------------
+# A plan for the flops of one clock in strips across the given axis (0 for
+# strips ordered by x, 1 by y): the summed length from each scan_in port to
+# its chain's head and from each tail to its scan_out port, and for each
+# chain {scan_in scan_out in_point out_point order}, its head first
+proc scan_stitch::plan {block flops ports axis} {
+  set flops [lsort -real -index [list 1 $axis] $flops]
+  set placed_ports {}
+  foreach port_pair $ports {
+    lassign $port_pair scan_in scan_out
+    set in_point  [scan_stitch::port_location $block $scan_in]
+    set out_point [scan_stitch::port_location $block $scan_out]
+    set middle    [expr {([lindex $in_point $axis] + [lindex $out_point $axis]) / 2.0}]
+    lappend placed_ports [list $middle $scan_in $scan_out $in_point $out_point]
+  }
+  set count [llength $ports]
+  set index 0
+  set cost  0
+  set chains {}
+  foreach port [lsort -real -index 0 $placed_ports] {
+    lassign $port middle scan_in scan_out in_point out_point
+    set first [expr {$index * [llength $flops] / $count}]
+    set last  [expr {($index + 1) * [llength $flops] / $count - 1}]
+    incr index
+
+    # The serpentine with the natural band count, then those of each parity
+    # in both directions, each run either way: the first whose ends lie
+    # nearest the ports is taken
+    set best ""
+    foreach variant {{"" 0} {0 0} {0 1} {1 0} {1 1}} {
+      set order [scan_stitch::serpentine [lrange $flops $first $last] {*}$variant]
+      set head [lindex $order 0 1]
+      set tail [lindex $order end 1]
+      set forward  [expr {[scan_stitch::distance $in_point $head] + [scan_stitch::distance $out_point $tail]}]
+      set backward [expr {[scan_stitch::distance $in_point $tail] + [scan_stitch::distance $out_point $head]}]
+      if {$backward < $forward} {
+        set order [lreverse $order]
+      }
+      set wires [expr {min($forward, $backward)}]
+      if {$best eq "" || $wires < [lindex $best 0]} {
+        set best [list $wires $order]
+      }
+    }
+    set cost [expr {$cost + [lindex $best 0]}]
+    lappend chains [list $scan_in $scan_out $in_point $out_point [lindex $best 1]]
+  }
+  return [list $cost $chains]
+}
+
 # scan_stitch takes one {scan_in scan_out clock} list of port names for each
 # chain, and the buffer cell for the scan ports. The scan flops of each clock
 # port are shared out among its chains by location and threaded in a
@@ -227,45 +296,40 @@ proc scan_stitch {chains buffer} {
       error "scan_stitch: [llength $flops] scan flops on $clock for [llength $ports] chains"
     }
 
-    # Equal shares in strips along the longer side of the flops' box, given
-    # to the chains in the order of their ports along the same side
+    # Equal shares in strips along one side of the flops' box, given to the
+    # chains in the order of their ports along the same side. Both sides are
+    # tried, and the one with the shorter wires from the ports to the chains'
+    # ends is taken: with every scan port on one edge, strips parallel to that
+    # edge leave the farthest chain's head across the whole box from its port
+    # (140 um in the drain engine, 94.5 ps on its scan_in[0] at the slow
+    # corner), where strips across it start every chain at the edge.
+    set plans {}
+    foreach axis {0 1} {
+      lappend plans [scan_stitch::plan $block $flops $ports $axis]
+    }
     set xs {}
     set ys {}
     foreach flop $flops {
       lappend xs [lindex $flop 1 0]
       lappend ys [lindex $flop 1 1]
     }
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
-                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    set flops [lsort -real -index [list 1 $axis] $flops]
-    set placed_ports {}
-    foreach port_pair $ports {
-      lassign $port_pair scan_in scan_out
-      set in_point  [scan_stitch::port_location $block $scan_in]
-      set out_point [scan_stitch::port_location $block $scan_out]
-      set middle    [expr {([lindex $in_point $axis] + [lindex $out_point $axis]) / 2.0}]
-      lappend placed_ports [list $middle $scan_in $scan_out $in_point $out_point]
-    }
-    set count [llength $ports]
-    set index 0
-    foreach port [lsort -real -index 0 $placed_ports] {
-      lassign $port middle scan_in scan_out in_point out_point
-      set first [expr {$index * [llength $flops] / $count}]
-      set last  [expr {($index + 1) * [llength $flops] / $count - 1}]
-      set order [scan_stitch::serpentine [lrange $flops $first $last]]
-      incr index
-
-      # Start at the end nearer scan_in
+    set longer [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set other [expr {1 - $longer}]
+    set pick  [expr {[lindex $plans $other 0] < [lindex $plans $longer 0] ? $other : $longer}]
+    puts [format "SCAN %s: port wires %.1f um in strips by x, %.1f um by y; strips by %s" $clock \
+      [expr {double([lindex $plans 0 0]) / $dbu}] [expr {double([lindex $plans 1 0]) / $dbu}] \
+      [lindex {x y} $pick]]
+    foreach chain_plan [lindex $plans $pick 1] {
+      lassign $chain_plan scan_in scan_out in_point out_point order
       set head [lindex $order 0 1]
       set tail [lindex $order end 1]
-      if {[scan_stitch::distance $in_point $tail] + [scan_stitch::distance $out_point $head] < \
-          [scan_stitch::distance $in_point $head] + [scan_stitch::distance $out_point $tail]} {
-        set order [lreverse $order]
-        lassign [list $tail $head] head tail
-      }
 
       # Thread the chain
-      set net    [scan_stitch::input_net $block $buffer $scan_in $head]
+      # The port buffers stand at the ports, so that the long wires to the
+      # chain's ends are driven by cells, which repair buffers, and not by the
+      # ports, which it doesn't
+      set net    [scan_stitch::input_net $block $buffer $scan_in [scan_stitch::inside $block $in_point]]
       set length 0
       set from   $in_point
       foreach flop $order {
@@ -279,14 +343,16 @@ proc scan_stitch {chains buffer} {
         set length [expr {$length + [scan_stitch::distance $from $point]}]
         set from   $point
       }
-      set sink [scan_stitch::output_sink $block $buffer $scan_out $tail]
+      set sink [scan_stitch::output_sink $block $buffer $scan_out [scan_stitch::inside $block $out_point]]
       if {[$sink getNet] ne "NULL"} {
         $sink disconnect
       }
       $sink connect $net
       set length [expr {$length + [scan_stitch::distance $from $out_point]}]
-      puts [format "SCAN chain %-12s %-13s %-10s %6d flops %9.1f um" \
-        $scan_in $scan_out $clock [llength $order] [expr {double($length) / $dbu}]]
+      puts [format "SCAN chain %-12s %-13s %-10s %6d flops %9.1f um, head %5.1f um and tail %5.1f um from the ports" \
+        $scan_in $scan_out $clock [llength $order] [expr {double($length) / $dbu}] \
+        [expr {double([scan_stitch::distance $in_point $head]) / $dbu}] \
+        [expr {double([scan_stitch::distance $out_point $tail]) / $dbu}]]
     }
   }
   scan_stitch::check $chains
