@@ -51,18 +51,51 @@ gave SIGNOFF PASS with 27 checks passed. Its figures: setup +47.7 ps, hold +5.5 
 21,406 placed cells, 2,534.2 um2 of cell area, 54.0 mW on the workload. The lock check was not
 applicable in that run, because the clone stood where the project's locked limits could not be
 found, so the slice's sign-off is run again at the next start (its ``.done`` file was removed). The
-drain engine was placed (3,002 s), its clock tree built (1,632 s) and globally routed (4,855 s), and
-its detailed route was running at the end of the session on six threads at the lowest priority. The
-clone was brought to commit bb18933 before the tile's grid stage, which that commit changes
-(``flow/pdn_vias.tcl``); no stage that had run reads a file that it changed.
+drain engine was placed (3,002 s), its clock tree built (1,632 s) and globally routed (4,855 s).
+Its detailed route did not start: the gate at the head of that stage stopped it
+(``DRT-ERROR setup slack at global route is -38.6 ps, below -25 ps``, make exit 2 after 10,736 s).
+The clone had been brought to commit bb18933 before the tile's grid stage, which that commit
+changes (``flow/pdn_vias.tcl``); no stage that had run reads a file that it changed.
+
+The drain engine's worst paths at global route (``build/gab_drain/reports/6_groute_setup.rpt`` of
+the release folder) were of two kinds:
+
+- ``scan_in[0]`` to ``u_scoreboard.notice_word[1]_reg`` (-38.6 ps) and ``scan_in[1]`` (-27.6 ps).
+  With the scan input budget at 1,050 ps, 200 ps of the cycle is the drain engine's, and the port
+  itself drove 35.9 fF of wire to a buffer next to the chain's first flop (94.5 ps, 118 ps of
+  slew). All scan ports stand at the east end of the north edge, and the chains were strips along
+  the longer side of the flops' box, so chain 0 began in the southernmost strip, 199 um from its
+  port. The path was -40.3 ps already after placement, where the repair cannot reach a port's own
+  net.
+- ``u_regs.request_addr[7]_reg`` to ``u_scoreboard.overrun[*]_reg`` (-33.4 ps and seven more
+  endpoints below -15 ps), the register write decode that clears a bucket's overrun flag. The
+  development build, placed on eight threads, repaired the same paths to +25.1 ps at global route.
 
 2.3 Changes after the second start
 ----------------------------------
 
 Later in the same session the slice's and the drain engine's test budgets moved again, from the flat
 budget table of the rebuilt tile (``flat_budget.rst`` section 6). The release run was not started
-again on them in this session, and its next start rebuilds both partitions from the step that reads
+again on them in that session, so its next start rebuilds both partitions from the step that reads
 their constraints; the slice's figures above are therefore not those that the release will carry.
+
+Commit 0450770 changed the scan stitching (``flow/scan_stitch.tcl``) at the cause of the first kind:
+the strips are taken along whichever side of the box gives the shorter wires from the ports to the
+chains' ends, the serpentine in each strip is tried with both parities of its band count and in
+both directions, and the port buffers stand at the ports, so that the long wires to the chains'
+ends are driven by cells, which repair buffers. The stitch procedure, run on the development
+build's ``4_place.odb`` of each level, put the wires from the ports to the chains' ends at 322.7 um
+on the drain engine, heads 7.5 to 92.5 um from their ports, against 992.5 um and heads 96.9 to
+198.5 um by the old procedure on the same placement, and at 161.7 um on the slice (heads 5.4 to
+22.6 um) against 691.7 um (heads 53.8 to 134.7 um). The chains' own lengths changed little (drain
+engine 2,015 to 2,553 um against 2,078 to 2,683 um). The tile's chains now take strips by y.
+
+2.4 23 December 2026, commit 0450770
+------------------------------------
+
+Started at 10:13 UTC with ``make -j 2 signoff ROUTE_THREADS=6 SIGNOFF_J=6`` in the same folder,
+with the project's locked limits reachable for the lock check. It rebuilds both partitions from
+the Vt step, which reads their constraints, and the tile after them.
 
 3. Not yet run
 ==============
