@@ -7,7 +7,7 @@ BUILD      := build
 PYTHON     ?= /usr/bin/python3
 SIGNOFF_J  ?= 8
 
-.PHONY: all test test-model test-stamps ci ci-lanes ci-lane-slice ci-lane-others ci-bench ci-early \
+.PHONY: all test test-model test-stamps test-budget-view ci ci-lanes ci-lane-slice ci-lane-others ci-bench ci-early \
         $(addprefix ci-early-,gab_slice gab_drain gab_tile) signoff clean $(addprefix signoff-,gab_slice gab_drain gab_tile)
 
 all: place-gab_tile
@@ -39,13 +39,16 @@ include flow/docs.mk
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
-test: test-model test-stamps test-units xcheck xcheck-broken targets-broken ir-report-broken pin-tables-broken
+test: test-model test-stamps test-budget-view test-units xcheck xcheck-broken targets-broken ir-report-broken pin-tables-broken
 
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 test-stamps:
 	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_content_stamps.py
+
+test-budget-view:
+	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_budget_view.py
 
 # -----------------------------------------------------------------------------
 # Continuous integration

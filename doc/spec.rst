@@ -364,6 +364,16 @@ until the core side has finished the old request.
 The functional mode ``func`` uses both clocks. In the scan shift mode ``shift`` both clock ports carry
 the 100 MHz shift clock and ``scan_en`` is high.
 
+Each level has four chains, stitched after global placement (``flow/scan_stitch.tcl``). A clock's scan
+flops are shared among its chains in equal strips, which are taken along whichever side of the flops'
+box gives the shorter wires from the scan ports to the chains' ends, and each strip is threaded as a
+serpentine whose band count's parity and direction put both ends nearest the ports. The scan ports'
+buffers stand at the ports. With every scan port of a partition on its north edge, the strips run
+north to south, so that each chain starts and ends at that edge: the release build's drain engine
+placed its heads 7.5 to 92.5 um from their ports, where strips along the longer side had put chain 0's
+head 199 um away and its ``scan_in[0]`` path 40.3 ps short after placement (``runs/release.rst``
+section 2.3).
+
 8. Memories
 ===========
 

@@ -47,6 +47,19 @@ HOLD_ECO_BELOW_PS_gab_tile := 20
 # engine's scan_in[2] 64.5 ps worse than the tile with the views at SS.
 PARTITION_SETUP_MARGIN_PS_gab_tile := 60
 
+# The tile's clock tree stage repairs setup on the partitions' slow views
+# with every input's setup check raised to what the partition's budget
+# allows (flow/budget_view.py). The views ask only what the partitions' own
+# paths need, so the rebuilt tile took 1,081 ps to slice 0's data inputs
+# against their 950 ps budget, where flat timing still passed. The copies are
+# made for the uncertainty that the stage times with: the tile's 40 ps
+# (constraints/gab_tile.func.sdc) and the partition margin above. Sign-off,
+# the later stages and the hand-off read the partitions' own views.
+TILE_SETUP_UNCERTAINTY_PS := 40
+BUDGET_VIEW_STAGES_gab_tile := 5_cts 6_groute
+BUDGET_VIEW_DIR     := $(BUILD_DIR)/gab_tile/budget
+BUDGET_VIEWS        := $(foreach level,$(PARTITIONS),$(BUDGET_VIEW_DIR)/$(level)_slow.lib)
+
 # Global route's hold repair counts extra clock uncertainty on a crossing
 # whose two trees part in the layout: LAUNCH CAPTURE UNCERTAINTY_PS. The
 # AXI4-Lite requests (axi_clk) into the bridge (core_clk) lost 52 ps of hold
@@ -98,6 +111,8 @@ ROUTE_MACRO_GDS_gab_tile         := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$
 route_macro_libs                  = $(if $(filter gab_tile,$(1)), \
                                       $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_$(2).lib), \
                                       $(if $(filter gab_slice,$(1)),$(MACRO_LIB_REGFILE),$(MACRO_LIB_STAGE)))
+# The slow libraries of a level's stage: the budget views where listed
+route_slow_libs                   = $(if $(filter $(2),$(BUDGET_VIEW_STAGES_$(1))),$(BUDGET_VIEWS),$(call route_macro_libs,$(1),slow))
 
 # -----------------------------------------------------------------------------
 # One OpenROAD stage: level, script, extra variables
@@ -108,7 +123,7 @@ define route_stage
 	@start=$$(date +%s); \
 	LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) FLOW_DIR=flow ROUTE_THREADS=$(ROUTE_THREADS) \
 	TECH_LEF="$(TECH_LEF)" SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(ROUTE_MACRO_LEFS_$(1))" \
-	LIBS_SLOW="$(LIB_SS) $(call route_macro_libs,$(1),slow)" \
+	LIBS_SLOW="$(LIB_SS) $(call route_slow_libs,$(1),$(2))" \
 	LIBS_TYPICAL="$(LIB_TT) $(call route_macro_libs,$(1),typical)" \
 	LIBS_FAST="$(LIB_FF) $(call route_macro_libs,$(1),fast)" \
 	SDC_FILES="$(SDC_DIR)/$(1).func.sdc" RC_TCL="$(RC_TCL)" RCX_RULES="$(RCX_RULES)" \
@@ -141,6 +156,18 @@ $(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD_DIR)/$(level)/views/$(l
 
 $(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/4_place.odb flow/5_cts.tcl $(SDC_DIR)/%.func.sdc
 	$(call route_stage,$*,5_cts)
+
+# The partitions' SDCs drive every input with PORT_DRIVER_CELL.
+define budget_view_rule
+$(BUDGET_VIEW_DIR)/$(1)_slow.lib: $(BUILD_DIR)/$(1)/views/$(1)_fast.lib flow/budget_view.py flow/flat_budget.py $(SDC_DIR)/$(1).func.sdc
+	@mkdir -p $(BUDGET_VIEW_DIR)
+	$(PYTHON) flow/budget_view.py --view $(BUILD_DIR)/$(1)/views/$(1)_slow.lib --sdc $(SDC_DIR)/$(1).func.sdc \
+	  --uncertainty $$$$(( $(TILE_SETUP_UNCERTAINTY_PS) + $(or $(PARTITION_SETUP_MARGIN_PS_gab_tile),0) )) \
+	  --driver $(PORT_DRIVER_CELL) --driver-libs $(LIB_SS) --out $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level))))
+
+$(foreach stage,$(BUDGET_VIEW_STAGES_gab_tile),$(eval $(BUILD_DIR)/gab_tile/$(stage).odb: $(BUDGET_VIEWS)))
 
 $(BUILD_DIR)/%/6_groute.odb: $(BUILD_DIR)/%/5_cts.odb flow/6_groute.tcl
 	$(call route_stage,$*,6_groute)

@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# budget_view.py : a partition's slow timing view tightened to its input budgets
+# -----------------------------------------------------------------------------
+"""A partition's slow timing view whose input setup checks ask for the budget.
+
+The tile is built on the partitions' timing views, whose setup check at an
+input pin asks only what the partition's own paths from that pin need. A pin
+whose paths inside are short accepts a late arrival, so the tile's repair
+leaves its path as it is, and the tile may take more of the cycle than the
+partition's budget gives it (flat budget table: 1,081 ps on slice 0's data
+inputs against a budget of 950 ps). This script writes a copy of the slow view
+in which every input's setup check asks at least what the budget allows: the
+tile's arrival at the pin no later than the partition's mean clock arrival
+plus the budget.
+
+With T the period, U the tile's setup uncertainty at the partition's clock pin
+in the stages that read the copy, I the partition's insertion delay from its
+clock pin (the mean of the view's minimum and maximum clock tree path, rise),
+D the input's maximum budget and d the delay of the SDC's driving cell into
+the pin's load as the view gives it (the budget starts at the driving cell's
+input, so the partition's own timing accepts D + d at the pin), the check at
+the pin reads arrival <= T + clock pin arrival - U - setup, so a setup of
+
+    T - U - I - D - d
+
+asks arrival <= clock pin arrival + I + D + d. d is the larger of the driving
+cell's rise and fall delay at its table's smallest input slew (the SDC gives
+the driving cell no input slew), interpolated linearly in the load. Each setup value of the view is
+raised to that figure where it lies below it, and the hold checks and every
+other arc are copied unchanged. The budgets are those of the partition's SDC,
+read as flow/flat_budget.py reads them; an input with no budget or with two
+fails the script, as do a view that it cannot parse and a setup arc in a form
+other than a scalar.
+
+Only the tile's flow reads the copy, in the stages that repair setup;
+sign-off and the views handed off are the partition's own.
+"""
+import argparse
+import gzip
+import re
+import sys
+
+from flat_budget import BudgetError, matches, read_sdc
+
+PIN = re.compile(r'^(\s*)pin\("([^"]+)"\)\s*\{\s*$')
+TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;\s*$")
+DIRECTION = re.compile(r"^\s*direction\s*:\s*(\w+)\s*;\s*$")
+CAPACITANCE = re.compile(r"^\s*capacitance\s*:\s*([0-9.]+)\s*;\s*$")
+VALUES = re.compile(r'^(\s*values\(")(-?[0-9.]+)("\);\s*)$')
+TREE = r'timing_type : {}_clock_tree_path;\s*cell_rise\(scalar\)\s*\{{\s*values\("(-?[0-9.]+)"\)'
+
+
+def insertion(text):
+    """Mean of the minimum and maximum clock tree path, rise, in ps."""
+    figures = []
+    for side in ("min", "max"):
+        match = re.search(TREE.format(side), text)
+        if not match:
+            raise BudgetError(f"the view has no {side}_clock_tree_path")
+        figures.append(float(match.group(1)))
+    return sum(figures) / 2
+
+
+def driver_delay(libs, cell):
+    """The driving cell's delay table: loads and worst delays at the smallest slew."""
+    for path in libs:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt", encoding="utf-8") as lib:
+            text = lib.read()
+        start = text.find(f"cell ({cell})")
+        if start < 0:
+            continue
+        body = text[start:text.find("\n  cell (", start + 1)]
+        tables = []
+        for kind in ("cell_rise", "cell_fall"):
+            match = re.search(kind + r'\s*\([^)]*\)\s*\{\s*index_1\s*\("([^"]*)"\);\s*index_2\s*\("([^"]*)"\);'
+                              r'\s*values\s*\(\s*\\?\s*"([^"]*)"', body)
+            if not match:
+                raise BudgetError(f"no {kind} table of {cell} in {path}")
+            loads = [float(value) for value in match.group(2).split(",")]
+            delays = [float(value) for value in match.group(3).split(",")]
+            if len(loads) != len(delays) or len(loads) < 2:
+                raise BudgetError(f"{kind} table of {cell} in {path} does not parse")
+            tables.append((loads, delays))
+        return tables
+    raise BudgetError(f"no cell {cell} in the driver's libraries")
+
+
+def interpolate(table, load):
+    loads, delays = table
+    index = 1
+    while index < len(loads) - 1 and loads[index] < load:
+        index += 1
+    x0, x1, y0, y1 = loads[index - 1], loads[index], delays[index - 1], delays[index]
+    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
+
+
+def budget(sdc, port):
+    """Maximum input budget of a port in ps."""
+    found = [group for group in sdc["groups"]
+             if group["direction"] == "input" and any(matches(port, p) for p in group["patterns"])]
+    if len(found) != 1:
+        raise BudgetError(f"input {port} has {len(found)} budget lines in {sdc['path']}")
+    return found[0]["max"]
+
+
+def tighten(text, sdc, uncertainty, driver):
+    """The view's text with raised setup values, and a line per input pin."""
+    period = sdc["clock"]["period"]
+    inside = insertion(text)
+    lines = text.split("\n")
+    out = []
+    report = []
+    pin = None
+    direction = None
+    timing = None
+    raised = 0
+    for number, line in enumerate(lines, 1):
+        match = PIN.match(line)
+        if match:
+            pin, direction, timing, raised, load = match.group(2), None, None, 0, None
+            out.append(line)
+            continue
+        match = DIRECTION.match(line)
+        if match and pin:
+            direction = match.group(1)
+        match = CAPACITANCE.match(line)
+        if match and pin and timing is None:
+            load = float(match.group(1))
+        match = TIMING_TYPE.match(line)
+        if match:
+            timing = match.group(1)
+            if timing == "setup_rising" and pin and direction == "input":
+                if load is None:
+                    raise BudgetError(f"line {number}: input {pin} has no capacitance")
+                drive = max(interpolate(table, load) for table in driver)
+                floor = period - uncertainty - inside - budget(sdc, pin) - drive
+                report.append([pin, floor, []])
+        if "constraint(" in line and timing == "setup_rising" and direction == "input":
+            if "scalar" not in line:
+                raise BudgetError(f"line {number}: setup of {pin} is not a scalar")
+        match = VALUES.match(line)
+        if match and timing == "setup_rising" and direction == "input":
+            value = float(match.group(2))
+            floor = report[-1][1]
+            report[-1][2].append(value)
+            if value < floor:
+                line = f"{match.group(1)}{floor:.5f}{match.group(3)}"
+        out.append(line)
+    if not report:
+        raise BudgetError("the view has no setup check at an input")
+    return "\n".join(out), inside, report
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--view", required=True, help="the partition's slow timing view")
+    parser.add_argument("--sdc", required=True, help="the partition's functional SDC with its budgets")
+    parser.add_argument("--uncertainty", required=True, type=float,
+                        help="the tile's setup uncertainty at the partition's clock pin, ps")
+    parser.add_argument("--driver", required=True, help="the SDC's driving cell")
+    parser.add_argument("--driver-libs", required=True, nargs="+", help="slow libraries, one holding the driver")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    try:
+        with open(args.view, encoding="utf-8") as view:
+            text = view.read()
+        sdc = read_sdc(args.sdc)
+        driver = driver_delay(args.driver_libs, args.driver)
+        tightened, inside, report = tighten(text, sdc, args.uncertainty, driver)
+    except (OSError, BudgetError) as error:
+        print(f"BUDGET-VIEW-ERROR {error}")
+        return 1
+    with open(args.out, "w", encoding="utf-8") as out:
+        out.write(f"/* Generated by flow/budget_view.py from {args.view} and {args.sdc}:\n"
+                  f"   input setup checks raised to the budgets, for the tile's flow only. */\n")
+        out.write(tightened)
+    changed = [entry for entry in report if any(value < entry[1] for value in entry[2])]
+    print(f"BUDGET-VIEW {args.view}: insertion {inside:.1f} ps, uncertainty {args.uncertainty:.1f} ps, "
+          f"{len(changed)} of {len(report)} inputs raised")
+    worst = sorted(report, key=lambda entry: min(entry[2]) - entry[1])[:5]
+    for pin, floor, values in worst:
+        print(f"BUDGET-VIEW   {pin}: setup {min(values):.1f} ps, budget asks {floor:.1f} ps")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,82 @@
+# -----------------------------------------------------------------------------
+# test_budget_view.py : flow/budget_view.py on small views, good and broken
+# -----------------------------------------------------------------------------
+import os
+import re
+import subprocess
+import sys
+
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases", "budget_view")
+SCRIPT = os.path.join(HERE, "budget_view.py")
+
+
+def case(name):
+    with open(os.path.join(CASES, name), encoding="utf-8") as file:
+        return file.read()
+
+
+def run(tmp_path, view=None, sdc=None, driver="DRV"):
+    paths = {}
+    for name, text in (("part_slow.lib", view), ("part.sdc", sdc)):
+        path = tmp_path / name
+        path.write_text(case(name) if text is None else text, encoding="utf-8")
+        paths[name] = str(path)
+    out = tmp_path / "budget.lib"
+    result = subprocess.run(
+        [sys.executable, SCRIPT, "--view", paths["part_slow.lib"], "--sdc", paths["part.sdc"],
+         "--uncertainty", "100", "--driver", driver, "--driver-libs", os.path.join(CASES, "driver.lib"),
+         "--out", str(out)],
+        capture_output=True, text=True, check=False)
+    return result, out
+
+
+def setup_values(text, pin):
+    block = text[text.index(f'pin("{pin}")'):]
+    block = block[block.index("timing_type : setup_rising"):]
+    block = block[:block.index("    pin(") if "    pin(" in block else len(block)]
+    return [float(value) for value in re.findall(r'values\("(-?[0-9.]+)"\)', block)]
+
+
+def test_raises_setup_to_the_budget(tmp_path):
+    result, out = run(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    text = out.read_text(encoding="utf-8")
+    # T 1250 - U 100 - I (180 + 220) / 2 - D 950 - d 32 (fall at 2.88 fF)
+    assert setup_values(text, "in_data[0]") == [-32.0, 150.0]
+    # T 1250 - U 100 - I 200 - D 625 - d 40 (rise at 5.76 fF)
+    assert setup_values(text, "rst_n") == [285.0]
+    assert 'values("-300.00000")' in text
+    assert 'values("-150.00000")' in text.split('pin("out_valid")')[1]
+    assert "2 of 2 inputs raised" in result.stdout
+
+
+def test_fails_on_an_input_without_budget(tmp_path):
+    sdc = "\n".join(line for line in case("part.sdc").splitlines() if "rst_n" not in line) + "\n"
+    result, _ = run(tmp_path, sdc=sdc)
+    assert result.returncode == 1
+    assert "BUDGET-VIEW-ERROR input rst_n has 0 budget lines" in result.stdout
+
+
+def test_fails_on_a_setup_table(tmp_path):
+    view = case("part_slow.lib").replace("rise_constraint(scalar) {\n          values(\"-20.00000\")",
+                                         "rise_constraint(template_1) {\n          values(\"-20.00000\")")
+    assert view != case("part_slow.lib")
+    result, _ = run(tmp_path, view=view)
+    assert result.returncode == 1
+    assert "setup of rst_n is not a scalar" in result.stdout
+
+
+def test_fails_without_clock_tree_path(tmp_path):
+    view = case("part_slow.lib").replace("max_clock_tree_path", "max_clock_tree")
+    result, _ = run(tmp_path, view=view)
+    assert result.returncode == 1
+    assert "no max_clock_tree_path" in result.stdout
+
+
+def test_fails_without_driver(tmp_path):
+    result, _ = run(tmp_path, driver="NODRV")
+    assert result.returncode == 1
+    assert "no cell NODRV" in result.stdout

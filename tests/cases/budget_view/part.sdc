@@ -1,0 +1,11 @@
+# A partition's budget lines; test input for flow/test_budget_view.py.
+create_clock -name core_clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+set outside [at_mean_arrival core_clk]
+set_input_delay  {*}$outside -max 950 [get_ports in_data*]
+set_input_delay  {*}$outside -min 50  [get_ports in_data*]
+set_input_delay  {*}$outside -max 625 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+set_output_delay {*}$outside -max 600 [get_ports out_valid]
+set_output_delay {*}$outside -min 0   [get_ports out_valid]
