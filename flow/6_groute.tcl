@@ -165,6 +165,21 @@ if {$::env(GRT_REPAIR_ROUNDS) > 0 && ($::env(REPAIR_MARGIN_PCT) > 0 || $scan_en_
   set figures [report_slack "electrical repair"]
 }
 
+# The electrical round can take hold below zero again: in the release run
+# the drain engine's went from +15.0 to -6.1 ps at FF on a shift path
+# (u_scoreboard.increment[134]_reg to a neighbour's SI, through the hold
+# buffer of the round before), and detailed routing does not start on a hold
+# miss. Hold is then repaired once more.
+if {[lindex $figures 2] < 0 || [lindex $figures 3] < 0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose
+  detailed_placement {*}$legalize_args
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  set figures [report_slack "hold repair after the electrical round"]
+}
+
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
