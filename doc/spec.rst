@@ -369,10 +369,10 @@ flops are shared among its chains in equal strips, which are taken along whichev
 box gives the shorter wires from the scan ports to the chains' ends, and each strip is threaded as a
 serpentine whose band count's parity and direction put both ends nearest the ports. The scan ports'
 buffers stand at the ports. With every scan port of a partition on its north edge, the strips run
-north to south, so that each chain starts and ends at that edge: the release build's drain engine
-placed its heads 7.5 to 92.5 um from their ports, where strips along the longer side had put chain 0's
+north to south, so that each chain starts and ends at that edge: the release run's drain engine
+placed its heads 7.2 to 96.9 um from their ports, where strips along the longer side had put chain 0's
 head 199 um away and its ``scan_in[0]`` path 40.3 ps short after placement (``runs/release.rst``
-section 2.3).
+sections 2.2 and 2.4).
 
 8. Memories
 ===========

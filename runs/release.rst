@@ -94,8 +94,35 @@ engine 2,015 to 2,553 um against 2,078 to 2,683 um). The tile's chains now take 
 ------------------------------------
 
 Started at 10:13 UTC with ``make -j 2 signoff ROUTE_THREADS=6 SIGNOFF_J=6`` in the same folder,
-with the project's locked limits reachable for the lock check. It rebuilds both partitions from
-the Vt step, which reads their constraints, and the tile after them.
+with the project's locked limits reachable for the lock check. It rebuilt both partitions from the
+Vt step, which reads their constraints. Stage times in s, slice and drain engine: floorplan 12 and
+12, grid 21 and 44, placement 235 and 1,064, clock tree 179 and 1,308, global route 187 and 4,687;
+the slice's detailed route 1,354, ECO 994, final 120, views 41, 41 and 37.
+
+- The drain engine's global placement repeated the second start's to the figure (-274.9 ps), as
+  the pinned thread count should give. With the new stitching its chain heads lay 7.2 to 96.9 um
+  from their ports, and setup after placement was +23.8 ps where the second start had -40.3 ps.
+  At global route it reached -22.5 ps after two repair rounds, within the gate, on the overrun
+  clear paths of section 2.2.
+- The slice gave ``SIGNOFF PASS gab_slice: 28 passed`` (not applicable: frozen, antenna,
+  rebuilt, levels, faults, record), with the lock check run: setup +53.5 ps, hold +6.4 ps,
+  2,547.6 um2 of cells, 54.1 mW on the workload. Its hand-off copy was written.
+- The drain engine stopped at the detailed-route gate again, on hold this time
+  (``DRT-ERROR hold slack at global route is 25.1 ps at SS and -6.1 ps at FF``, make exit 2 after
+  7,262 s). Its last electrical round, which frees scan enable, had taken FF hold from +15.0 to
+  -6.1 ps on a shift path, ``u_scoreboard.increment[134]_reg`` to the SI pin of its chain
+  neighbour through the hold buffer of the round before. The first start's drain engine showed
+  the same step (+14.8 to -5.5 ps), and the development build's (+15.1 to +4.9 ps).
+
+Commit f1ec0bb repairs hold once more at global route when the electrical round leaves it below
+zero at either corner (``flow/6_groute.tcl``).
+
+2.5 23 December 2026, commit f1ec0bb
+------------------------------------
+
+Started at 12:19 UTC in the same folder with the same command. The change to the global-route
+stage reruns both partitions from that stage; the slice, whose global route has no electrical
+round, should repeat its figures.
 
 3. Not yet run
 ==============
