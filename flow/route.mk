@@ -47,11 +47,13 @@ HOLD_ECO_BELOW_PS_gab_tile := 20
 # engine's scan_in[2] 64.5 ps worse than the tile with the views at SS.
 PARTITION_SETUP_MARGIN_PS_gab_tile := 60
 
-# The tile's clock tree stage repairs setup on the partitions' slow views
-# with every input's setup check raised to what the partition's budget
-# allows (flow/budget_view.py). The views ask only what the partitions' own
-# paths need, so the rebuilt tile took 1,081 ps to slice 0's data inputs
-# against their 950 ps budget, where flat timing still passed. The copies are
+# The tile's clock tree and global route stages repair setup on the
+# partitions' slow views with every input's setup check raised to what the
+# partition's budget allows (flow/budget_view.py). The views ask only what
+# the partitions' own paths need, so the rebuilt tile took 1,081 ps to slice
+# 0's data inputs against their 950 ps budget, where flat timing still
+# passed; a trial through detailed route took that miss from -103.3 to
+# -21.9 ps (runs/route_gab_tile.rst section 16). The copies are
 # made for the uncertainty that the stage times with: the tile's 40 ps
 # (constraints/gab_tile.func.sdc) and the partition margin above. Sign-off,
 # the later stages and the hand-off read the partitions' own views.
