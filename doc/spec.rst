@@ -646,6 +646,16 @@ them. On the data inputs the rebuilt tile takes 1,081 ps on slice 0 and the slic
 1,042.7 ps, which no budget reconciles; flat timing passes there (worst setup +3.3 ps at SS)
 because the worst pins of the two sides differ.
 
+The tile's own flow therefore repairs against the budgets as well as against the partitions' views.
+Its clock tree and global route stages read copies of the partitions' slow views in which each
+input's setup check asks at least that the tile's arrival come no later than the partition's mean
+clock arrival plus the input's budget and the budget's driving-cell delay (``flow/budget_view.py``).
+On a trial from the development tile's placement the routed tile's worst data input of slice 0 came
+to 21.9 ps over that budget, against 103.3 ps over on the final database without the copies, and the
+drain engine's ``drn_ready`` from 32.8 ps over to 5.3 ps within (``runs/route_gab_tile.rst``
+section 16). The release run builds the tile with them, and its flat budget table decides whether
+the data budget holds both sides.
+
 12. Verification
 ================
 
