@@ -20,8 +20,8 @@ its power grid with a new top grid, a clock tree built by register group and hol
 endpoints, gave SIGNOFF OPEN in its second whole sign-off run of 23 December (`runs/route_gab_tile.rst`
 section 15.9): 29 checks passed, setup, hold, the clocks, IR drop and the rule deck among them, and
 only the macros check is open, because its floorplan predates the die-wide abstracts. `signoff/pending` lists every
-open item with its figure. A release run (`runs/release.rst`) has started; it built and signed off
-the slice, and its next start rebuilds both partitions on the test budgets that moved since.
+open item with its figure. A release run (`runs/release.rst`) is under way; its slice, built on the
+current budgets, gave SIGNOFF PASS.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -133,9 +133,15 @@ Open, each with its figure in `signoff/pending`:
   to what the rebuilt tile takes (`runs/flat_budget.rst` section 6). The development build's drain
   engine was made with the old ones, so its sign-off report is stale and the targets script refuses
   it. The release run builds both partitions with the new budgets.
-- On slice 0's data inputs the tile takes 1,081 ps and the slice accepts 1,042.7 ps, so one budget
-  cannot hold for both sides, although flat timing passes there.
-- The release run (`runs/release.rst`) built and signed off the slice and reached the drain engine's
-  detailed route before the test budgets moved again, so its next start rebuilds both partitions
-  from the step that reads their constraints. No level has had `signoff run --release`, and there
-  is no release 1.0.
+- On slice 0's data inputs the development tile takes 1,081 ps and the slice accepts 1,042.7 ps, so
+  one budget cannot hold for both sides, although flat timing passes there. The tile's clock tree and
+  global route stages now repair against the partitions' budgets through budget views
+  (`flow/budget_view.py`); a trial through detailed route took that miss from -103.3 to -21.9 ps
+  (`runs/route_gab_tile.rst` section 16), and the release run's flat budget table will show what
+  remains.
+- The release run (`runs/release.rst`) is under way at commit f1ec0bb. Its slice gave SIGNOFF PASS
+  (28 checks, setup +53.5 ps, hold +6.4 ps). Its drain engine stopped twice at the gate before
+  detailed routing, first on a scan input whose chain began 199 um from its port (the scan stitching
+  now puts each chain's ends at its ports), then on 6.1 ps of FF hold that the last electrical round
+  left (global route now repairs hold again after it); it is being rebuilt from global route. No
+  level has had `signoff run --release`, and there is no release 1.0.
