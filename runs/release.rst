@@ -121,8 +121,11 @@ zero at either corner (``flow/6_groute.tcl``).
 ------------------------------------
 
 Started at 12:19 UTC in the same folder with the same command. The change to the global-route
-stage reruns both partitions from that stage; the slice, whose global route has no electrical
-round, should repeat its figures.
+stage reran both partitions from that stage. The slice, whose global route has no electrical round,
+repeated its figures to the last digit (global route 176 s, detailed route 1,721 s, ECO 1,179 s, final
+161 s, views 56, 45 and 46 s; ``SIGNOFF PASS gab_slice: 28 passed``, setup +53.45 ps, hold +6.37 ps,
+2,547.6 um2 of cells, 149,540 um of wire, 54.071 mW), as the pinned thread counts should give. The
+drain engine's global route repeated the third start's first round (-64.7 ps, then -29.6 ps).
 
 3. Not yet run
 ==============
