@@ -47,18 +47,19 @@ HOLD_ECO_BELOW_PS_gab_tile := 20
 # engine's scan_in[2] 64.5 ps worse than the tile with the views at SS.
 PARTITION_SETUP_MARGIN_PS_gab_tile := 60
 
-# The tile's clock tree and global route stages repair setup on the
+# The tile's clock tree, global route and ECO stages repair setup on the
 # partitions' slow views with every input's setup check raised to what the
 # partition's budget allows (flow/budget_view.py). The views ask only what
 # the partitions' own paths need, so the rebuilt tile took 1,081 ps to slice
 # 0's data inputs against their 950 ps budget, where flat timing still
 # passed; a trial through detailed route took that miss from -103.3 to
-# -21.9 ps (runs/route_gab_tile.rst section 16). The copies are
+# -21.9 ps, and its ECO stage's resizing to +4.5 ps with the margin
+# (runs/route_gab_tile.rst section 16). The copies are
 # made for the uncertainty that the stage times with: the tile's 40 ps
 # (constraints/gab_tile.func.sdc) and the partition margin above. Sign-off,
-# the later stages and the hand-off read the partitions' own views.
+# the final stage and the hand-off read the partitions' own views.
 TILE_SETUP_UNCERTAINTY_PS := 40
-BUDGET_VIEW_STAGES_gab_tile := 5_cts 6_groute
+BUDGET_VIEW_STAGES_gab_tile := 5_cts 6_groute 7_eco
 BUDGET_VIEW_DIR     := $(BUILD_DIR)/gab_tile/budget
 BUDGET_VIEWS        := $(foreach level,$(PARTITIONS),$(BUDGET_VIEW_DIR)/$(level)_slow.lib)
 
