@@ -647,7 +647,7 @@ them. On the data inputs the rebuilt tile takes 1,081 ps on slice 0 and the slic
 because the worst pins of the two sides differ.
 
 The tile's own flow therefore repairs against the budgets as well as against the partitions' views.
-Its clock tree and global route stages read copies of the partitions' slow views in which each
+Its clock tree, global route and ECO stages read copies of the partitions' slow views in which each
 input's setup check asks at least that the tile's arrival come no later than the partition's mean
 clock arrival plus the input's budget and the budget's driving-cell delay (``flow/budget_view.py``).
 On a trial from the development tile's placement the routed tile's worst data input of slice 0 came

@@ -134,10 +134,11 @@ Open, each with its figure in `signoff/pending`:
   engine was made with the old ones, so its sign-off report is stale and the targets script refuses
   it. The release run builds both partitions with the new budgets.
 - On slice 0's data inputs the development tile takes 1,081 ps and the slice accepts 1,042.7 ps, so
-  one budget cannot hold for both sides, although flat timing passes there. The tile's clock tree and
-  global route stages now repair against the partitions' budgets through budget views
-  (`flow/budget_view.py`); a trial through detailed route took that miss from -103.3 to -21.9 ps
-  (`runs/route_gab_tile.rst` section 16), and the release run's flat budget table will show what
+  one budget cannot hold for both sides, although flat timing passes there. The tile's clock tree,
+  global route and ECO stages now repair against the partitions' budgets through budget views
+  (`flow/budget_view.py`); a trial through detailed route took that miss from -103.3 to -21.9 ps,
+  and the trial's ECO stage met the budgets with the partition margin (+4.5 ps)
+  (`runs/route_gab_tile.rst` section 16). The release run's flat budget table will show what
   remains.
 - The release run (`runs/release.rst`) is under way at commit f1ec0bb. Its slice gave SIGNOFF PASS
   (28 checks, setup +53.5 ps, hold +6.4 ps). Its drain engine stopped twice at the gate before
