@@ -130,8 +130,12 @@ drain engine's global route repeated the third start's first round (-64.7 ps, th
 3. Not yet run
 ==============
 
-The drain engine's detailed route, ECO, final stage, views and sign-off, the whole tile, the tile's
-sign-off, the hand-off views of the drain engine and the tile and the project's own checks
+At the end of the session of 23 December the fourth start was in the drain engine's detailed route
+(its global route passed the gate at -22.5 ps of setup, 36.2 ps and 15.0 ps of hold), and the tile
+had not been placed. The commits after f1ec0bb make the tile's clock tree, global route and ECO
+stages read the partitions' budget views (``route_gab_tile.rst`` section 16); the next start takes
+them by a pull in the same folder before the tile's placement. Not yet run in the release run: the
+drain engine's detailed route, ECO, final stage, views and sign-off, the whole tile and its
+sign-off, the hand-off views of the drain engine and the tile, and the project's own checks
 (targets, flat timing at SS and FF, the budget table, the IR report, the hand-off boundary and the
-scan shift simulation, each with its broken cases) have not run in the release run. No level has
-had ``signoff run --release``.
+scan shift simulation, each with its broken cases). No level has had ``signoff run --release``.
