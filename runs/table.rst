@@ -349,3 +349,48 @@ area with taps, without macros. Each run's record names its commands and the too
      - 0
      - n/a
      - sign-off run of 23 December 2026, SIGNOFF PASS, 28 checks passed
+   * - gab_drain
+     - release run, second start (661f865): global route, old stitching
+     - -38.6
+     - -376.6
+     - -5.5
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst`` section 2.2; stopped at the detailed-route gate on ``scan_in[0]``
+   * - gab_drain
+     - release run, third start (0450770): global route
+     - -22.5
+     - -45.6
+     - -6.1
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst`` section 2.4; stopped at the gate on FF hold after the electrical round
+   * - gab_slice
+     - release run (0450770 and f1ec0bb): sign-off
+     - 53.5
+     - 0.0
+     - 6.4
+     - n/a
+     - 0
+     - 2,547.6
+     - ``release.rst`` sections 2.4 and 2.5, SIGNOFF PASS, 28 checks, figures repeated exactly
+   * - gab_drain
+     - release run (f1ec0bb): global route with hold round after the electrical round
+     - -22.5
+     - -45.6
+     - 15.0
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst`` section 2.5; passed the gate, detailed route running at the session's end
+   * - gab_tile
+     - trial with budget views, from the development placement: ECO stage
+     - 4.4
+     - n/a
+     - 14.8
+     - n/a
+     - 0
+     - n/a
+     - ``route_gab_tile.rst`` section 16; WNS with the 60 ps partition margin and the budgets; slice 0 data budget +27.9 ps
