@@ -6,6 +6,7 @@ ROOT       := $(CURDIR)
 BUILD      := build
 PYTHON     ?= /usr/bin/python3
 SIGNOFF_J  ?= 8
+# SIGNOFF_J_<level> gives one level's whole sign-off run another core count.
 
 .PHONY: all test test-model test-stamps test-budget-view ci ci-lanes ci-lane-slice ci-lane-others ci-bench ci-early \
         $(addprefix ci-early-,gab_slice gab_drain gab_tile) signoff clean $(addprefix signoff-,gab_slice gab_drain gab_tile)
@@ -107,7 +108,7 @@ SIGNOFF_INPUTS_gab_tile  := $(BUILD_DIR)/gab_tile/6_final.gds $(BUILD)/signoff/f
 
 $(foreach level,$(SIGNOFF_LEVELS),$(eval signoff-$(level): $(BUILD)/signoff/full_$(level).done))
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(BUILD)/signoff/full_$(level).done: $(SIGNOFF_INPUTS_$(level)) $(SIGNOFF_SOURCES) ; \
-	rm -f $$@ && signoff run signoff/$(level).toml --out $(BUILD)/signoff/full_$(level) -j $(SIGNOFF_J) --record \
+	rm -f $$@ && signoff run signoff/$(level).toml --out $(BUILD)/signoff/full_$(level) -j $(or $(SIGNOFF_J_$(level)),$(SIGNOFF_J)) --record \
 	  && $(PYTHON) -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" \
 	       $(BUILD)/signoff/full_$(level)/report.json > $$@))
 

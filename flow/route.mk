@@ -4,7 +4,11 @@
 include flow/platform.mk
 
 # Four threads while other runs share the machine, eight when it is free.
+# ROUTE_THREADS_<level> pins another count for one level's stages, so that
+# the tile, which runs alone once both partitions are done, can take more
+# cores than the two partitions built side by side.
 ROUTE_THREADS        ?= 4
+route_threads         = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 OPENROAD             ?= openroad
 PYTHON_EXE           ?= python3
 SDC_DIR              ?= constraints
@@ -124,7 +128,7 @@ define route_stage
 	@mkdir -p $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports
 	@echo "$(2) $(1): log in $(BUILD_DIR)/$(1)/logs/$(2)$(4).log"
 	@start=$$(date +%s); \
-	LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) FLOW_DIR=flow ROUTE_THREADS=$(ROUTE_THREADS) \
+	LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) FLOW_DIR=flow ROUTE_THREADS=$(call route_threads,$(1)) \
 	TECH_LEF="$(TECH_LEF)" SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(ROUTE_MACRO_LEFS_$(1))" \
 	LIBS_SLOW="$(LIB_SS) $(call route_slow_libs,$(1),$(2))" \
 	LIBS_TYPICAL="$(LIB_TT) $(call route_macro_libs,$(1),typical)" \

@@ -16,11 +16,15 @@ to an empty folder and the thread counts pinned:
 
    git clone <repository> gab && cd gab
    mkdir <empty folder> && ln -s <empty folder> build
-   make -j 2 signoff ROUTE_THREADS=6 SIGNOFF_J=6
+   make -j 2 signoff ROUTE_THREADS=6 SIGNOFF_J=6 ROUTE_THREADS_gab_tile=10 SIGNOFF_J_gab_tile=10
 
 Placement runs on ``PNR_THREADS`` = 8 and synthesis on ``SYNTH_THREADS`` = 4, both fixed in the
-flow, and the two partitions are built side by side (``-j 2``). A serial run from sources to the
-last own check takes longer than one working session, so the run is resumable:
+flow, and the two partitions are built side by side (``-j 2``), each stage on 6 threads. The tile's
+stages and its sign-off run take 10, since by then it runs alone (``ROUTE_THREADS_gab_tile`` and
+``SIGNOFF_J_gab_tile``, from the sixth start on; the tile had run only its synthesis steps
+before it). The partitions' stages and sign-off runs never ran with another count. A serial run
+from sources to the last own check takes longer than one working session, so the run is
+resumable:
 ``flow/content_stamps.py`` dates every tracked file by its content before make reads a date, so that
 a stopped ``make signoff`` started again in the same folder redoes only the stage that was running
 and the stages whose inputs' content changed. Each level's sign-off run is a file target of its own
