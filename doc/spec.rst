@@ -653,8 +653,15 @@ clock arrival plus the input's budget and the budget's driving-cell delay (``flo
 On a trial from the development tile's placement the routed tile's worst data input of slice 0 came
 to 21.9 ps over that budget, against 103.3 ps over on the final database without the copies, and the
 drain engine's ``drn_ready`` from 32.8 ps over to 5.3 ps within (``runs/route_gab_tile.rst``
-section 16). The release run builds the tile with them, and its flat budget table decides whether
-the data budget holds both sides.
+section 16). The copies also raise each output's clock to output delay to the end of the
+partition's share, the partition's mean clock arrival plus the period less the partition's setup
+uncertainty and the output's budget, so that the tile's repair keeps what it takes after an output
+within that output's budget; on a trial the flat table's worst output, slice 0's ``ret_valid`` at
+53.0 ps over its 600 ps budget, read 8.6 ps over at the tile's global route (section 16.5 of the same
+record). The hold side is not copied: the views keep their earliest arrivals at FF, so the tile's hold
+repair still works against the partitions' real outputs, not against their minimum budgets. The
+release run builds the tile with these copies, and its flat budget table decides whether the
+budgets hold both sides.
 
 12. Verification
 ================

@@ -2,17 +2,18 @@
 # -----------------------------------------------------------------------------
 # budget_view.py : a partition's slow timing view tightened to its input budgets
 # -----------------------------------------------------------------------------
-"""A partition's slow timing view whose input setup checks ask for the budget.
+"""A partition's slow timing view tightened to its port budgets.
 
 The tile is built on the partitions' timing views, whose setup check at an
 input pin asks only what the partition's own paths from that pin need. A pin
 whose paths inside are short accepts a late arrival, so the tile's repair
 leaves its path as it is, and the tile may take more of the cycle than the
 partition's budget gives it (flat budget table: 1,081 ps on slice 0's data
-inputs against a budget of 950 ps). This script writes a copy of the slow view
-in which every input's setup check asks at least what the budget allows: the
-tile's arrival at the pin no later than the partition's mean clock arrival
-plus the budget.
+inputs against a budget of 950 ps). The same holds for an output: the view's
+clock to output delay is the partition's own, often far below its share, so
+the tile may take more after the pin than the output's budget. This script
+writes a copy of the slow view in which every input's setup check and every
+output's clock to output delay ask for the budget.
 
 With T the period, U the tile's setup uncertainty at the partition's clock pin
 in the stages that read the copy, I the partition's insertion delay from its
@@ -26,12 +27,27 @@ the pin reads arrival <= T + clock pin arrival - U - setup, so a setup of
 
 asks arrival <= clock pin arrival + I + D + d. d is the larger of the driving
 cell's rise and fall delay at its table's smallest input slew (the SDC gives
-the driving cell no input slew), interpolated linearly in the load. Each setup value of the view is
-raised to that figure where it lies below it, and the hold checks and every
-other arc are copied unchanged. The budgets are those of the partition's SDC,
-read as flow/flat_budget.py reads them; an input with no budget or with two
-fails the script, as do a view that it cannot parse and a setup arc in a form
-other than a scalar.
+the driving cell no input slew), interpolated linearly in the load. Each setup
+value of the view is raised to that figure where it lies below it.
+
+An output's budget D is what the tile takes after the pin: the partition's
+share ends at its mean clock arrival plus T - Us - D, with Us the setup
+uncertainty of the partition's SDC. The tile's check at its own register then
+starts from an arrival at the pin of clock pin arrival plus
+
+    I + T - Us - D,
+
+and each entry of the output's clock to output delay tables (cell_rise and
+cell_fall of its rising_edge arc, at every load) is raised to that figure
+where it lies below it. The view has one table for the earliest and the latest
+arrival, so the raise also lifts the output's earliest arrival in this slow
+copy; hold at the tile is judged on the fast views, which stay unchanged.
+
+The hold checks, the transitions and every other arc are copied unchanged. The
+budgets are those of the partition's SDC, read as flow/flat_budget.py reads
+them; a port with no budget or with two fails the script, as do a view that it
+cannot parse, a setup arc in a form other than a scalar and an output table
+whose values are not one line of numbers.
 
 Only the tile's flow reads the copy, in the stages that repair setup;
 sign-off and the views handed off are the partition's own.
@@ -48,6 +64,8 @@ TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;\s*$")
 DIRECTION = re.compile(r"^\s*direction\s*:\s*(\w+)\s*;\s*$")
 CAPACITANCE = re.compile(r"^\s*capacitance\s*:\s*([0-9.]+)\s*;\s*$")
 VALUES = re.compile(r'^(\s*values\(")(-?[0-9.]+)("\);\s*)$')
+LIST = re.compile(r'^(\s*values\(")([-0-9., ]+)("\);\s*)$')
+TABLE = re.compile(r"^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\s*\(")
 TREE = r'timing_type : {}_clock_tree_path;\s*cell_rise\(scalar\)\s*\{{\s*values\("(-?[0-9.]+)"\)'
 
 
@@ -96,17 +114,17 @@ def interpolate(table, load):
     return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
-def budget(sdc, port):
-    """Maximum input budget of a port in ps."""
+def budget(sdc, port, direction="input"):
+    """Maximum budget of a port in ps."""
     found = [group for group in sdc["groups"]
-             if group["direction"] == "input" and any(matches(port, p) for p in group["patterns"])]
+             if group["direction"] == direction and any(matches(port, p) for p in group["patterns"])]
     if len(found) != 1:
-        raise BudgetError(f"input {port} has {len(found)} budget lines in {sdc['path']}")
+        raise BudgetError(f"{direction} {port} has {len(found)} budget lines in {sdc['path']}")
     return found[0]["max"]
 
 
 def tighten(text, sdc, uncertainty, driver):
-    """The view's text with raised setup values, and a line per input pin."""
+    """The view's text with raised setup values and output delays, and a line per port."""
     period = sdc["clock"]["period"]
     inside = insertion(text)
     lines = text.split("\n")
@@ -115,11 +133,12 @@ def tighten(text, sdc, uncertainty, driver):
     pin = None
     direction = None
     timing = None
-    raised = 0
+    table = None
+    load = None
     for number, line in enumerate(lines, 1):
         match = PIN.match(line)
         if match:
-            pin, direction, timing, raised, load = match.group(2), None, None, 0, None
+            pin, direction, timing, table, load = match.group(2), None, None, None, None
             out.append(line)
             continue
         match = DIRECTION.match(line)
@@ -130,13 +149,19 @@ def tighten(text, sdc, uncertainty, driver):
             load = float(match.group(1))
         match = TIMING_TYPE.match(line)
         if match:
-            timing = match.group(1)
+            timing, table = match.group(1), None
             if timing == "setup_rising" and pin and direction == "input":
                 if load is None:
                     raise BudgetError(f"line {number}: input {pin} has no capacitance")
-                drive = max(interpolate(table, load) for table in driver)
+                drive = max(interpolate(curve, load) for curve in driver)
                 floor = period - uncertainty - inside - budget(sdc, pin) - drive
-                report.append([pin, floor, []])
+                report.append([pin, floor, [], "input"])
+            elif timing == "rising_edge" and pin and direction == "output":
+                floor = inside + period - sdc["uncertainty"]["setup"] - budget(sdc, pin, "output")
+                report.append([pin, floor, [], "output"])
+        match = TABLE.match(line)
+        if match:
+            table = match.group(1)
         if "constraint(" in line and timing == "setup_rising" and direction == "input":
             if "scalar" not in line:
                 raise BudgetError(f"line {number}: setup of {pin} is not a scalar")
@@ -147,9 +172,23 @@ def tighten(text, sdc, uncertainty, driver):
             report[-1][2].append(value)
             if value < floor:
                 line = f"{match.group(1)}{floor:.5f}{match.group(3)}"
+        if "values(" in line and timing == "rising_edge" and direction == "output" \
+                and table in ("cell_rise", "cell_fall"):
+            match = LIST.match(line)
+            if not match:
+                raise BudgetError(f"line {number}: delay table of {pin} is not one line of numbers")
+            values = [float(value) for value in match.group(2).split(",")]
+            floor = report[-1][1]
+            report[-1][2].extend(values)
+            line = match.group(1) + ",".join(f"{max(value, floor):.5f}" for value in values) + match.group(3)
         out.append(line)
-    if not report:
+    if not any(entry[3] == "input" for entry in report):
         raise BudgetError("the view has no setup check at an input")
+    if not any(entry[3] == "output" for entry in report):
+        raise BudgetError("the view has no clock to output arc")
+    for entry in report:
+        if not entry[2]:
+            raise BudgetError(f"{entry[3]} {entry[0]} has no values")
     return "\n".join(out), inside, report
 
 
@@ -174,14 +213,16 @@ def main():
         return 1
     with open(args.out, "w", encoding="utf-8") as out:
         out.write(f"/* Generated by flow/budget_view.py from {args.view} and {args.sdc}:\n"
-                  f"   input setup checks raised to the budgets, for the tile's flow only. */\n")
+                  f"   input setup checks and output delays raised to the budgets, for the tile's flow only. */\n")
         out.write(tightened)
-    changed = [entry for entry in report if any(value < entry[1] for value in entry[2])]
-    print(f"BUDGET-VIEW {args.view}: insertion {inside:.1f} ps, uncertainty {args.uncertainty:.1f} ps, "
-          f"{len(changed)} of {len(report)} inputs raised")
-    worst = sorted(report, key=lambda entry: min(entry[2]) - entry[1])[:5]
-    for pin, floor, values in worst:
-        print(f"BUDGET-VIEW   {pin}: setup {min(values):.1f} ps, budget asks {floor:.1f} ps")
+    for kind, figure in (("input", "setup"), ("output", "delay")):
+        entries = [entry for entry in report if entry[3] == kind]
+        changed = [entry for entry in entries if any(value < entry[1] for value in entry[2])]
+        print(f"BUDGET-VIEW {args.view}: insertion {inside:.1f} ps, uncertainty {args.uncertainty:.1f} ps, "
+              f"{len(changed)} of {len(entries)} {kind}s raised")
+        worst = sorted(entries, key=lambda entry: min(entry[2]) - entry[1])[:5]
+        for pin, floor, values, _ in worst:
+            print(f"BUDGET-VIEW   {pin}: {figure} {min(values):.1f} ps, budget asks {floor:.1f} ps")
     return 0
 
 

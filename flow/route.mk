@@ -58,7 +58,12 @@ PARTITION_SETUP_MARGIN_PS_gab_tile := 60
 # 0's data inputs against their 950 ps budget, where flat timing still
 # passed; a trial through detailed route took that miss from -103.3 to
 # -21.9 ps, and its ECO stage's resizing to +4.5 ps with the margin
-# (runs/route_gab_tile.rst section 16). The copies are
+# (runs/route_gab_tile.rst section 16). The copies also raise each output's
+# clock to output delay to the end of the partition's share of the cycle, so
+# that the tile repairs what it takes after an output against the output's
+# budget: on a trial the tile's global route then took slice 0's ret_valid
+# from 53.0 ps over its budget (flat) to 8.6 ps over, at -13.5 ps of stage
+# WNS against -8.1 without (section 16.5). The copies are
 # made for the uncertainty that the stage times with: the tile's 40 ps
 # (constraints/gab_tile.func.sdc) and the partition margin above. Sign-off,
 # the final stage and the hand-off read the partitions' own views.

@@ -49,8 +49,34 @@ def test_raises_setup_to_the_budget(tmp_path):
     # T 1250 - U 100 - I 200 - D 625 - d 40 (rise at 5.76 fF)
     assert setup_values(text, "rst_n") == [285.0]
     assert 'values("-300.00000")' in text
-    assert 'values("-150.00000")' in text.split('pin("out_valid")')[1]
+    # I 200 + T 1250 - Us 40 - D 600; the larger entry and the transitions stay
+    arc = text.split('pin("out_valid")')[1]
+    assert 'values("810.00000,900.00000")' in arc
+    assert 'values("10.00000,20.00000")' in arc
     assert "2 of 2 inputs raised" in result.stdout
+    assert "1 of 1 outputs raised" in result.stdout
+
+
+def test_fails_on_an_output_without_budget(tmp_path):
+    sdc = "\n".join(line for line in case("part.sdc").splitlines() if "out_valid" not in line) + "\n"
+    result, _ = run(tmp_path, sdc=sdc)
+    assert result.returncode == 1
+    assert "BUDGET-VIEW-ERROR output out_valid has 0 budget lines" in result.stdout
+
+
+def test_fails_on_an_output_table_over_lines(tmp_path):
+    view = case("part_slow.lib").replace('values("-150.00000,900.00000")', 'values("-150.00000", \\\n "900.00000")')
+    assert view != case("part_slow.lib")
+    result, _ = run(tmp_path, view=view)
+    assert result.returncode == 1
+    assert "delay table of out_valid is not one line of numbers" in result.stdout
+
+
+def test_fails_without_an_output_arc(tmp_path):
+    view = case("part_slow.lib").replace("timing_type : rising_edge", "timing_type : falling_edge")
+    result, _ = run(tmp_path, view=view)
+    assert result.returncode == 1
+    assert "no clock to output arc" in result.stdout
 
 
 def test_fails_on_an_input_without_budget(tmp_path):

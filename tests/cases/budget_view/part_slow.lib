@@ -60,8 +60,13 @@ library (part_slow) {
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
-        cell_rise(scalar) {
-          values("-150.00000");
+        cell_rise(template_1) {
+          index_1("1.00000,  2.00000");
+          values("-150.00000,900.00000");
+        }
+        rise_transition(template_1) {
+          index_1("1.00000,  2.00000");
+          values("10.00000,20.00000");
         }
       }
     }
