@@ -388,13 +388,22 @@ if {$electrical_misses} {
 # Setup repair
 # -----------------------------------------------------------------------------
 # A setup miss on the extracted wires is repaired in the functional mode, with
-# scan enable held. On the tile the misses were input paths whose shared stem
-# carries hold buffers for a later-clocked endpoint, so buffer removal stays
-# allowed; the hold round below restores any hold that the moves take.
+# scan enable held, and only by moves that add no cells:
+# resizing and, per level, pin swaps or buffer removal (ECO_SETUP_SKIP names
+# the moves left out). On the tile the misses were input paths whose shared
+# stem carries hold buffers for a later-clocked endpoint, so buffer removal
+# stays allowed there; the hold round below restores any hold that the moves
+# take. In the drain engine's release build the removal move stopped the stage
+# with RSZ-0074, unable to build a net's tree from its global routes (a net
+# whose driver and one load share a routing cell), also after a fresh global
+# route of the whole design, and the buffering move so on another net; with
+# resizing alone the round left its worst slack at -32.6 ps, while pin swaps
+# reached +13.6 ps on its estimate. A partition therefore resizes and swaps
+# pins.
 if {[dict get $figures after setup_slow] < 0} {
   lassign [snapshot] masters connections
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) {*}$::env(ECO_SETUP_SKIP) -verbose
   route_changes $masters $connections
   incr rounds
 

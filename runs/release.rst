@@ -131,6 +131,31 @@ repeated its figures to the last digit (global route 176 s, detailed route 1,721
 2,547.6 um2 of cells, 149,540 um of wire, 54.071 mW), as the pinned thread counts should give. The
 drain engine's global route repeated the third start's first round (-64.7 ps, then -29.6 ps).
 
+2.6 23 December 2026, commit e76604e
+------------------------------------
+
+Started at 15:31 UTC in the same folder with the same command, after a pull of the commits up to
+e76604e (the tile's budget views in its ECO stage, records and documents). The slice's sign-off
+ran again because tracked files had changed, and repeated its figures to the last digit
+(``SIGNOFF PASS gab_slice: 28 passed``, setup +53.45 ps, hold +6.37 ps); its hand-off was written
+again. The drain engine's detailed route began again from its global route database.
+
+2.7 23 December 2026, commit b969ee1
+------------------------------------
+
+Started at 17:16 UTC, when the drain engine's detailed route had ended (6,337 s), with the tile's
+thread counts of section 1 and the budget views with output delays (``route_gab_tile.rst`` section
+16.5). The slice's sign-off ran again and repeated its figures (``SIGNOFF PASS gab_slice: 28
+passed``). The drain engine's ECO stage read ``ECO before setup SS -32.6 FF 89.5 ps hold SS 36.3 FF
+12.5 ps`` on its extracted detailed routes (28 endpoints, ``u_scoreboard.overrun[*]_reg``, from
+``u_regs.request_addr``) and stopped in its setup round, 559 s after the start, with
+``[ERROR RSZ-0074] Failed to build tree from global routes for pin '_29668_/Y' and net '_28419_'``:
+the resizer's buffer removal move could not build the tree of a three-pin net whose driver and one
+load share a routing cell. A global route of the whole design in the same session, tried in a
+scratch folder on the same database, stopped the same way. With buffer removal left out, the round
+ran without error but changed nothing in 32 iterations (two cells resized, WNS -32.566 ps
+throughout).
+
 3. Not yet run
 ==============
 
