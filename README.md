@@ -136,13 +136,17 @@ Open, each with its figure in `signoff/pending`:
 - On slice 0's data inputs the development tile takes 1,081 ps and the slice accepts 1,042.7 ps, so
   one budget cannot hold for both sides, although flat timing passes there. The tile's clock tree,
   global route and ECO stages now repair against the partitions' budgets through budget views
-  (`flow/budget_view.py`); a trial through detailed route took that miss from -103.3 to -21.9 ps,
-  and the trial's ECO stage met the budgets with the partition margin (+4.5 ps)
-  (`runs/route_gab_tile.rst` section 16). The release run's flat budget table will show what
-  remains.
-- The release run (`runs/release.rst`) is under way at commit f1ec0bb. Its slice gave SIGNOFF PASS
-  (28 checks, setup +53.5 ps, hold +6.4 ps). Its drain engine stopped twice at the gate before
-  detailed routing, first on a scan input whose chain began 199 um from its port (the scan stitching
-  now puts each chain's ends at its ports), then on 6.1 ps of FF hold that the last electrical round
-  left (global route now repairs hold again after it); it is being rebuilt from global route. No
-  level has had `signoff run --release`, and there is no release 1.0.
+  (`flow/budget_view.py`), which raise the inputs' setup checks and, since commit b969ee1, the
+  outputs' clock to output delays to the budgets. A trial with the input copies, taken through the
+  final stage and flat timing, met slice 0's data budget (+0.3 ps) and passed flat timing (setup
+  +18.8 ps, hold +7.4 ps), with 24 outside figures below zero against 33 before; the largest setup
+  ones left were outputs (slice 0's `ret_valid` -53.0 ps), which the output copies took to -8.6 ps at
+  global route, and the hold ones are results into late clocked tile registers (down to -85.1 ps)
+  (`runs/route_gab_tile.rst` sections 16.4 and 16.5). The release run's flat budget table will show
+  what remains.
+- The release run (`runs/release.rst`) is under way, at commit 93d4352 since its seventh start. Its
+  slice gave SIGNOFF PASS (28 checks, setup +53.5 ps, hold +6.4 ps) at every start. Its drain engine
+  was detailed-routed at -32.6 ps of setup on its extracted wires (`u_regs.request_addr` to
+  `u_scoreboard.overrun`), and its ECO stage stopped on an OpenROAD error in the buffer removal move
+  (RSZ-0074); a partition's ECO setup round now resizes and swaps pins, which reached +13.6 ps on
+  the stage's estimate. No level has had `signoff run --release`, and there is no release 1.0.
