@@ -156,15 +156,32 @@ scratch folder on the same database, stopped the same way. With buffer removal l
 ran without error but changed nothing in 32 iterations (two cells resized, WNS -32.566 ps
 throughout).
 
+Two more setup rounds were tried in scratch folders on the same detailed-route database, on six
+threads: with every move allowed the round reached -14.6 ps by its tenth iteration and then stopped
+with RSZ-0074 in a buffering move on another net (``place10127/Y``); with resizing and pin swaps
+only (no buffering, cloning or buffer removal) it ended at +13.6 ps on the stage's estimate
+(43 cells resized, 34 of them to another threshold voltage, pins swapped on 89 cells). Commit
+93d4352 makes the latter the partitions' setup round (``ECO_SETUP_SKIP`` in ``flow/route.mk``); the
+tile's round is unchanged.
+
+2.8 23 December 2026, commit 93d4352
+------------------------------------
+
+Started at 19:00 UTC in the same folder with the command of section 1. The changed ECO script
+reran the slice's ECO stage, whose only round is electrical and which repeated its figures (3 cells
+added, 1 resized, 9 nets rerouted), its final stage, views and sign-off (``SIGNOFF PASS gab_slice:
+28 passed``, again). The drain engine's ECO stage repeated the scratch round exactly (41 cells
+resized, 266 nets rerouted) and was in its detailed route when the session's runs ended.
+
 3. Not yet run
 ==============
 
-At the end of the session of 23 December the fourth start was in the drain engine's detailed route
-(its global route passed the gate at -22.5 ps of setup, 36.2 ps and 15.0 ps of hold), and the tile
-had not been placed. The commits after f1ec0bb make the tile's clock tree, global route and ECO
-stages read the partitions' budget views (``route_gab_tile.rst`` section 16); the next start takes
-them by a pull in the same folder before the tile's placement. Not yet run in the release run: the
-drain engine's detailed route, ECO, final stage, views and sign-off, the whole tile and its
-sign-off, the hand-off views of the drain engine and the tile, and the project's own checks
-(targets, flat timing at SS and FF, the budget table, the IR report, the hand-off boundary and the
-scan shift simulation, each with its broken cases). No level has had ``signoff run --release``.
+At the end of the session of 23 December the eighth start was in the drain engine's ECO stage, in
+the detailed route of its setup round. The slice's stages, views, sign-off and hand-off are done at
+commit 93d4352 with the figures of section 2.5. Not yet run in the release run: the rest of the
+drain engine's ECO stage (the extracted figures after the setup round, and a hold round if one is
+needed), its final stage, views, sign-off and hand-off, the whole tile and its sign-off, the tile's
+hand-off, and the project's own checks (targets, flat timing at SS and FF, the budget table, the IR
+report, the hand-off boundary and the scan shift simulation, each with its broken cases). No level
+has had ``signoff run --release``. The next start is the same command in the same folder after a
+pull; the content stamps keep the slice and the drain engine's detailed route.

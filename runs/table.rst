@@ -394,3 +394,48 @@ area with taps, without macros. Each run's record names its commands and the too
      - 0
      - n/a
      - ``route_gab_tile.rst`` section 16; WNS with the 60 ps partition margin and the budgets; slice 0 data budget +27.9 ps
+   * - gab_tile
+     - trial with budget views: final stage, flat timing at SS and FF
+     - 18.8
+     - 0.0
+     - 7.4
+     - n/a
+     - n/a
+     - n/a
+     - ``route_gab_tile.rst`` section 16.4; flat figures; 24 budget figures below zero outside against 33
+   * - gab_tile
+     - trial with budget views: sign-off checks other than design, bench, macros and rule deck
+     - 10.1
+     - n/a
+     - 14.8
+     - n/a
+     - n/a
+     - 2,208
+     - ``route_gab_tile.rst`` section 16.4; SIGNOFF PARTIAL, 13 passed; IR 1.17%/1.28%; clock slew 59.1 ps at TT
+   * - gab_tile
+     - trial with output delays in the budget views: global route
+     - -13.5
+     - -71.1
+     - 9.7
+     - 0
+     - n/a
+     - n/a
+     - ``route_gab_tile.rst`` section 16.5; slice 0 ret_valid -8.6 ps; within the detailed route's gate
+   * - gab_drain
+     - release, seventh start: ECO stage, setup round with buffer removal
+     - -32.6
+     - n/a
+     - 12.5
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst`` section 2.7; stopped with RSZ-0074; resizing alone left -32.6 ps (scratch)
+   * - gab_drain
+     - scratch, ECO setup round with resizing and pin swaps (estimate)
+     - 13.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst`` section 2.7; taken into the flow by commit 93d4352; release's eighth start repeats it
