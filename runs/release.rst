@@ -171,7 +171,8 @@ Started at 19:00 UTC in the same folder with the command of section 1. The chang
 reran the slice's ECO stage, whose only round is electrical and which repeated its figures (3 cells
 added, 1 resized, 9 nets rerouted), its final stage, views and sign-off (``SIGNOFF PASS gab_slice:
 28 passed``, again). The drain engine's ECO stage repeated the scratch round exactly (41 cells
-resized, 266 nets rerouted) and was in its detailed route when the session's runs ended.
+resized, 266 nets rerouted) and was in its detailed route when the session's runs ended, at 20:49 UTC
+in the third optimization iteration (1,208, 451 and 454 violations after iterations 0, 1 and 2).
 
 3. Not yet run
 ==============
