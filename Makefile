@@ -40,7 +40,7 @@ include flow/docs.mk
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
-test: test-model test-stamps test-budget-view test-units xcheck xcheck-broken targets-broken ir-report-broken pin-tables-broken
+test: test-model test-stamps test-budget-view same-abstract-broken test-units xcheck xcheck-broken targets-broken ir-report-broken pin-tables-broken
 
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py

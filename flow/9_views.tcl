@@ -3,14 +3,15 @@
 # -----------------------------------------------------------------------------
 # VIEW_STAGE=final (the default) writes the views from the routed database
 # with its extracted parasitics. VIEW_STAGE=cts writes early views from the
-# clock tree database with placement-estimated parasitics, so that the top
-# can be placed and routed while a partition is still being routed; the
-# top's sign-off reads the final views, which replace them.
+# clock tree database with placement-estimated parasitics into views_early/,
+# so that the top can be placed and routed while a partition is still being
+# routed; the top's ECO stage, final stage and sign-off read the final views
+# in views/.
 set level    $::env(LEVEL)
 set out_dir  $::env(LEVEL_DIR)
 set corner   $::env(VIEW_CORNER)
 set stage    [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
-set view_dir $out_dir/views
+set view_dir $out_dir/[expr {$stage eq "cts" ? "views_early" : "views"}]
 file mkdir $view_dir
 set_thread_count $::env(ROUTE_THREADS)
 

@@ -19,10 +19,10 @@ PNR_NETLIST               = $(BUILD_DIR)/$(1)/1_synth_scan.v
 PNR_SDC                   = $(SDC_DIR)/$(1).func.sdc
 PNR_MACRO_LEFS_gab_slice := $(MACRO_LEF_REGFILE)
 PNR_MACRO_LEFS_gab_drain := $(MACRO_LEF_STAGE)
-PNR_MACRO_LEFS_gab_tile  := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level).lef)
+PNR_MACRO_LEFS_gab_tile  := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views_early/$(level).lef)
 PNR_MACRO_LIBS_gab_slice := $(MACRO_LIB_REGFILE)
 PNR_MACRO_LIBS_gab_drain := $(MACRO_LIB_STAGE)
-PNR_MACRO_LIBS_gab_tile  := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_slow.lib)
+PNR_MACRO_LIBS_gab_tile  := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views_early/$(level)_slow.lib)
 
 # -----------------------------------------------------------------------------
 # One OpenROAD stage: level, script
@@ -64,9 +64,10 @@ $(BUILD_DIR)/%/3_pdn.odb: $(BUILD_DIR)/%/2_floorplan.odb flow/3_pdn.tcl
 $(BUILD_DIR)/%/4_place.odb: $(BUILD_DIR)/%/3_pdn.odb flow/4_place.tcl $(SCAN_STITCH_TCL)
 	$(call pnr_stage,$*,4_place)
 
-# The top reads each partition as a routed block with its final abstract and
+# The top reads each partition as a block with its early abstract, which is
+# the same as the final one (flow/route.mk, EARLY_VIEW_STAGES), and its early
 # slow-corner model.
-$(BUILD_DIR)/gab_tile/2_floorplan.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib)
+$(BUILD_DIR)/gab_tile/2_floorplan.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views_early/$(level)_fast.lib)
 $(BUILD_DIR)/gab_tile/3_pdn.odb: flow/3_pdn_top.tcl flow/pdn_vias.tcl
 
 # -----------------------------------------------------------------------------

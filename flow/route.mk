@@ -69,8 +69,23 @@ PARTITION_SETUP_MARGIN_PS_gab_tile := 60
 # the final stage and the hand-off read the partitions' own views.
 TILE_SETUP_UNCERTAINTY_PS := 40
 BUDGET_VIEW_STAGES_gab_tile := 5_cts 6_groute 7_eco
-BUDGET_VIEW_DIR     := $(BUILD_DIR)/gab_tile/budget
-BUDGET_VIEWS        := $(foreach level,$(PARTITIONS),$(BUDGET_VIEW_DIR)/$(level)_slow.lib)
+
+# The tile's stages up to detailed routing read the partitions' early views,
+# written from their clock tree databases (flow/9_views.tcl, VIEW_STAGE=cts),
+# so that the tile is built while the partitions are routed: in the release
+# run the drain engine's global route, detailed route and ECO stages took
+# over four hours, with the whole tile after them. The early and the final
+# abstracts carry the same obstruction over each partition's die and the same
+# pins, and the tile's ECO stage starts only when they are found the same
+# line for line (flow/same_abstract.py), so the tile is laid out on the
+# abstract that sign-off reads. Its ECO stage, final stage, views, sign-off
+# and hand-off read the final views, and the ECO stage repairs on their
+# budget copies what the extracted partitions changed.
+EARLY_VIEW_STAGES   := 2_floorplan 3_pdn 4_place 5_cts 6_groute 7_droute
+partition_views      = $(if $(filter $(1),$(EARLY_VIEW_STAGES)),views_early,views)
+# The budget copies of the partitions' slow views that a tile stage reads.
+budget_dir           = $(BUILD_DIR)/gab_tile/$(if $(filter $(1),$(EARLY_VIEW_STAGES)),budget_early,budget)
+budget_views         = $(foreach level,$(PARTITIONS),$(call budget_dir,$(1))/$(level)_slow.lib)
 
 # Global route's hold repair counts extra clock uncertainty on a crossing
 # whose two trees part in the layout: LAUNCH CAPTURE UNCERTAINTY_PS. The
@@ -123,12 +138,14 @@ FINAL_FILL_CELLS     := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER
 ROUTE_MACRO_LEFS_gab_slice       := $(MACRO_LEF_REGFILE)
 ROUTE_MACRO_LEFS_gab_drain       := $(MACRO_LEF_STAGE)
 ROUTE_MACRO_LEFS_gab_tile        := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level).lef)
+EARLY_MACRO_LEFS_gab_tile        := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views_early/$(level).lef)
 ROUTE_MACRO_GDS_gab_tile         := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/6_final.gds)
+# LEVEL CORNER [STAGE]: the tile's stages up to detailed routing read the early views.
 route_macro_libs                  = $(if $(filter gab_tile,$(1)), \
-                                      $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_$(2).lib), \
+                                      $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/$(call partition_views,$(3))/$(level)_$(2).lib), \
                                       $(if $(filter gab_slice,$(1)),$(MACRO_LIB_REGFILE),$(MACRO_LIB_STAGE)))
 # The slow libraries of a level's stage: the budget views where listed
-route_slow_libs                   = $(if $(filter $(2),$(BUDGET_VIEW_STAGES_$(1))),$(BUDGET_VIEWS),$(call route_macro_libs,$(1),slow))
+route_slow_libs                   = $(if $(filter $(2),$(BUDGET_VIEW_STAGES_$(1))),$(call budget_views,$(2)),$(call route_macro_libs,$(1),slow,$(2)))
 
 # -----------------------------------------------------------------------------
 # One OpenROAD stage: level, script, extra variables
@@ -138,10 +155,10 @@ define route_stage
 	@echo "$(2) $(1): log in $(BUILD_DIR)/$(1)/logs/$(2)$(4).log"
 	@start=$$(date +%s); \
 	LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) FLOW_DIR=flow ROUTE_THREADS=$(call route_threads,$(1)) \
-	TECH_LEF="$(TECH_LEF)" SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(ROUTE_MACRO_LEFS_$(1))" \
+	TECH_LEF="$(TECH_LEF)" SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(if $(and $(filter gab_tile,$(1)),$(filter $(2),$(EARLY_VIEW_STAGES))),$(EARLY_MACRO_LEFS_gab_tile),$(ROUTE_MACRO_LEFS_$(1)))" \
 	LIBS_SLOW="$(LIB_SS) $(call route_slow_libs,$(1),$(2))" \
-	LIBS_TYPICAL="$(LIB_TT) $(call route_macro_libs,$(1),typical)" \
-	LIBS_FAST="$(LIB_FF) $(call route_macro_libs,$(1),fast)" \
+	LIBS_TYPICAL="$(LIB_TT) $(call route_macro_libs,$(1),typical,$(2))" \
+	LIBS_FAST="$(LIB_FF) $(call route_macro_libs,$(1),fast,$(2))" \
 	SDC_FILES="$(SDC_DIR)/$(1).func.sdc" RC_TCL="$(RC_TCL)" RCX_RULES="$(RCX_RULES)" \
 	DONT_USE="$(DONT_USE_CELLS)" MEMORY_CELLS="$(MEMORY_CELLS)" ROUTE_TOP_LAYER=$(ROUTE_TOP_$(1)) \
 	CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) \
@@ -173,17 +190,20 @@ $(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD_DIR)/$(level)/views/$(l
 $(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/4_place.odb flow/5_cts.tcl $(SDC_DIR)/%.func.sdc
 	$(call route_stage,$*,5_cts)
 
-# The partitions' SDCs drive every input with PORT_DRIVER_CELL.
+# The partitions' SDCs drive every input with PORT_DRIVER_CELL. Copies of the
+# early views (budget_early/) serve the tile's clock tree and global route
+# stages, copies of the final views (budget/) its ECO stage.
 define budget_view_rule
-$(BUDGET_VIEW_DIR)/$(1)_slow.lib: $(BUILD_DIR)/$(1)/views/$(1)_fast.lib flow/budget_view.py flow/flat_budget.py $(SDC_DIR)/$(1).func.sdc
-	@mkdir -p $(BUDGET_VIEW_DIR)
-	$(PYTHON) flow/budget_view.py --view $(BUILD_DIR)/$(1)/views/$(1)_slow.lib --sdc $(SDC_DIR)/$(1).func.sdc \
+$(BUILD_DIR)/gab_tile/$(3)/$(1)_slow.lib: $(BUILD_DIR)/$(1)/$(2)/$(1)_fast.lib flow/budget_view.py flow/flat_budget.py $(SDC_DIR)/$(1).func.sdc
+	@mkdir -p $(BUILD_DIR)/gab_tile/$(3)
+	$(PYTHON) flow/budget_view.py --view $(BUILD_DIR)/$(1)/$(2)/$(1)_slow.lib --sdc $(SDC_DIR)/$(1).func.sdc \
 	  --uncertainty $$$$(( $(TILE_SETUP_UNCERTAINTY_PS) + $(or $(PARTITION_SETUP_MARGIN_PS_gab_tile),0) )) \
 	  --driver $(PORT_DRIVER_CELL) --driver-libs $(LIB_SS) --out $$@
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views_early,budget_early)))
+$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views,budget)))
 
-$(foreach stage,$(BUDGET_VIEW_STAGES_gab_tile),$(eval $(BUILD_DIR)/gab_tile/$(stage).odb: $(BUDGET_VIEWS)))
+$(foreach stage,$(BUDGET_VIEW_STAGES_gab_tile),$(eval $(BUILD_DIR)/gab_tile/$(stage).odb: $(call budget_views,$(stage))))
 
 $(BUILD_DIR)/%/6_groute.odb: $(BUILD_DIR)/%/5_cts.odb flow/6_groute.tcl
 	$(call route_stage,$*,6_groute)
@@ -207,13 +227,11 @@ $(BUILD_DIR)/$(1)/views/$(1)_fast.lib: $(BUILD_DIR)/$(1)/6_final.odb flow/9_view
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
 
-# Early views of a partition from its clock tree database, written in place
-# of the final ones, so that the top can be started while the partition is
-# routed: make views-early-gab_drain, then the top's targets with
-# -o build/gab_drain/views/gab_drain_fast.lib. The partition's own run later
-# replaces them with the final views, which the top's sign-off reads.
+# Early views of a partition from its clock tree database, in views_early/,
+# on which the tile is built up to its detailed route (EARLY_VIEW_STAGES).
 define views_early_rule
-views-early-$(1): $(BUILD_DIR)/$(1)/5_cts.odb
+views-early-$(1): $(BUILD_DIR)/$(1)/views_early/$(1)_fast.lib
+$(BUILD_DIR)/$(1)/views_early/$(1)_fast.lib: $(BUILD_DIR)/$(1)/5_cts.odb flow/9_views.tcl $(SDC_DIR)/$(1).func.sdc
 	$$(call route_stage,$(1),9_views,VIEW_STAGE=cts VIEW_CORNER=slow,_early_slow)
 	$$(call route_stage,$(1),9_views,VIEW_STAGE=cts VIEW_CORNER=typical,_early_typical)
 	$$(call route_stage,$(1),9_views,VIEW_STAGE=cts VIEW_CORNER=fast,_early_fast)
@@ -221,8 +239,32 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call views_early_rule,$(level))))
 .PHONY: $(foreach level,$(PARTITIONS),views-early-$(level))
 
-# The top routes over hardened partitions, so it needs their final views.
-$(BUILD_DIR)/gab_tile/5_cts.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib) flow/5_cts_top.tcl
+# The top routes over hardened partitions: up to its detailed route on their
+# early views, from its ECO stage on with their final views, once the two
+# abstracts of each partition are found the same.
+$(BUILD_DIR)/gab_tile/5_cts.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views_early/$(level)_fast.lib) flow/5_cts_top.tcl
+$(BUILD_DIR)/gab_tile/7_eco.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib) \
+                                 $(BUILD_DIR)/gab_tile/reports/same_abstracts.txt
+
+$(BUILD_DIR)/gab_tile/reports/same_abstracts.txt: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib \
+                                                    $(BUILD_DIR)/$(level)/views_early/$(level)_fast.lib) flow/same_abstract.py
+	@mkdir -p $(@D)
+	@for level in $(PARTITIONS); do \
+	  $(PYTHON) flow/same_abstract.py --early $(BUILD_DIR)/$$level/views_early/$$level.lef \
+	    --final $(BUILD_DIR)/$$level/views/$$level.lef || exit 1; \
+	done > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@; cat $@
+
+# The check fails on an abstract whose pin moved.
+.PHONY: same-abstract-broken
+same-abstract-broken:
+	@mkdir -p $(BUILD_DIR)
+	@if $(PYTHON) flow/same_abstract.py --early tests/cases/same_abstract/early.lef \
+	    --final tests/cases/same_abstract/final_moved_pin.lef > $(BUILD_DIR)/same_abstract_broken.out; then \
+	  echo "same_abstract.py passed a moved pin"; exit 1; fi
+	@grep -q '^ABSTRACT-MISMATCH .*1 lines differ' $(BUILD_DIR)/same_abstract_broken.out \
+	  || { cat $(BUILD_DIR)/same_abstract_broken.out; echo "same_abstract.py: unexpected report"; exit 1; }
+	@echo "same_abstract.py fails on a moved pin as expected"
 
 # -----------------------------------------------------------------------------
 # Pictures of the routed levels
