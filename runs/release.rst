@@ -16,13 +16,15 @@ to an empty folder and the thread counts pinned:
 
    git clone <repository> gab && cd gab
    mkdir <empty folder> && ln -s <empty folder> build
-   make -j 2 signoff ROUTE_THREADS=6 SIGNOFF_J=6 ROUTE_THREADS_gab_tile=10 SIGNOFF_J_gab_tile=10
+   make -j 2 signoff ROUTE_THREADS=6 SIGNOFF_J=6 ROUTE_THREADS_gab_tile=9 SIGNOFF_J_gab_tile=9
 
 Placement runs on ``PNR_THREADS`` = 8 and synthesis on ``SYNTH_THREADS`` = 4, both fixed in the
 flow, and the two partitions are built side by side (``-j 2``), each stage on 6 threads. The tile's
-stages and its sign-off run take 10, since by then it runs alone (``ROUTE_THREADS_gab_tile`` and
-``SIGNOFF_J_gab_tile``, from the sixth start on; the tile had run only its synthesis steps
-before it). The partitions' stages and sign-off runs never ran with another count. A serial run
+stages and its sign-off run take 9 (``ROUTE_THREADS_gab_tile`` and ``SIGNOFF_J_gab_tile``). From
+commit c9a9615 the tile is built up to its detailed route on the partitions' early views, beside the
+drain engine's routing, so that 6 and 9 threads share the machine's 15 cores; the sixth to eighth
+starts gave the tile 10, when it was to run alone after both partitions, but it had run only its
+synthesis steps by then. The partitions' stages and sign-off runs never ran with another count. A serial run
 from sources to the last own check takes longer than one working session, so the run is
 resumable:
 ``flow/content_stamps.py`` dates every tracked file by its content before make reads a date, so that
@@ -173,6 +175,27 @@ added, 1 resized, 9 nets rerouted), its final stage, views and sign-off (``SIGNO
 28 passed``, again). The drain engine's ECO stage repeated the scratch round exactly (41 cells
 resized, 266 nets rerouted) and was in its detailed route when the session's runs ended, at 20:49 UTC
 in the third optimization iteration (1,208, 451 and 454 violations after iterations 0, 1 and 2).
+
+2.9 23 December 2026, commit 99bf87c, on a new machine
+----------------------------------------------------
+
+The session of the evening of 23 December began on a new machine, without the release folder: the
+eighth start's databases were gone, so the run began again from an empty ``build/`` in a fresh
+clone, at 21:14 UTC with the command of section 1 (the tile then on 10 threads). This machine ran
+the stages faster than the last (in s, slice and drain engine: floorplan 7 and 12, grid 11 and 23,
+placement 131 and 782, clock tree 132 and 836; the slice's global route 185 and detailed route 990).
+It was stopped at 21:48 UTC, two minutes into the drain engine's global route and at the start of
+the slice's ECO stage, to take commit c9a9615.
+
+2.10 23 December 2026, commit c9a9615
+-------------------------------------
+
+Started at 21:48 UTC in the same folder, with the tile on 9 threads. Commit c9a9615 builds the tile
+up to its detailed route on the partitions' early views, written from their clock tree databases,
+so that it no longer waits for the drain engine's routing; its ECO stage reads the final views once
+each partition's early and final abstracts are found the same (``flow/same_abstract.py``). The
+content stamps kept every stage that had run; the drain engine's global route and the slice's ECO
+stage began again.
 
 3. Not yet run
 ==============

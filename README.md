@@ -103,14 +103,18 @@ running. A level's whole sign-off run is a file target too (`build/signoff/full_
 holds its verdict), remade when its layout, its views or a tracked file other than the records and
 documents changed.
 
-The drain engine's routing takes about three hours, so the tile can be started before it ends:
-`make views-early-gab_drain` writes the drain engine's abstract and timing views from its clock tree
-database with estimated parasitics, in place of the final views, and the tile's targets then run with
-`-o build/gab_drain/views/gab_drain_fast.lib`. The early and the final abstract both block the whole
-die on every layer up to M6, so they are the same; the early timing views differed from
-the final ones by a median of 7.3 ps (slice) and 8.0 ps (drain engine) at SS, and by up to 123 ps on
-the drain engine's `scan_out[0]` (`flow/compare_views.py`, `runs/route_gab_tile.rst` section 14). The
-drain engine's own run later writes the final views over them, and the tile's sign-off reads those.
+The drain engine's routing takes hours, so the tile is built beside it: each partition's early
+views (`build/<level>/views_early/`, `make views-early-<level>`) are written from its clock tree
+database with estimated parasitics, and the tile's stages up to its detailed route read them
+(`EARLY_VIEW_STAGES` in `flow/route.mk`). The tile's ECO stage, final stage, views, sign-off and
+hand-off read the final views, and the ECO stage starts only when each partition's early abstract
+is the same as its final one line for line (`flow/same_abstract.py`, report
+`build/gab_tile/reports/same_abstracts.txt`); both block the whole die on every layer up to M6 and
+carry the pins placed at the partition's floorplan. On the development build of
+`runs/route_gab_tile.rst` section 14 the early timing views differed from the final ones by a median
+of 7.3 ps (slice) and 8.0 ps (drain engine) at SS, and by up to 123 ps on the drain engine's
+`scan_out[0]` (`flow/compare_views.py`); the tile's ECO stage repairs on the final views' budget
+copies what that changes.
 
 ## Status
 
