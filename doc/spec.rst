@@ -663,6 +663,13 @@ repair still works against the partitions' real outputs, not against their minim
 release run builds the tile with these copies, and its flat budget table decides whether the
 budgets hold both sides.
 
+The tile is built up to its detailed route on the partitions' early views, written from their clock
+tree databases with estimated parasitics, so that it is routed while the drain engine is; its
+clock tree and global route stages read the early views' budget copies, and its ECO stage the final
+views' copies, where it repairs what the partitions' extraction moved. The early abstract of each
+partition is the same as the final one line for line, which the flow checks before the tile's ECO
+stage (``flow/same_abstract.py``), so the tile is laid out on the abstract that sign-off reads.
+
 12. Verification
 ================
 
