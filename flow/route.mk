@@ -129,6 +129,13 @@ DROUTE_MAX_WNS_PS    ?= -25
 ECO_SETUP_SKIP              := -skip_gate_cloning -skip_buffering -skip_buffer_removal
 ECO_SETUP_SKIP_gab_tile     := -skip_pin_swap -skip_gate_cloning -skip_buffering
 DROUTE_MIN_HOLD_PS   ?= 0
+# The tile's detailed route starts with hold down to -5 ps at FF on its
+# global routes: its ECO stage repairs hold below 20 ps on the extracted
+# wires with the partitions' final views (HOLD_ECO_BELOW_PS_gab_tile). In the
+# release run the tile's global route, timed on the early views, ended at
+# -0.1 ps at FF on one partition input (u_drain/drn_ready), which its hold
+# repair could not raise, and the gate at 0 ps stopped the run there.
+DROUTE_MIN_HOLD_PS_gab_tile := -5
 DROUTE_END_ITER      ?=
 FINAL_FILL_CELLS     := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
@@ -166,7 +173,7 @@ define route_stage
 	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
 	HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS_$(1))" HOLD_MAX_BUFFER_PCT=$(or $(HOLD_MAX_BUFFER_PCT_$(1)),$(HOLD_MAX_BUFFER_PCT)) \
 	PARTITION_SETUP_MARGIN_PS=$(if $(filter 5_cts 6_groute 7_eco,$(2)),$(or $(PARTITION_SETUP_MARGIN_PS_$(1)),0),0) \
-	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) HOLD_ECO_BELOW_PS=$(or $(HOLD_ECO_BELOW_PS_$(1)),$(HOLD_ECO_BELOW_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) SCAN_EN_REPAIR_MARGIN_PCT="$(SCAN_EN_REPAIR_MARGIN_PCT_$(1))" GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(or $(GRT_REPAIR_ROUNDS_$(1)),$(GRT_REPAIR_ROUNDS)) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) ECO_SETUP_SKIP="$(or $(ECO_SETUP_SKIP_$(1)),$(ECO_SETUP_SKIP))" DROUTE_MIN_HOLD_PS=$(DROUTE_MIN_HOLD_PS) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) HOLD_ECO_BELOW_PS=$(or $(HOLD_ECO_BELOW_PS_$(1)),$(HOLD_ECO_BELOW_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) SCAN_EN_REPAIR_MARGIN_PCT="$(SCAN_EN_REPAIR_MARGIN_PCT_$(1))" GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(or $(GRT_REPAIR_ROUNDS_$(1)),$(GRT_REPAIR_ROUNDS)) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) ECO_SETUP_SKIP="$(or $(ECO_SETUP_SKIP_$(1)),$(ECO_SETUP_SKIP))" DROUTE_MIN_HOLD_PS=$(or $(DROUTE_MIN_HOLD_PS_$(1)),$(DROUTE_MIN_HOLD_PS)) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
 	FILL_CELLS="$(FINAL_FILL_CELLS)" KLAYOUT_TECH="$(KLAYOUT_TECH)" PYTHON_EXE=$(PYTHON_EXE) \
 	SC_GDS="$(SC_GDS)" MACRO_GDS="$(ROUTE_MACRO_GDS_$(1))" OPENROAD=$(OPENROAD) $(3) \
 	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2)$(4).log 2>&1 \
