@@ -16,7 +16,7 @@ to an empty folder and the thread counts pinned:
 
    git clone <repository> gab && cd gab
    mkdir <empty folder> && ln -s <empty folder> build
-   make -j 2 signoff ROUTE_THREADS=6 SIGNOFF_J=6 ROUTE_THREADS_gab_tile=9 SIGNOFF_J_gab_tile=9
+   make -k -j 2 signoff ROUTE_THREADS=6 SIGNOFF_J=6 ROUTE_THREADS_gab_tile=9 SIGNOFF_J_gab_tile=9
 
 Placement runs on ``PNR_THREADS`` = 8 and synthesis on ``SYNTH_THREADS`` = 4, both fixed in the
 flow, and the two partitions are built side by side (``-j 2``), each stage on 6 threads. The tile's
@@ -24,7 +24,9 @@ stages and its sign-off run take 9 (``ROUTE_THREADS_gab_tile`` and ``SIGNOFF_J_g
 commit c9a9615 the tile is built up to its detailed route on the partitions' early views, beside the
 drain engine's routing, so that 6 and 9 threads share the machine's 15 cores; the sixth to eighth
 starts gave the tile 10, when it was to run alone after both partitions, but it had run only its
-synthesis steps by then. The partitions' stages and sign-off runs never ran with another count. A serial run
+synthesis steps by then. The partitions' stages and sign-off runs never ran with another count.
+From the eleventh start on, ``-k`` keeps make going on the targets that do not depend on a failed
+one. A serial run
 from sources to the last own check takes longer than one working session, so the run is
 resumable:
 ``flow/content_stamps.py`` dates every tracked file by its content before make reads a date, so that
@@ -195,7 +197,31 @@ up to its detailed route on the partitions' early views, written from their cloc
 so that it no longer waits for the drain engine's routing; its ECO stage reads the final views once
 each partition's early and final abstracts are found the same (``flow/same_abstract.py``). The
 content stamps kept every stage that had run; the drain engine's global route and the slice's ECO
-stage began again.
+stage began again. The slice's ECO stage (735 s), final stage (91 s), views (27, 27 and 28 s) and
+sign-off followed: ``SIGNOFF PASS gab_slice: 28 passed`` (not applicable: frozen, antenna, rebuilt,
+levels, faults, record). Each partition's early views took 12 to 18 s a corner, and the slice's early
+abstract came out the same as its final one, 4,457 lines. The tile was floorplanned (8 s), its grid
+built (221 s), placed (312 s: WNS +53.8 ps, 46.1% utilization, 10,119 cells), its clock tree built
+(128 s: insertion 555.7 ps and skew 57.1 ps at SS, WNS +8.5 ps, hold +33.1 and +15.1 ps) and globally
+routed (695 s). The drain engine's global route (3,305 s) repeated the eighth start's figures, as the
+pinned thread count should give: -64.7 ps, -29.6 ps after the first repair round, -22.5 ps after the
+second, hold +36.2 and +15.0 ps after the last hold round.
+
+The tile's global route ended at -23.2 ps of setup and -0.1 ps of hold at FF, on one input of the
+drain engine timed on its early view (``u_drain/drn_ready``, which the hold repair did not raise in
+its last round: ``RSZ-0064``, 13 buffers inserted elsewhere), and its detailed route did not start:
+``DRT-ERROR hold slack at global route is 30.9 ps at SS and -0.1 ps at FF``. make stopped at 22:43
+UTC (exit 2) once the drain engine's global route had ended, so the drain engine's detailed route
+waited 18 minutes. Commit 6da04ec lets the tile's detailed route start with hold down to -5 ps at FF
+(``DROUTE_MIN_HOLD_PS_gab_tile``), since its ECO stage repairs hold below 20 ps on the extracted
+wires with the final views.
+
+2.11 23 December 2026, commit 6da04ec
+-------------------------------------
+
+Started at 23:04 UTC in the same folder with ``make -k``, so that a stage that fails no longer holds
+back the targets that do not depend on it. The drain engine's detailed route began from its global
+route database; the slice's sign-off ran again, because tracked files had changed.
 
 3. Not yet run
 ==============
