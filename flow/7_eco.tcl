@@ -418,10 +418,22 @@ if {[dict get $figures after setup_slow] < 0} {
 # A hold miss on the extracted wires, present from the start or left by
 # rerouted neighbours, is repaired in the functional mode, with scan enable
 # held, and the changes are routed again.
+#
+# The repair can leave an endpoint below zero without inserting anything (on
+# the tile, u_drain/drn_ready, fed straight from the tile's input buffer), so
+# each endpoint still short then gets a cell of its own in front of its pin
+# (flow/hold_endpoints.tcl, ECO_HOLD_CELLS in flow/route.mk), timed without
+# wires until the changes are routed and extracted.
+source $::env(FLOW_DIR)/hold_endpoints.tcl
 if {[hold_missed after]} {
   lassign [snapshot] masters connections
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose
+  if {[worst_slack -corner fast -min] < 0 || [worst_slack -corner slow -min] < 0} {
+    if {[repair_hold_at_endpoints $::env(ECO_HOLD_CELLS) {}] < 0} {
+      fail "a delay cell at a hold endpoint could not be found after its insertion"
+    }
+  }
   route_changes $masters $connections
   incr rounds
 
