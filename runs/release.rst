@@ -221,7 +221,25 @@ wires with the final views.
 
 Started at 23:04 UTC in the same folder with ``make -k``, so that a stage that fails no longer holds
 back the targets that do not depend on it. The drain engine's detailed route began from its global
-route database; the slice's sign-off ran again, because tracked files had changed.
+route database; the slice's sign-off ran again, because tracked files had changed
+(``SIGNOFF PASS gab_slice: 28 passed``), and the tile's detailed route began.
+
+The tile's hold miss at ``u_drain/drn_ready`` was then looked at on a copy of its global route
+database. The drain engine's input has 20 fF of pin capacitance in its early view and is fed straight
+from the tile's input buffer; ``repair_timing -hold`` run again on that database alone reported
+``RSZ-0064`` and inserted nothing on that net, and a BUFx2 in front of the pin would have taken its
+setup from +32.8 to -21.6 ps. A BUFx6f placed just outside the drain engine's edge in front of the
+pin gave +8.8 ps of hold at FF and kept +14.6 ps of setup with the partition margin, and the
+legalizer moved it 3.4 um. Commit 91bce97 makes that the ECO stage's fallback after its hold repair
+(``flow/hold_endpoints.tcl``). The running make had read the old ``flow/route.mk``, which does not
+pass the fallback's cells, so the run was started again.
+
+2.12 23 December 2026, commit 91bce97
+-------------------------------------
+
+Started at 23:13 UTC in the same folder with the command of section 1. The drain engine's detailed
+route began again from its global route database, nine minutes after its last start, and the
+slice's ECO stage ran again on the changed script.
 
 3. Not yet run
 ==============
