@@ -8,7 +8,11 @@ include flow/platform.mk
 # the tile, which runs alone once both partitions are done, can take more
 # cores than the two partitions built side by side.
 ROUTE_THREADS        ?= 4
-route_threads         = $(or $(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
+# ROUTE_THREADS_<level>_<stage> pins one stage's: the drain engine's ECO
+# stage and later ones run when the tile, built beside it up to its detailed
+# route, only waits for the drain engine's final views, so they can take the
+# cores that the tile leaves idle.
+route_threads         = $(or $(ROUTE_THREADS_$(1)_$(2)),$(ROUTE_THREADS_$(1)),$(ROUTE_THREADS))
 OPENROAD             ?= openroad
 PYTHON_EXE           ?= python3
 SDC_DIR              ?= constraints
@@ -165,7 +169,7 @@ define route_stage
 	@mkdir -p $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports
 	@echo "$(2) $(1): log in $(BUILD_DIR)/$(1)/logs/$(2)$(4).log"
 	@start=$$(date +%s); \
-	LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) FLOW_DIR=flow ROUTE_THREADS=$(call route_threads,$(1)) \
+	LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) FLOW_DIR=flow ROUTE_THREADS=$(call route_threads,$(1),$(2)) \
 	TECH_LEF="$(TECH_LEF)" SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(if $(and $(filter gab_tile,$(1)),$(filter $(2),$(EARLY_VIEW_STAGES))),$(EARLY_MACRO_LEFS_gab_tile),$(ROUTE_MACRO_LEFS_$(1)))" \
 	LIBS_SLOW="$(LIB_SS) $(call route_slow_libs,$(1),$(2))" \
 	LIBS_TYPICAL="$(LIB_TT) $(call route_macro_libs,$(1),typical,$(2))" \
