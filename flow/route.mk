@@ -130,8 +130,12 @@ GRT_REPAIR_ROUNDS_gab_tile := 1
 DROUTE_MAX_WNS_PS    ?= -25
 # The moves that the ECO stage's setup round leaves out, by level
 # (flow/7_eco.tcl says why).
+# The tile's round removed buffers as well, until a trial of the release
+# tile's ECO stage (on its detailed route database, with the early views)
+# stopped with RSZ-0074 in the removal move (net11964, a 48-pin net); its
+# resizing had already taken the worst slack from -41.8 ps to +0.02 ps with
+# the partition margin. The tile now takes the partitions' moves.
 ECO_SETUP_SKIP              := -skip_gate_cloning -skip_buffering -skip_buffer_removal
-ECO_SETUP_SKIP_gab_tile     := -skip_pin_swap -skip_gate_cloning -skip_buffering
 DROUTE_MIN_HOLD_PS   ?= 0
 # The cells that the ECO stage puts in front of an endpoint that its hold
 # repair leaves short (flow/hold_endpoints.tcl), least delay first at a
