@@ -16,11 +16,14 @@ to an empty folder and the thread counts pinned:
 
    git clone <repository> gab && cd gab
    mkdir <empty folder> && ln -s <empty folder> build
-   make -k -j 2 signoff ROUTE_THREADS=6 SIGNOFF_J=6 ROUTE_THREADS_gab_tile=9 SIGNOFF_J_gab_tile=9
+   make -k -j 2 signoff ROUTE_THREADS=6 SIGNOFF_J=6 ROUTE_THREADS_gab_tile=9 SIGNOFF_J_gab_tile=9 \
+        ROUTE_THREADS_gab_drain_7_eco=14 ROUTE_THREADS_gab_drain_8_final=14
 
 Placement runs on ``PNR_THREADS`` = 8 and synthesis on ``SYNTH_THREADS`` = 4, both fixed in the
 flow, and the two partitions are built side by side (``-j 2``), each stage on 6 threads. The tile's
-stages and its sign-off run take 9 (``ROUTE_THREADS_gab_tile`` and ``SIGNOFF_J_gab_tile``). From
+stages and its sign-off run take 9 (``ROUTE_THREADS_gab_tile`` and ``SIGNOFF_J_gab_tile``), and the drain engine's ECO and final stages 14, since the tile then
+only waits for the drain engine's final views (``ROUTE_THREADS_<level>_<stage>``, from the
+thirteenth start on). From
 commit c9a9615 the tile is built up to its detailed route on the partitions' early views, beside the
 drain engine's routing, so that 6 and 9 threads share the machine's 15 cores; the sixth to eighth
 starts gave the tile 10, when it was to run alone after both partitions, but it had run only its
@@ -239,7 +242,29 @@ pass the fallback's cells, so the run was started again.
 
 Started at 23:13 UTC in the same folder with the command of section 1. The drain engine's detailed
 route began again from its global route database, nine minutes after its last start, and the
-slice's ECO stage ran again on the changed script.
+slice's ECO stage ran again on the changed script. The slice repeated its ECO figures (3 cells added,
+1 resized, 9 nets rerouted, setup +53.5 ps, hold +6.4 ps at FF after it; 742 s), its final stage and
+views. The tile's detailed route ended with no violation (1,658 s on 9 threads). The drain engine's
+detailed route took 71 minutes, with 10,140, 1,245, 860, 11, 1 and 0 violations after its passes.
+
+2.13 24 December 2026, commit 40d420b
+-------------------------------------
+
+Started at 00:24 UTC, as the drain engine's detailed route ended, with the drain engine's ECO and
+final stages on 14 threads (``ROUTE_THREADS_gab_drain_7_eco=14 ROUTE_THREADS_gab_drain_8_final=14``),
+since the tile, routed on the early views, had then only to wait for the drain engine's final views.
+The drain engine's ECO stage read the figures of the seventh start (setup -32.6 ps at SS, hold
++36.3 and +12.5 ps), resized 41 cells and rerouted 266 nets, as in the eighth start. The slice's
+sign-off ran again because tracked files had changed, and passed again.
+
+A trial of the tile's ECO stage, run meanwhile in a scratch folder on a copy of the tile's detailed
+route database with the early views standing in for the final ones (8 threads), repaired the
+electrical misses (2 slew violators, 329.4 ps against 320 ps; 3 cells added, 14 nets rerouted) and
+then stopped in its setup round with ``[ERROR RSZ-0074] Failed to build tree from global routes for
+pin 'wire11964/Y' and net 'net11964'``, the buffer removal move's error of section 2.7, after its
+resizing had taken the worst slack from -41.8 to +0.02 ps with the partition margin. Commit 11b3d6e
+gives the tile the partitions' moves (resizing and pin swaps), a route.mk setting that the running
+make had not read, so the run is started again once the drain engine's ECO stage ends.
 
 3. Not yet run
 ==============
