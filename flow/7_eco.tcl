@@ -389,17 +389,18 @@ if {$electrical_misses} {
 # -----------------------------------------------------------------------------
 # A setup miss on the extracted wires is repaired in the functional mode, with
 # scan enable held, and only by moves that add no cells:
-# resizing and, per level, pin swaps or buffer removal (ECO_SETUP_SKIP names
-# the moves left out). On the tile the misses were input paths whose shared
-# stem carries hold buffers for a later-clocked endpoint, so buffer removal
-# stays allowed there; the hold round below restores any hold that the moves
-# take. In the drain engine's release build the removal move stopped the stage
+# resizing and pin swaps (ECO_SETUP_SKIP names the moves left out). The tile
+# removed buffers as well, for input paths whose shared stem carries hold
+# buffers for a later-clocked endpoint, until a trial of its release build's
+# ECO stage stopped with RSZ-0074 in that move (flow/route.mk); the hold round
+# below restores any hold that the moves take. In the drain engine's release
+# build the removal move stopped the stage
 # with RSZ-0074, unable to build a net's tree from its global routes (a net
 # whose driver and one load share a routing cell), also after a fresh global
 # route of the whole design, and the buffering move so on another net; with
 # resizing alone the round left its worst slack at -32.6 ps, while pin swaps
-# reached +13.6 ps on its estimate. A partition therefore resizes and swaps
-# pins.
+# reached +13.6 ps on its estimate (and -34.8 ps once routed and extracted).
+# Every level therefore resizes and swaps pins.
 if {[dict get $figures after setup_slow] < 0} {
   lassign [snapshot] masters connections
   global_route -start_incremental
@@ -460,6 +461,24 @@ foreach key [concat setup_slow setup_fast $hold_keys] {
   if {$slack < 0 && $slack < [dict get $figures before $key]} {
     lappend misses [format "%s slack %.1f ps, %.1f ps before" $key $slack [dict get $figures before $key]]
   }
+}
+# Where the routed database before the ECO missed setup alone and the
+# stage's rounds left setup worse, that database is kept, with its miss, for
+# sign-off to judge: the release run's drain engine went from -32.6 to
+# -34.8 ps on its extracted wires after a setup round whose own estimate had
+# read +13.6 ps. Any other miss stops the stage.
+set setup_only [expr {!$electrical_misses && ![hold_missed before]}]
+foreach miss $misses {
+  if {![string match setup_* $miss]} {
+    set setup_only 0
+  }
+}
+if {[llength $misses] && $setup_only} {
+  file copy -force $out_dir/7_droute.odb $out_dir/7_eco.odb
+  file mtime $out_dir/7_eco.odb [clock seconds]
+  write_report reverted
+  puts "ECO-REVERTED [join $misses "; "]: the database before the ECO is kept with its setup miss"
+  exit 0
 }
 write_report [expr {[llength $misses] ? "failed" : "repaired"}]
 if {[llength $misses]} {
