@@ -266,6 +266,27 @@ resizing had taken the worst slack from -41.8 to +0.02 ps with the partition mar
 gives the tile the partitions' moves (resizing and pin swaps), a route.mk setting that the running
 make had not read, so the run is started again once the drain engine's ECO stage ends.
 
+The drain engine's ECO stage routed its changes with 1,208, 451, 454, 6 and 0 violations (34 min on
+14 threads) and then read ``ECO after setup SS -34.8 FF 89.7 ps hold SS 35.9 FF 11.9 ps`` on the
+extracted wires, worse than the -32.6 ps before the round whose own estimate had read +13.6 ps, and
+stopped: ``ECO-ERROR setup_slow slack -34.8 ps, -32.6 ps before`` (make exit 2 at 01:06 UTC). The
+worst path, ``u_regs.request_addr[4]_reg`` to ``u_scoreboard.overrun[19]_reg``, runs through 35
+cells, most of them SLVT, from the register write decode through the bucket's load select and the
+borrow chain of its remaining count (OR4 and OR5 cells) to the overrun flag; 1,145 ps of its data
+path are cells and their wires, with no stage that a resize alone could shorten by 35 ps. Three
+attempts have now not closed it: repair at global route with a 30 ps margin (-22.5 ps there,
+-32.6 ps extracted), the ECO stage's setup round with every move (RSZ-0074) and with resizing and pin
+swaps (-34.8 ps). Commit 5faf5f7 makes the ECO stage keep the database before it, with its setup
+miss, where that database missed setup alone and the rounds left it worse, so that the drain
+engine's sign-off judges it and the tile goes on, as the closure plan asks for a miss that three
+attempts have not closed.
+
+2.14 24 December 2026, commit 5faf5f7
+-------------------------------------
+
+Started at 01:24 UTC in the same folder with the command of section 1. The changed ECO script reran
+the slice's and the drain engine's ECO stages.
+
 3. Not yet run
 ==============
 
