@@ -439,3 +439,39 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - n/a
      - ``release.rst`` section 2.7; taken into the flow by commit 93d4352; release's eighth start repeats it
+   * - gab_tile
+     - release, global route on the partitions' early views
+     - -23.2
+     - -2,155.0
+     - -0.1
+     - 0
+     - n/a
+     - n/a (54,653 um2 design area)
+     - ``release.rst`` section 2.10; hold at FF on ``u_drain/drn_ready``, held at the detailed-route gate
+   * - gab_tile
+     - release, detailed route on the early views
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - ``release.rst`` section 2.12; 1,658 s on 9 threads, 379,811 um of wire
+   * - gab_tile
+     - scratch, ECO stage on the release detailed route with the early views
+     - -41.8
+     - n/a
+     - 11.2
+     - n/a
+     - 0
+     - n/a
+     - ``release.rst`` section 2.13; setup round stopped with RSZ-0074 in buffer removal after resizing reached +0.02 ps (estimate)
+   * - gab_drain
+     - release, ECO stage with resizing and pin swaps, extracted
+     - -34.8
+     - n/a
+     - 11.9
+     - n/a
+     - 0
+     - n/a (8,577 um2 design area)
+     - ``release.rst`` section 2.13; -32.6 ps before the round, whose estimate read +13.6 ps
