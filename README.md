@@ -132,7 +132,7 @@ Open, each with its figure in `signoff/pending`:
 
 - The development tile's floorplan predates the die-wide partition abstracts, so sign-off's macros
   check finds 12 obstruction differences per partition; the release run floorplans the tile on the
-  final abstracts.
+  early abstracts, which the flow requires to be the same as the final ones.
 - The drain engine's and the slice's test budgets, and the drain engine's scan inputs' minimum, moved
   to what the rebuilt tile takes (`runs/flat_budget.rst` section 6). The development build's drain
   engine was made with the old ones, so its sign-off report is stale and the targets script refuses
@@ -148,9 +148,15 @@ Open, each with its figure in `signoff/pending`:
   global route, and the hold ones are results into late clocked tile registers (down to -85.1 ps)
   (`runs/route_gab_tile.rst` sections 16.4 and 16.5). The release run's flat budget table will show
   what remains.
-- The release run (`runs/release.rst`) is under way, at commit 93d4352 since its seventh start. Its
-  slice gave SIGNOFF PASS (28 checks, setup +53.5 ps, hold +6.4 ps) at every start. Its drain engine
-  was detailed-routed at -32.6 ps of setup on its extracted wires (`u_regs.request_addr` to
-  `u_scoreboard.overrun`), and its ECO stage stopped on an OpenROAD error in the buffer removal move
-  (RSZ-0074); a partition's ECO setup round now resizes and swaps pins, which reached +13.6 ps on
-  the stage's estimate. No level has had `signoff run --release`, and there is no release 1.0.
+- The release run (`runs/release.rst`) began again from an empty folder on a new machine on
+  23 December and is under way, at commit 5faf5f7 since its fourteenth start. The tile is now built
+  up to its detailed route on the partitions' early views, beside the drain engine's routing, and
+  its ECO stage starts on the final views once each partition's abstracts are found the same. The
+  slice gave SIGNOFF PASS (28 checks, setup +53.5 ps, hold +6.4 ps) at every start. The drain engine
+  misses setup at -32.6 ps on its extracted wires (`u_regs.request_addr` to `u_scoreboard.overrun`,
+  a 35-cell path), which three attempts have not closed; its ECO stage's setup round, resizing and
+  swapping pins, read +13.6 ps on its estimate and -34.8 ps once routed and extracted, so the stage
+  now keeps the database before it and the drain engine's sign-off judges it. The tile was routed
+  on the early views with no violation; a trial of its ECO stage stopped with RSZ-0074 in the buffer
+  removal move, which the tile no longer takes. No level has had `signoff run --release`, and there
+  is no release 1.0.
