@@ -249,3 +249,34 @@ in ``runs/signoff.csv``. The targets check passed: starting utilization 51.9%, 5
 7.5% of 39,745 cells, IR drop 0.223% on VDD and 0.239% on VSS. The scan shift simulation passed: 4
 chains, 4,806 of 4,806 flops, 341 s. The slew margin of the ECO stage is no longer needed on this
 database: it found no violator, where the run of section 7 found 29.
+
+10. The overrun flags' paths at synthesis
+=========================================
+
+The release run's drain engine, built with the test budgets of 23 December, misses setup at -32.6 ps
+on its extracted detailed routes, on ``u_scoreboard.overrun[*]_reg`` from ``u_regs.request_addr``
+(``runs/release.rst`` section 2.13): a path of 35 cells through the register write decode, the
+bucket's load select and the borrow chain of its remaining count, which repair at global route, the
+ECO stage's resizing and its pin swaps have not closed. The same path is the worst at synthesis, so
+the mapping was tried with other ABC scripts on the drain engine alone, each in a scratch folder with
+the flow's own synthesis command and its ``flow/1_synth.tcl`` changed only in ``abc_steps``, and the
+netlist before the Vt step (``1_yosys.v``) timed by OpenSTA against ``constraints/gab_drain.func.sdc``
+at SS without wires:
+
+=================================================== =============== =============== ===============
+ABC script                                           Worst setup     Overrun flags   Cell area
+=================================================== =============== =============== ===============
+The flow's (two rounds: ``&dch; &nf``, then          +295.3 ps       +295.7 ps       7,270.1 um2
+``&syn2; &if -g; &synch2; &nf``)
+The same with ``&b -d`` before each round            +297.6 ps       +300.6 ps       7,280.1 um2
+The flow's with a third round, ``&st; &if -g -K 6;   +377.4 ps       +377.4 ps       7,299.2 um2
+&dch -f; &nf``
+=================================================== =============== =============== ===============
+
+ABC's own timing (``stime``, no wires) read 1,398.4, 1,352.7 and 1,262.9 ps for the three. Pin
+permutation in the mapper (``&nf -p``) gave the flow's netlist unchanged, and so did a lower ABC
+delay target (``CLOCK_PERIOD_PS`` of 1,000 and 1,100 ps), which the flow's own script does not pass
+to the mapper. The third round gives the overrun flags 82 ps more at synthesis for 0.4% more cell
+area. Whether that survives placement and routing is being tried: a scratch build of the drain
+engine with the third round, to global route on 6 threads, was started on 24 December at 01:35 UTC
+beside the release run. The flow is unchanged until that trial has been read.
