@@ -478,6 +478,13 @@ The buffers among these cells number 2,889, most of them in the count update (65
 the count at 31,921, because each flop is replaced one for one. The chains' stitching at placement is
 not counted here.
 
+From commit 9b0c1e4 on, the drain engine is mapped with a third ABC round (``ABC_ROUNDS`` in
+``flow/synth.mk``), which shortens its overrun flags' paths from the register write decode (Clock
+tree, routing and sign-off of the drain engine, section 10). In the scratch trial of 24 December that
+round gave 32,531 standard cells, of which 29,482 are logic cells without buffers and ties, 7,299.2
+against 7,270.1 um2 of cell area before the Vt step: 610 cells more for the same RTL, from the mapping
+and not from the design's content, so the plan above stands.
+
 Each partition's die adds a margin of 1.08 um round its core, which gives the slice 65.664 x 139.860 um
 and the drain engine 110.592 x 139.860 um. The tile's outline follows from them as given in the
 following table. Its width is the partition row with side margins and channels of 10.368 um. Its core

@@ -73,12 +73,22 @@ puts $constr "set_load $::env(ABC_LOAD_FF)"
 close $constr
 
 # Two rounds of delay mapping over structural choices, then buffering and
-# sizing. Five rounds gave no better slack in over twice the time.
+# sizing. Five rounds of the second kind gave no better slack in over twice
+# the time. ABC_ROUNDS = 3 adds a round that balances the mapped network's
+# sums of products and maps it again over fresh choices, which shortened the
+# drain engine's deepest paths (flow/synth.mk).
+set rounds $::env(ABC_ROUNDS)
+if {$rounds ni {2 3}} {
+  error "ABC_ROUNDS is neither 2 nor 3: $rounds"
+}
 set abc_steps {
   "&get -n" "&st" "&dch" "&nf"
-  "&st" "&syn2" "&if -g -K 6" "&synch2" "&nf" "&put"
-  "buffer -c" "topo" "stime -c" "upsize -c" "dnsize -c"
+  "&st" "&syn2" "&if -g -K 6" "&synch2" "&nf"
 }
+if {$rounds == 3} {
+  lappend abc_steps "&st" "&if -g -K 6" "&dch -f" "&nf"
+}
+lappend abc_steps "&put" "buffer -c" "topo" "stime -c" "upsize -c" "dnsize -c"
 set abc_script "+[string map {" " ","} [join $abc_steps ";"]]"
 
 set abc_args [list -script $abc_script -D $::env(CLOCK_PERIOD_PS) -constr $constr_file {*}$dont_use]

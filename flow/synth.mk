@@ -10,6 +10,14 @@ ABC_LOAD_FF               := 3.9
 VT_MARGIN_PS              := 150
 RTL_FILES                 := rtl/gab_pkg.sv $(filter-out rtl/gab_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_BLACKBOXES_gab_tile := $(PARTITIONS)
+# Rounds of delay mapping in ABC (flow/1_synth.tcl). The drain engine takes a
+# third: its overrun flags' paths from the register write decode missed setup
+# by 32.6 ps after routing, and at synthesis the third round gave them
+# +377.4 ps against +295.7 ps for 0.4% more cell area, and the clock tree
+# stage -14.7 ps before repair against -47.7 ps (runs/route_gab_drain.rst
+# section 10).
+ABC_ROUNDS                := 2
+ABC_ROUNDS_gab_drain      := 3
 
 synth_env = DESIGN_NAME=$(1) \
             OUT_DIR=$(BUILD_DIR)/$(1) \
@@ -25,6 +33,7 @@ synth_env = DESIGN_NAME=$(1) \
             BUF_CELL=$(BUF_CELL) \
             ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) \
             ABC_LOAD_FF=$(ABC_LOAD_FF) \
+            ABC_ROUNDS=$(or $(ABC_ROUNDS_$(1)),$(ABC_ROUNDS)) \
             CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
             SYNTH_THREADS=$(SYNTH_THREADS) \
             YOSYS_MAX_THREADS=$(SYNTH_THREADS) \
