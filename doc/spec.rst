@@ -478,7 +478,7 @@ The buffers among these cells number 2,889, most of them in the count update (65
 the count at 31,921, because each flop is replaced one for one. The chains' stitching at placement is
 not counted here.
 
-From commit 9b0c1e4 on, the drain engine is mapped with a third ABC round (``ABC_ROUNDS`` in
+From commit af10ecb on, the drain engine is mapped with a third ABC round (``ABC_ROUNDS`` in
 ``flow/synth.mk``), which shortens its overrun flags' paths from the register write decode (Clock
 tree, routing and sign-off of the drain engine, section 10). In the scratch trial of 24 December that
 round gave 32,531 standard cells, of which 29,482 are logic cells without buffers and ties, 7,299.2
