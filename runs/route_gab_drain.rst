@@ -277,6 +277,29 @@ ABC's own timing (``stime``, no wires) read 1,398.4, 1,352.7 and 1,262.9 ps for 
 permutation in the mapper (``&nf -p``) gave the flow's netlist unchanged, and so did a lower ABC
 delay target (``CLOCK_PERIOD_PS`` of 1,000 and 1,100 ps), which the flow's own script does not pass
 to the mapper. The third round gives the overrun flags 82 ps more at synthesis for 0.4% more cell
-area. Whether that survives placement and routing is being tried: a scratch build of the drain
-engine with the third round, to global route on 6 threads, was started on 24 December at 01:35 UTC
-beside the release run. The flow is unchanged until that trial has been read.
+area. A scratch build of the drain engine with the third round was then taken to global route, with
+the release run's thread counts (placement 8, later stages 6), beside the release run:
+
+::
+
+   make build/gab_drain/6_groute.odb ROUTE_THREADS=6      (flow/1_synth.tcl with the third round)
+
+=============================== ============================ ============================
+Step, WNS at SS                 Release build (two rounds)   Third round
+=============================== ============================ ============================
+Global placement                -274.9 ps                    -227.0 ps
+Placed                          +23.8 ps                     +22.0 ps (35,117 cells, SLVT 1.7%)
+Clock tree built                -47.7 ps, TNS -8,830.2 ps    -14.7 ps, TNS -811.8 ps
+Clock tree legalized            -13.0 ps                     +11.1 ps
+Global route                    -64.7 ps                     -57.1 ps
+Repair round 1                  -29.6 ps                     -19.7 ps
+Repair round 2                  -22.5 ps                     +23.0 ps, TNS 0.0 ps
+Hold at the end, SS and FF      +36.2 and +15.0 ps           +38.4 and +15.1 ps
+=============================== ============================ ============================
+
+The stages took 470 s (placement), 296 s (clock tree) and 1,272 s (global route), against 782, 836
+and 3,305 s for the release build on the same machine: the repair had less to do. The development
+build that reached +25.1 ps at global route (section 9) came out at +16.4 ps once routed and
+extracted. Commit af10ecb gives the drain engine the third round (``ABC_ROUNDS_gab_drain`` in
+``flow/synth.mk``); the slice's netlist is unchanged by it, byte for byte, and the release run was
+started again on it.

@@ -475,3 +475,12 @@ area with taps, without macros. Each run's record names its commands and the too
      - 0
      - n/a (8,577 um2 design area)
      - ``release.rst`` section 2.13; -32.6 ps before the round, whose estimate read +13.6 ps
+   * - gab_drain
+     - scratch, third ABC round, global route
+     - 23.0
+     - 0.0
+     - 15.1
+     - 0
+     - n/a
+     - n/a (8,478 um2 design area)
+     - ``route_gab_drain.rst`` section 10; release build -22.5 ps at the same stage; taken into the flow by commit af10ecb
