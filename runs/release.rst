@@ -285,17 +285,40 @@ attempts have not closed.
 -------------------------------------
 
 Started at 01:24 UTC in the same folder with the command of section 1. The changed ECO script reran
-the slice's and the drain engine's ECO stages.
+the slice's and the drain engine's ECO stages. The slice repeated its figures again, and its
+sign-off and hand-off were written again. The drain engine's ECO stage repeated its round and its
+figures (-34.8 ps after it) and kept the database before it: ``ECO-REVERTED setup_slow slack
+-34.8 ps, -32.6 ps before: the database before the ECO is kept with its setup miss`` (2,692 s on 14
+threads). Its final stage (118 s) and views (32, 30 and 30 s) followed, and both partitions' early
+abstracts were found the same as their final ones (``build/gab_tile/reports/same_abstracts.txt``:
+4,457 lines for the slice, 5,721 for the drain engine). The tile's ECO stage began on the final
+views (``ECO before ... setup SS -41.4 ps`` with the partition margin, hold +6.0 ps at FF, one slew
+violator) and was stopped with the run at 02:18 UTC, in its electrical round, for the next start.
+
+Meanwhile the drain engine's overrun paths were taken back to synthesis (``route_gab_drain.rst``
+section 10): a third ABC mapping round gave them +377.4 ps at synthesis against +295.7 ps, and a
+scratch build with it reached +23.0 ps at global route against -22.5 ps, with the release run's
+thread counts. Commit af10ecb gives the drain engine that round.
+
+2.15 24 December 2026, commit 7ef1088
+-------------------------------------
+
+Started at 02:18 UTC in the same folder with the command of section 1. The changed synthesis script
+resynthesizes every level. The drain engine's netlist changes (32,531 cells), so the drain engine is
+rebuilt from synthesis and the tile, whose early views come from the drain engine's clock tree
+database, from its floorplan; the slice's netlist is the same as before, byte for byte, but make
+remakes its stages from the new file's date.
 
 3. Not yet run
 ==============
 
-At the end of the session of 23 December the eighth start was in the drain engine's ECO stage, in
-the detailed route of its setup round. The slice's stages, views, sign-off and hand-off are done at
-commit 93d4352 with the figures of section 2.5. Not yet run in the release run: the rest of the
-drain engine's ECO stage (the extracted figures after the setup round, and a hold round if one is
-needed), its final stage, views, sign-off and hand-off, the whole tile and its sign-off, the tile's
-hand-off, and the project's own checks (targets, flat timing at SS and FF, the budget table, the IR
-report, the hand-off boundary and the scan shift simulation, each with its broken cases). No level
-has had ``signoff run --release``. The next start is the same command in the same folder after a
-pull; the content stamps keep the slice and the drain engine's detailed route.
+At the end of the session of 23 and 24 December the fifteenth start had synthesized every level and
+was building the drain engine from its floorplan. Not yet run at commit 7ef1088: the drain engine's
+placement and later stages with the third ABC round, the slice's stages again (its netlist is
+unchanged; its figures of section 2.5 are expected again), the tile on the new early views, every
+level's sign-off, the hand-offs and the project's own checks (targets, flat timing at SS and FF, the
+budget table, the IR report, the hand-off boundary and the scan shift simulation, each with its
+broken cases). No level has had ``signoff run --release``. The next start is the command of section 1
+in the same folder, or in an empty one on a new machine; in this session's starts the drain engine
+took about 40 minutes from synthesis to its global route with the third round, and the tile's stages
+up to its detailed route about 50 minutes beside it.
