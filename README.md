@@ -149,14 +149,17 @@ Open, each with its figure in `signoff/pending`:
   (`runs/route_gab_tile.rst` sections 16.4 and 16.5). The release run's flat budget table will show
   what remains.
 - The release run (`runs/release.rst`) began again from an empty folder on a new machine on
-  23 December and is under way, at commit 5faf5f7 since its fourteenth start. The tile is now built
+  23 December and is under way, at commit 7ef1088 since its fifteenth start. The tile is now built
   up to its detailed route on the partitions' early views, beside the drain engine's routing, and
-  its ECO stage starts on the final views once each partition's abstracts are found the same. The
-  slice gave SIGNOFF PASS (28 checks, setup +53.5 ps, hold +6.4 ps) at every start. The drain engine
-  misses setup at -32.6 ps on its extracted wires (`u_regs.request_addr` to `u_scoreboard.overrun`,
-  a 35-cell path), which three attempts have not closed; its ECO stage's setup round, resizing and
-  swapping pins, read +13.6 ps on its estimate and -34.8 ps once routed and extracted, so the stage
-  now keeps the database before it and the drain engine's sign-off judges it. The tile was routed
-  on the early views with no violation; a trial of its ECO stage stopped with RSZ-0074 in the buffer
-  removal move, which the tile no longer takes. No level has had `signoff run --release`, and there
-  is no release 1.0.
+  its ECO stage starts on the final views once each partition's abstracts are found the same (both
+  were, at the fourteenth start). The slice gave SIGNOFF PASS (28 checks, setup +53.5 ps, hold
+  +6.4 ps) at every start. The drain engine, built with two ABC mapping rounds, missed setup at
+  -32.6 ps on its extracted wires (`u_regs.request_addr` to `u_scoreboard.overrun`, a 35-cell path);
+  repair at global route and the ECO stage's setup round (-34.8 ps once routed and extracted, against
+  +13.6 ps on its estimate) did not close it, and the ECO stage now keeps the database before it when
+  its rounds leave setup worse. A third ABC round gave those paths +377.4 ps at synthesis against
+  +295.7 ps and a scratch build +23.0 ps at global route against -22.5 ps
+  (`runs/route_gab_drain.rst` section 10); the drain engine now takes it, and the release run
+  rebuilds it so. A trial of the tile's ECO stage stopped with RSZ-0074 in the buffer removal move,
+  which the tile no longer takes. No level has had `signoff run --release`, and there is no release
+  1.0.
