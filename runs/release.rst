@@ -307,14 +307,17 @@ Started at 02:18 UTC in the same folder with the command of section 1. The chang
 resynthesizes every level. The drain engine's netlist changes (32,531 cells), so the drain engine is
 rebuilt from synthesis and the tile, whose early views come from the drain engine's clock tree
 database, from its floorplan; the slice's netlist is the same as before, byte for byte, but make
-remakes its stages from the new file's date.
+remakes its stages from the new file's date. The drain engine's placement (399 s: WNS +22.0 ps,
+35,117 cells, SLVT 1.7%) and clock tree (215 s: +11.1 ps, hold +36.6 and +13.0 ps) repeated the
+scratch build's figures of ``route_gab_drain.rst`` section 10, and its global route had begun when
+the session's runs ended.
 
 3. Not yet run
 ==============
 
 At the end of the session of 23 and 24 December the fifteenth start had synthesized every level and
-was building the drain engine from its floorplan. Not yet run at commit 7ef1088: the drain engine's
-placement and later stages with the third ABC round, the slice's stages again (its netlist is
+was in the drain engine's global route. Not yet run at commit 7ef1088: the drain engine's global
+route and later stages with the third ABC round, the slice's stages again (its netlist is
 unchanged; its figures of section 2.5 are expected again), the tile on the new early views, every
 level's sign-off, the hand-offs and the project's own checks (targets, flat timing at SS and FF, the
 budget table, the IR report, the hand-off boundary and the scan shift simulation, each with its
