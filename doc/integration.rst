@@ -303,8 +303,9 @@ Ports                                       Direction Max (ps) Min (ps) Share of
 ``scan_out``                                out       1,000    0        80%
 =========================================== ========= ======== ======== =================
 
-In the shift mode every partition port has 3,000 ps of the 10,000 ps period, and the slice's
-operation inputs keep their minimum of 50 ps. Both partitions close against these budgets in their
+In the shift mode every partition port has 3,000 ps of the 10,000 ps period, the slice's
+operation inputs keep their minimum of 50 ps, and the drain engine's scan inputs keep their
+minimum of 100 ps, since the tile's wires to them are the same in both modes. Both partitions close against these budgets in their
 sign-off runs (SIGNOFF PASS, setup +33.2 ps for the slice in ``route_gab_slice.rst`` section 7 and
 +16.4 ps for the drain engine in ``route_gab_drain.rst`` section 9).
 

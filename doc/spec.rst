@@ -648,6 +648,10 @@ The test ports' budgets moved to what the rebuilt tile takes and each partition 
 run of 23 December 2026 (``runs/flat_budget.rst`` section 6): the slice's scan inputs from 825 to
 940 ps and its scan outputs from 825 to 960 ps, the drain engine's scan inputs from 850 to 1,050 ps
 with a minimum of 100 ps (which spares its hold buffers) and its scan outputs from 850 to 1,000 ps.
+The scan inputs' minimum of 100 ps holds in the shift mode too, whose budgets are otherwise 3,000 ps
+with a minimum of 0: with 0 there, the drain engine's release sign-off of 24 December 2026 missed
+hold in the shift mode alone, by up to 34.6 ps at SS from ``scan_in[0]`` to ``scan_in[3]`` into the
+chains' first flops (``runs/release.rst`` section 2.16).
 The drain engine's scan output is 2 ps over the cycle between the two sides, so its flow must find
 them. On the data inputs the rebuilt tile takes 1,081 ps on slice 0 and the slice accepts at most
 1,042.7 ps, which no budget reconciles; flat timing passes there (worst setup +3.3 ps at SS)

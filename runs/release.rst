@@ -312,6 +312,26 @@ remakes its stages from the new file's date. The drain engine's placement (399 s
 scratch build's figures of ``route_gab_drain.rst`` section 10, and its global route had begun when
 the session's runs ended.
 
+2.16 24 December 2026, commit 7ef1088
+-------------------------------------
+
+Started at 02:43 UTC in the same folder with the command of section 1, after the previous
+session's runs had ended in the drain engine's global route. Make redid that stage from its
+clock tree database (1,840 s beside the slice's stages: WNS -57.1 ps after routing, -19.7 ps after
+the first repair round, +23.0 ps and TNS 0 after the second, hold +38.4 ps at SS and +15.1 ps at
+FF, no antenna violation), the same figures as the scratch build of ``route_gab_drain.rst``
+section 10. The drain engine's early views were written again from its new clock tree database
+(17, 16 and 14 s). The slice redid its stages from its detailed route (1,026 s; ECO 677 s, final
+64 s, views 23, 21 and 18 s) and its sign-off gave ``SIGNOFF PASS gab_slice: 28 passed``, setup
++53.45 ps, hold +6.37 ps, 2,547.6 um2 of cells, 54.071 mW, the figures of section 2.5.
+
+The tile, on the new early views: floorplan 5 s, grid 183 s, placement 270 s (WNS +48.9 ps, 10,152
+cells, 46.1% utilization, SLVT 0.1%), clock tree 148 s (built -53.5 ps, legalized +6.2 ps, hold
++45.6 ps at SS and +22.2 ps at FF; insertion 552.8 ps and skew 60.1 ps at SS over the registers),
+global route 659 s (-20.5 ps after routing, -5.5 ps after its repair round, -9.8 ps and TNS
+-23.4 ps after the electrical round, hold +41.0 ps at SS and +8.6 ps at FF, no antenna
+violation).
+
 3. Not yet run
 ==============
 

@@ -50,6 +50,14 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.1, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
