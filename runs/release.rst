@@ -332,6 +332,29 @@ global route 659 s (-20.5 ps after routing, -5.5 ps after its repair round, -9.8
 -23.4 ps after the electrical round, hold +41.0 ps at SS and +8.6 ps at FF, no antenna
 violation).
 
+The drain engine's detailed route took 4,500 s on 6 threads beside the tile (0 violations). Its ECO
+stage (114 s) found setup +11.2 ps at SS and +90.8 ps at FF, hold +32.9 and +4.3 ps, and no slew
+or capacitance violator on the extracted wires, and left the database unchanged; final 160 s,
+views 45, 45 and 46 s. Both abstracts matched their early ones (slice 4,457 lines, drain engine
+5,721), so the tile's ECO stage began on the final views: before it, setup -16.9 ps at SS (with
+the partitions' margin) and +167.4 ps at FF, hold +46.2 and +1.5 ps, and one slew violator
+(341.5 ps at ``_10596_/Y``), for which its electrical round added 2 cells.
+
+The drain engine's sign-off gave ``SIGNOFF FAIL gab_drain (not signed off): 27 passed; failed:
+slack``. Setup passed (+11.19 ps at SS, ``u_regs.request_addr[2]_reg`` to
+``u_scoreboard.overrun[26]_reg``), the functional mode's hold too (+4.27 ps at FF), and every other
+check; the shift mode missed hold at every corner on 4 of 10,271 endpoints, by -34.6 ps at SS,
+-29.5 ps at TT and -24.9 ps at FF, from ``scan_in[0]`` to ``scan_in[3]`` into the chains' first
+flops (``u_regs.g_bucket[13].batches_value[2]_reg`` the worst, clocked behind its bucket's clock
+gate 22 ps after the mean arrival at FF). The shift constraints gave the scan inputs a minimum of
+0 ps, where the functional ones give 100 ps for the same wires from the tile, and the flow repairs
+hold in the functional mode. Commit ff2a313 gives them the minimum of 100 ps in the shift mode too
+(``constraints/gab_drain.shift.sdc``, with the sign-off port entry). It changes no stage's input, so
+no layout was rebuilt; it was pulled into the release folder during the tile's ECO stage, and the
+drain engine's and the slice's sign-off runs (remade because a tracked file changed) were started
+at 04:52 UTC in a second make of the two ``.done`` targets beside the first, which cannot reach the
+tile's sign-off without the drain engine's.
+
 3. Not yet run
 ==============
 
