@@ -364,6 +364,8 @@ proc snapshot {} {
 # -----------------------------------------------------------------------------
 # New nets are estimated until they are routed, so repair keeps a margin
 # below the limits.
+source $::env(FLOW_DIR)/hold_endpoints.tcl
+source $::env(FLOW_DIR)/slew_drivers.tcl
 if {$electrical_misses} {
   # Repair needs scan enable free again. Taking the case analysis off does
   # not bring back every timing check of the free state, so slack is
@@ -371,9 +373,25 @@ if {$electrical_misses} {
   set ::scan_en_free 1
   unset_case_analysis [get_ports scan_en]
 
+  # The delay cells serve hold repair only, as at global route
+  # (flow/6_groute.tcl): free here, repair_design took an HB1xp67 as the
+  # repeater of an 86 um net in the tile's release build, whose slew then
+  # broke the limit at 341.0 ps. Nets that repair_design leaves over a limit
+  # get a buffer at their driver (flow/slew_drivers.tcl).
+  set before_pins [slew_report_pins $report_dir/7_eco_electrical_before_slow.rpt "worst slew\n"]
   lassign [snapshot] masters connections
   global_route -start_incremental
+  foreach cell $::env(HOLD_DELAY_CELLS) {
+    set_dont_use [get_lib_cells */$cell]
+  }
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  if {[repair_slew_at_drivers $before_pins $masters $connections $::env(ECO_SLEW_CELL) \
+         $report_dir/7_eco_electrical_repaired_slow.rpt] < 0} {
+    fail "a buffer at a driver could not be found after its insertion"
+  }
+  foreach cell $::env(HOLD_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells */$cell]
+  }
   route_changes $masters $connections
   incr rounds
 
@@ -425,7 +443,6 @@ if {[dict get $figures after setup_slow] < 0} {
 # each endpoint still short then gets a cell of its own in front of its pin
 # (flow/hold_endpoints.tcl, ECO_HOLD_CELLS in flow/route.mk), timed without
 # wires until the changes are routed and extracted.
-source $::env(FLOW_DIR)/hold_endpoints.tcl
 if {[hold_missed after]} {
   lassign [snapshot] masters connections
   global_route -start_incremental

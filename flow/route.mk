@@ -141,6 +141,9 @@ DROUTE_MIN_HOLD_PS   ?= 0
 # repair leaves short (flow/hold_endpoints.tcl), least delay first at a
 # partition pin's load, then the level's delay cells (HOLD_DELAY_CELLS_<level>).
 ECO_HOLD_CELLS       := BUFx6f_ASAP7_75t_$(VT_PRIMARY) BUFx4f_ASAP7_75t_$(VT_PRIMARY) BUFx2_ASAP7_75t_$(VT_PRIMARY)
+# The ECO stage's buffer at the driver of a net that repair_design leaves
+# over its slew or capacitance limit (flow/slew_drivers.tcl).
+ECO_SLEW_CELL        := BUFx12f_ASAP7_75t_$(VT_PRIMARY)
 # The tile's detailed route starts with hold down to -5 ps at FF on its
 # global routes: its ECO stage repairs hold below 20 ps on the extracted
 # wires with the partitions' final views (HOLD_ECO_BELOW_PS_gab_tile). In the
@@ -185,7 +188,7 @@ define route_stage
 	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
 	HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS_$(1))" HOLD_MAX_BUFFER_PCT=$(or $(HOLD_MAX_BUFFER_PCT_$(1)),$(HOLD_MAX_BUFFER_PCT)) \
 	PARTITION_SETUP_MARGIN_PS=$(if $(filter 5_cts 6_groute 7_eco,$(2)),$(or $(PARTITION_SETUP_MARGIN_PS_$(1)),0),0) \
-	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) HOLD_ECO_BELOW_PS=$(or $(HOLD_ECO_BELOW_PS_$(1)),$(HOLD_ECO_BELOW_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) SCAN_EN_REPAIR_MARGIN_PCT="$(SCAN_EN_REPAIR_MARGIN_PCT_$(1))" GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(or $(GRT_REPAIR_ROUNDS_$(1)),$(GRT_REPAIR_ROUNDS)) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) ECO_SETUP_SKIP="$(or $(ECO_SETUP_SKIP_$(1)),$(ECO_SETUP_SKIP))" DROUTE_MIN_HOLD_PS=$(or $(DROUTE_MIN_HOLD_PS_$(1)),$(DROUTE_MIN_HOLD_PS)) ECO_HOLD_CELLS="$(ECO_HOLD_CELLS) $(HOLD_DELAY_CELLS_$(1))" DROUTE_END_ITER="$(DROUTE_END_ITER)" \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) HOLD_ECO_BELOW_PS=$(or $(HOLD_ECO_BELOW_PS_$(1)),$(HOLD_ECO_BELOW_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) SCAN_EN_REPAIR_MARGIN_PCT="$(SCAN_EN_REPAIR_MARGIN_PCT_$(1))" GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(or $(GRT_REPAIR_ROUNDS_$(1)),$(GRT_REPAIR_ROUNDS)) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) ECO_SETUP_SKIP="$(or $(ECO_SETUP_SKIP_$(1)),$(ECO_SETUP_SKIP))" DROUTE_MIN_HOLD_PS=$(or $(DROUTE_MIN_HOLD_PS_$(1)),$(DROUTE_MIN_HOLD_PS)) ECO_HOLD_CELLS="$(ECO_HOLD_CELLS) $(HOLD_DELAY_CELLS_$(1))" ECO_SLEW_CELL=$(ECO_SLEW_CELL) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
 	FILL_CELLS="$(FINAL_FILL_CELLS)" KLAYOUT_TECH="$(KLAYOUT_TECH)" PYTHON_EXE=$(PYTHON_EXE) \
 	SC_GDS="$(SC_GDS)" MACRO_GDS="$(ROUTE_MACRO_GDS_$(1))" OPENROAD=$(OPENROAD) $(3) \
 	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2)$(4).log 2>&1 \
@@ -230,7 +233,7 @@ $(BUILD_DIR)/%/6_groute.odb: $(BUILD_DIR)/%/5_cts.odb flow/6_groute.tcl
 $(BUILD_DIR)/%/7_droute.odb: $(BUILD_DIR)/%/6_groute.odb flow/7_droute.tcl
 	$(call route_stage,$*,7_droute)
 
-$(BUILD_DIR)/%/7_eco.odb: $(BUILD_DIR)/%/7_droute.odb flow/7_eco.tcl flow/hold_endpoints.tcl
+$(BUILD_DIR)/%/7_eco.odb: $(BUILD_DIR)/%/7_droute.odb flow/7_eco.tcl flow/hold_endpoints.tcl flow/slew_drivers.tcl
 	$(call route_stage,$*,7_eco)
 
 $(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.gds $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.spef: $(BUILD_DIR)/%/7_eco.odb flow/8_final.tcl
