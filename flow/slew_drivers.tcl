@@ -98,11 +98,19 @@ proc repair_slew_at_drivers {before masters connections cell path} {
     incr added
     insert_buffer -load_pins $loads -buffer_cell $cell -location [hold_endpoint_location $pin] \
       -buffer_name slew_driver_$added -net_name slew_driver_net_$added
-    if {[get_cells -quiet slew_driver_$added] eq ""} {
-      puts "SLEW-ERROR net $key: no cell slew_driver_$added after insert_buffer"
+    # The new cell is found as the driver of the first load's net, since
+    # insert_buffer may change the name that it is given.
+    set inserted ""
+    foreach iterm [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inserted $iterm
+      }
+    }
+    if {$inserted eq "" || [[[$inserted getInst] getMaster] getName] ne $cell} {
+      puts "SLEW-ERROR net $key: no $cell in front of [get_full_name [lindex $loads 0]] after insert_buffer"
       return -1
     }
-    puts "SLEW net $key: $cell inserted at its driver $driver, before [llength $loads] loads"
+    puts "SLEW net $key: [[$inserted getInst] getName] ($cell) inserted at its driver $driver, before [llength $loads] loads"
   }
   puts "SLEW drivers: $added buffers inserted"
   return $added
