@@ -355,6 +355,30 @@ drain engine's and the slice's sign-off runs (remade because a tracked file chan
 at 04:52 UTC in a second make of the two ``.done`` targets beside the first, which cannot reach the
 tile's sign-off without the drain engine's.
 
+The tile's ECO stage then showed why it would not end clean: its electrical round left three pins
+over the slew limit of 320 ps at SS on the extracted wires, one more than before it. repair_design
+had taken ``HB1xp67``, a hold delay cell, as the repeater of an 86 um net (``wire14272``, 341.0 ps
+at its output and 347.7 ps at ``_06630_/C``), and had changed nothing on ``slc_data[129]``, whose
+``AO221x2`` drives slice 0's pin at 341.5 ps; repair_design judges nets by its own estimate of the
+wires, on which it counted 27 pins within its 10% margin of the limit. A stage that ends with a
+violator fails, so the first make was stopped at 05:10 UTC during the setup round's detailed route,
+and the second make's sign-off runs with it.
+
+2.17 24 December 2026, commits 14f8995 and b0219f7
+--------------------------------------------------
+
+Commit 14f8995 bars the delay cells from the ECO stage's repair_design, as the global route stage
+does for its setup repair, and gives each net that broke a limit on the extracted wires and that
+repair_design left with the same pins and driver, or that is over a limit on the timer's figures
+after it, a ``BUFx12f`` at its driver (``flow/slew_drivers.tcl``). The ECO script changed, so every
+level's ECO stage runs again. The seventeenth start (05:11 UTC) stopped in the slice's ECO stage at
+the script's own check that the inserted cell exists, which looked the cell up by the name given to
+insert_buffer, while insert_buffer appends a number to it. Commit b0219f7 finds the cell as the
+driver of its loads' new net, as ``flow/hold_endpoints.tcl`` does, and the eighteenth start began
+at 05:15 UTC. In it the drain engine's ECO stage again left its database unchanged (99 s); the
+slice's, whose repair_design counted 2 of the 9 pins over the limit on the extracted wires, put a
+buffer at the driver of 2 nets (``x_data[182]_reg/QN``, 8 loads, and ``load_slew3947/Y``).
+
 3. Not yet run
 ==============
 
