@@ -379,6 +379,20 @@ at 05:15 UTC. In it the drain engine's ECO stage again left its database unchang
 slice's, whose repair_design counted 2 of the 9 pins over the limit on the extracted wires, put a
 buffer at the driver of 2 nets (``x_data[182]_reg/QN``, 8 loads, and ``load_slew3947/Y``).
 
+The slice's ECO stage (805 s) ended with no violator, setup +53.9 ps at SS and +147.5 ps at FF,
+hold +18.7 and +6.4 ps; final 110 s, views 34, 32 and 27 s. The drain engine's final stage took
+182 s and its views 54, 41 and 44 s. Sign-off, from the ``.done`` targets of this make:
+
+- ``SIGNOFF PASS gab_drain: 28 passed``: setup +11.19 ps at SS (``u_regs.request_addr[2]_reg`` to
+  ``u_scoreboard.overrun[26]_reg``), hold +4.27 ps at FF, 5,316.1 um2 of cells, 14.37 mW, 32,531
+  synthesized cells; the shift mode's hold now passes with the rest (+32.9 ps at SS, +4.3 ps at FF,
+  the functional mode's paths).
+- ``SIGNOFF PASS gab_slice: 28 passed``: setup +53.87 ps, hold +6.40 ps, 2,548.1 um2 of cells,
+  54.073 mW, 20,652 synthesized cells.
+
+Both then ran ``signoff run signoff/NAME.toml --release`` (6 threads each, one after the other,
+beside the tile's ECO stage, from 05:40 UTC).
+
 3. Not yet run
 ==============
 
