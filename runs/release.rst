@@ -393,6 +393,16 @@ hold +18.7 and +6.4 ps; final 110 s, views 34, 32 and 27 s. The drain engine's f
 Both then ran ``signoff run signoff/NAME.toml --release`` (6 threads each, one after the other,
 beside the tile's ECO stage, from 05:40 UTC).
 
+The tile's ECO stage (4,694 s on 9 threads, three rounds, each with a detailed route) on the final
+views: before it setup -16.9 ps at SS on the budget copies of the views (with the 60 ps margin at
+the partitions' pins), hold +1.5 ps at FF, one slew violator. The electrical round put a
+``BUFx12f`` at ``_10596_/Y`` (``slc_data[129]``) and repair_design added 2 buffers, none a delay
+cell: no violator was left, the worst slew 314.5 ps at ``_09827_/Y``. The setup round resized 33
+cells (setup +5.3 ps), and the hold round, below its 20 ps floor at FF, added 336 cells: setup
+-10.0 ps on the budget copies (``u_slice2`` outputs to ``u_merge.ret_data[231]_reg``, the slice's
+clock to output raised to its budget), +167.4 ps at FF, hold +46.7 and +20.6 ps, 0 routing
+violations, 0 antenna violations.
+
 3. Not yet run
 ==============
 
