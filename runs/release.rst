@@ -403,16 +403,28 @@ cells (setup +5.3 ps), and the hold round, below its 20 ps floor at FF, added 33
 clock to output raised to its budget), +167.4 ps at FF, hold +46.7 and +20.6 ps, 0 routing
 violations, 0 antenna violations.
 
+The tile's final stage followed, and its sign-off (9 threads, from 07:03 UTC, 3,435 s for its
+longest check) gave ``SIGNOFF PASS gab_tile: 30 passed; not applicable: frozen, antenna, faults,
+record``. Its figures: setup +4.42 ps at SS (``acc0_addr[3]`` to
+``u_xbar.drain_register[0].open_any_reg/D``), hold +20.55 ps at FF
+(``u_xbar.port_register[2].data[215]_reg`` to ``data[227]_reg/SI``), IR drop 1.166% on VDD at
+``u_slice3`` and 1.279% on VSS at ``u_slice2`` (at most 2%), port registers within 52.5, 42.3 and
+36.7 ps of the mean of ``core_clk`` at SS, TT and FF (at most 62.5 ps), clock pin slew 42.0 ps at
+TT, worst slew 314.5 ps (at most 320 ps), 236.18 mW on the workload, throughput ratio 1.0006,
+coverage 100% of lines and 99.7% of branches, mutants 29 of 30 and 18 of 20, the macros check
+with 0 differences between each partition's LEF and the layout, and LVS, the rule deck and the
+routing check passed. The tile's ``signoff run --release`` began at 07:03 UTC beside it, on 6
+threads, and the make went on to the tile's hand-off views and then the project's own checks.
+
 3. Not yet run
 ==============
 
-At the end of the session of 23 and 24 December the fifteenth start had synthesized every level and
-was in the drain engine's global route. Not yet run at commit 7ef1088: the drain engine's global
-route and later stages with the third ABC round, the slice's stages again (its netlist is
-unchanged; its figures of section 2.5 are expected again), the tile on the new early views, every
-level's sign-off, the hand-offs and the project's own checks (targets, flat timing at SS and FF, the
-budget table, the IR report, the hand-off boundary and the scan shift simulation, each with its
-broken cases). No level has had ``signoff run --release``. The next start is the command of section 1
-in the same folder, or in an empty one on a new machine; in this session's starts the drain engine
-took about 40 minutes from synthesis to its global route with the third round, and the tile's stages
-up to its detailed route about 50 minutes beside it.
+At 08:05 UTC on 24 December, when this record was written, the eighteenth start was running the
+tile's hand-off views and then the project's own checks (targets, flat timing at SS and FF with its
+broken cases, the budget table with its broken cases, the IR split and map, the hand-off boundary,
+the hand-off broken cases, and the scan shift simulation with its broken cases), and the tile's
+``signoff run --release`` was running beside it. Their figures are not in this record. The next
+start is the command of section 1 in the same folder, which resumes at the first of these that has
+not ended, or in an empty folder on a new machine at commit b0219f7 or later, where the whole build
+takes about four hours and a half on this machine's 15 cores (the drain engine's detailed route
+4,500 s and the tile's ECO stage 4,694 s are the longest stages).

@@ -11,45 +11,39 @@ partitions of the top level `gab_tile`.
 
 ## Targets and results
 
-RTL freeze: the RTL of commit 1d29912 is frozen. Later RTL changes need a reason from a report, a
-review or a failing test. Every figure below comes from that RTL, by the run that its source names.
-The design is not signed off, and no release run has ended. `gab_slice` gives SIGNOFF PASS on its
-development build with its budgets of 23 December 2026, and `gab_drain` gave SIGNOFF PASS on its
-rebuild of commit 3233b38 with the test budgets that it had then. The tile, rebuilt from
-its power grid with a new top grid, a clock tree built by register group and hold repair at the late
-endpoints, gave SIGNOFF OPEN in its second whole sign-off run of 23 December (`runs/route_gab_tile.rst`
-section 15.9): 29 checks passed, setup, hold, the clocks, IR drop and the rule deck among them, and
-only the macros check is open, because its floorplan predates the die-wide abstracts. `signoff/pending` lists every
-open item with its figure. A release run (`runs/release.rst`) is under way; its slice, built on the
-current budgets, gave SIGNOFF PASS.
+The release run (`runs/release.rst`) is one `make signoff` in a folder that began empty on
+23 December 2026. It was stopped and started again 18 times, as working sessions ended and as the
+flow was mended, and each start redid only the stages whose inputs' content had changed
+(`flow/content_stamps.py`); section 2 of its record lists every start with its commit and figures.
+Its last start ran at commit b0219f7, and every figure below comes from it. In that start every
+level gave SIGNOFF PASS in its whole sign-off run: `gab_slice` 28 checks, `gab_drain` 28 and
+`gab_tile` 30. `signoff run --release` gave SIGNOFF PASS for `gab_slice` (29 checks) and
+`gab_drain` (29). The tile's `--release` run and the project's own checks after the sign-off runs
+(targets, flat timing, the budget table, the IR split, the hand-off boundary and the scan shift
+simulation) had not ended when this README was written, so the rows that they measure give the
+development build's figures, marked as such, and there is no release 1.0 yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, extracted | 0 ps | slice +19.2 ps, drain +16.4 ps, tile +10.4 ps; flat +3.3 ps | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
-| Hold at SS and FF, extracted | 0 ps | slice +10.9 ps, drain +7.0 ps, tile +20.1 ps; flat +8.1 ps at FF | sign-off runs, `runs/route_*.rst`, `make flat-timing` |
-| Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.02 FP32 per cycle (ratio 1.0006) | top bench, `workload` |
+| Setup at SS, extracted | 0 ps | slice +53.9 ps, drain engine +11.2 ps, tile +4.4 ps (`acc0_addr[3]` to `u_xbar.drain_register[0].open_any_reg`); flat +3.3 ps on the development build | release sign-off runs; `make flat-timing`, `runs/route_gab_tile.rst` section 15.8 |
+| Hold at SS and FF, extracted | 0 ps | slice +6.4 ps, drain engine +4.3 ps, tile +20.6 ps, each at FF; flat +8.1 ps at FF on the development build | release sign-off runs; `make flat-timing` |
+| Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.019 FP32 per cycle (ratio 1.0006) | release tile sign-off, bench `workload` |
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
-| Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | `runs/synth_first.rst` |
-| Drain engine cells | 31,921 planned (`doc/spec.rst` section 9.3), ceiling 36,000 | 31,921 synthesized with two ABC rounds, 32,531 with the third that the flow now gives it | `runs/synth_first.rst`, `runs/route_gab_drain.rst` section 10 |
-| Top-level cells | about 12,000, ceiling 24,000 | 7,984 synthesized | `runs/route_gab_tile.rst` |
-| SLVT share | at most 32% per level | slice 0.3%, drain 7.5%, tile 0.0% routed | `make targets` |
+| Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | release slice sign-off (`synth_cells`) |
+| Drain engine cells | 31,921 planned (`doc/spec.rst` section 9.3), ceiling 36,000 | 32,531 synthesized, with the third ABC round | release drain engine sign-off (`synth_cells`) |
+| Top-level cells | about 12,000, ceiling 24,000 | 7,984 synthesized; 7,184 placed without buffers and ties | release tile sign-off (`synth_cells`, size check) |
+| SLVT share | at most 32% per level | slice 0.3%, drain 7.5%, tile 0.0% on the development build; drain engine 1.7% at placement in the release run | `make targets`; `runs/release.rst` section 2.15 |
 | Starting utilization | slice 54%, drain 52% | slice 54.2%, drain 51.9% | `make targets` |
-| Outline | about 1.6:1, die area at most 9,183.8, 15,467.4 and 118,514 um2 | 435.456 x 272.160 um (1.60:1), 118,513.7 um2 | `doc/spec.rst` section 9.3 |
-| Plain channels | at most 12 um | 10.368 um, without rows | `runs/route_gab_tile.rst` |
-| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.68%/0.69%, drain 0.22%/0.24%, tile 1.17%/1.28%; slice and tile together 1.85%/1.97% | sign-off runs, `make targets`, `runs/route_gab_tile.rst` section 15.6 |
-| Clock at the top's port registers | within 62.5 ps of the mean, clock pin slew at most 60 ps at TT | 43.5, 46.9 and 48.3 ps at SS, TT and FF; slew 52.9 ps | sign-off, `runs/route_gab_tile.rst` section 15.9 |
-| Power on the workload run | reported | tile 236.7 mW at TT, of which 54.2 mW per slice and 14.4 mW in the drain engine | sign-off, `runs/route_gab_tile.rst` section 15.6 |
-| Line and branch coverage | 90% each | 100% and 99.7% | `runs/mutants.rst` |
-| Mutants, tile bench | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, 3 survivors argued | `runs/mutants.rst` |
-| Mutants, drain engine | 85% | 29 of 30 (96.7%) | `runs/mutants.rst` section 4 |
-| Scan chains, routed netlists | every flop on a chain | slice 4 chains, drain 4,806 flops, tile 24 chains and 11,720 flops | `make scan-sim` |
+| Outline | about 1.6:1, die area at most 9,183.8, 15,467.4 and 118,514 um2 | slice 9,183.8 um2, drain engine 15,467 um2, tile 435.456 x 272.160 um (1.60:1), 118,513.7 um2 | release sign-off runs (`die_area_um2`), `doc/spec.rst` section 9.3 |
+| Plain channels | at most 12 um | 10.368 um, without rows | `make targets` (development build; the floorplan script is unchanged) |
+| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.65%/0.82%, drain engine 0.22%/0.23%, tile 1.17%/1.28% (VDD/VSS); slice and tile together 1.85%/1.97% on the development build | release sign-off runs; `make targets` |
+| Clock at the top's port registers | within 62.5 ps of the mean, clock pin slew at most 60 ps at TT | 52.5, 42.3 and 36.7 ps at SS, TT and FF (`core_clk`); slew 42.0 ps | release tile sign-off |
+| Power on the workload run | reported | tile 236.2 mW at TT, with 54.07 mW per slice and 14.37 mW in the drain engine from their own runs | release sign-off runs |
+| Line and branch coverage | 90% each | tile bench 100% and 99.7%; slice 100% and 98.5%; drain engine 100% and 100% | release sign-off runs |
+| Mutants | 85% of all, 70% of control | tile 29 of 30 and 18 of 20, slice 27 of 30 and 17 of 20, drain engine 29 of 30 and 20 of 20 | release sign-off runs; survivors in `runs/mutants.rst` |
+| Scan chains, routed netlists | every flop on a chain | slice 4 chains, drain 4,806 flops, tile 24 chains and 11,720 flops on the development build | `make scan-sim` |
 
-Every timing figure rests on the memories' typical-only Liberty views and is an estimate. The
-slice's figures come from its development build (`runs/route_gab_slice.rst` section 7, signed off
-again on 23 December 2026 with its 780 ps operation and 940/960 ps test budgets), the drain engine's from its rebuild with
-the flow of commit 3233b38 (`runs/route_gab_drain.rst` section 9), and the tile's from its second whole
-sign-off run of 23 December on the rebuild (`runs/route_gab_tile.rst` section 15.9) and the flat
-timing of the same databases (section 15.8).
+Every timing figure rests on the memories' typical-only Liberty views and is an estimate.
 
 ## Layout of the repository
 
@@ -124,42 +118,29 @@ flow from synthesis to GDS and views for every level, the hand-off views (`make 
 layouts, and the partition budget table from flat timing (`runs/flat_budget.rst`). The own checks are
 written and each fails on its broken cases: the targets check, the scan shift simulation, the
 four-state reset check, flat timing, the budget table, the IR split and map, the pin tables and the
-hand-off read-back. On the development build the tile's setup, hold, clocks and IR drop now pass
-sign-off (`runs/route_gab_tile.rst` section 15.6), and flat timing passes at both corners after the
-ECO stage that keeps 60 ps of setup margin at the partitions' inputs (section 15.8).
+hand-off read-back. In the release run's last start every level gave SIGNOFF PASS in its whole
+sign-off run, and the slice and the drain engine also with `--release` (`runs/release.rst`
+section 2.17).
 
-Open, each with its figure in `signoff/pending`:
+That start needed two changes, each recorded with its cause in `runs/release.rst`:
 
-- The development tile's floorplan predates the die-wide partition abstracts, so sign-off's macros
-  check finds 12 obstruction differences per partition; the release run floorplans the tile on the
-  early abstracts, which the flow requires to be the same as the final ones.
-- The drain engine's and the slice's test budgets, and the drain engine's scan inputs' minimum, moved
-  to what the rebuilt tile takes (`runs/flat_budget.rst` section 6). The development build's drain
-  engine was made with the old ones, so its sign-off report is stale and the targets script refuses
-  it. The release run builds both partitions with the new budgets.
-- On slice 0's data inputs the development tile takes 1,081 ps and the slice accepts 1,042.7 ps, so
-  one budget cannot hold for both sides, although flat timing passes there. The tile's clock tree,
-  global route and ECO stages now repair against the partitions' budgets through budget views
-  (`flow/budget_view.py`), which raise the inputs' setup checks and, since commit b969ee1, the
-  outputs' clock to output delays to the budgets. A trial with the input copies, taken through the
-  final stage and flat timing, met slice 0's data budget (+0.3 ps) and passed flat timing (setup
-  +18.8 ps, hold +7.4 ps), with 24 outside figures below zero against 33 before; the largest setup
-  ones left were outputs (slice 0's `ret_valid` -53.0 ps), which the output copies took to -8.6 ps at
-  global route, and the hold ones are results into late clocked tile registers (down to -85.1 ps)
-  (`runs/route_gab_tile.rst` sections 16.4 and 16.5). The release run's flat budget table will show
-  what remains.
-- The release run (`runs/release.rst`) began again from an empty folder on a new machine on
-  23 December and is under way, at commit 7ef1088 since its fifteenth start. The tile is now built
-  up to its detailed route on the partitions' early views, beside the drain engine's routing, and
-  its ECO stage starts on the final views once each partition's abstracts are found the same (both
-  were, at the fourteenth start). The slice gave SIGNOFF PASS (28 checks, setup +53.5 ps, hold
-  +6.4 ps) at every start. The drain engine, built with two ABC mapping rounds, missed setup at
-  -32.6 ps on its extracted wires (`u_regs.request_addr` to `u_scoreboard.overrun`, a 35-cell path);
-  repair at global route and the ECO stage's setup round (-34.8 ps once routed and extracted, against
-  +13.6 ps on its estimate) did not close it, and the ECO stage now keeps the database before it when
-  its rounds leave setup worse. A third ABC round gave those paths +377.4 ps at synthesis against
-  +295.7 ps and a scratch build +23.0 ps at global route against -22.5 ps
-  (`runs/route_gab_drain.rst` section 10); the drain engine now takes it, and the release run
-  rebuilds it so. A trial of the tile's ECO stage stopped with RSZ-0074 in the buffer removal move,
-  which the tile no longer takes. No level has had `signoff run --release`, and there is no release
-  1.0.
+- The drain engine's shift mode gave its scan inputs a minimum delay of 0 ps, where the functional
+  mode gives 100 ps for the same wires from the tile, and its sign-off missed hold in the shift mode
+  alone by 34.6 ps; the shift constraints now keep the 100 ps (commit ff2a313).
+- The ECO stage took a hold delay cell as a repeater and left a long net of the tile over the slew
+  limit; the delay cells are now barred from its repair_design, and a net that repair_design leaves
+  over a limit gets a buffer at its driver (`flow/slew_drivers.tcl`, commits 14f8995 and b0219f7).
+
+Open, each with its figure in `signoff/pending` or `runs/release.rst` section 3:
+
+- The tile's `signoff run --release` and the project's own checks after the sign-off runs (targets,
+  flat timing at SS and FF, the budget table, the IR split and map, the hand-off boundary and the
+  scan shift simulation, each with its broken cases) were running in the release folder when this
+  README was written. Until they end there is no release 1.0 and no tag `v1.0`.
+- The targets script's figures (channels, SLVT share, combined IR drop) and flat timing are quoted
+  above from the development build.
+- On slice 0's data inputs the development tile took 1,081 ps where the slice accepts 1,042.7 ps, so
+  one budget cannot hold for both sides, although flat timing passed there (`flat-budget`). The
+  release tile's ECO stage ended at -10.0 ps on the budget copies of the views, on slice 2's result
+  outputs into `u_merge.ret_data`, so its budget table is expected to show that gap too.
+- The tile's setup margin at SS is thin (+4.4 ps), and its worst slew 314.5 ps against 320 ps.
