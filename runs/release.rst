@@ -416,11 +416,17 @@ with 0 differences between each partition's LEF and the layout, and LVS, the rul
 routing check passed. The tile's ``signoff run --release`` began at 07:03 UTC beside it, on 6
 threads, and the make went on to the tile's hand-off views and then the project's own checks.
 
+The targets script (``make targets``) then passed on every level: SLVT 0.0% of 21,581 cells
+(slice), 5.6% of 39,686 (drain engine) and 0.0% of 19,875 (tile); starting utilization 54.2% and
+52.1%; outline 435.5 x 272.2 um, 1.600:1; each channel 10.368 um; no cell and no M1 to M4 shape
+in the keep-out; port to memory write 10 cycles; IR drop of a slice and the tile together 1.811%
+on VDD and 2.102% on VSS, of the drain engine and the tile 1.388% and 1.511% (at most 3%).
+
 3. Not yet run
 ==============
 
-At 08:05 UTC on 24 December, when this record was written, the eighteenth start was running the
-tile's hand-off views and then the project's own checks (targets, flat timing at SS and FF with its
+At 08:15 UTC on 24 December, when this record was written, the eighteenth start was running the
+project's own checks after the targets script (flat timing at SS and FF with its
 broken cases, the budget table with its broken cases, the IR split and map, the hand-off boundary,
 the hand-off broken cases, and the scan shift simulation with its broken cases), and the tile's
 ``signoff run --release`` was running beside it. Their figures are not in this record. The next

@@ -18,10 +18,10 @@ flow was mended, and each start redid only the stages whose inputs' content had 
 Its last start ran at commit b0219f7, and every figure below comes from it. In that start every
 level gave SIGNOFF PASS in its whole sign-off run: `gab_slice` 28 checks, `gab_drain` 28 and
 `gab_tile` 30. `signoff run --release` gave SIGNOFF PASS for `gab_slice` (29 checks) and
-`gab_drain` (29). The tile's `--release` run and the project's own checks after the sign-off runs
-(targets, flat timing, the budget table, the IR split, the hand-off boundary and the scan shift
-simulation) had not ended when this README was written, so the rows that they measure give the
-development build's figures, marked as such, and there is no release 1.0 yet.
+`gab_drain` (29). The project's targets script passed on every level. The tile's `--release` run and the
+own checks after it (flat timing, the budget table, the IR split, the hand-off boundary and the scan
+shift simulation) had not ended when this README was written, so the rows that they measure give
+the development build's figures, marked as such, and there is no release 1.0 yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -32,11 +32,11 @@ development build's figures, marked as such, and there is no release 1.0 yet.
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | release slice sign-off (`synth_cells`) |
 | Drain engine cells | 31,921 planned (`doc/spec.rst` section 9.3), ceiling 36,000 | 32,531 synthesized, with the third ABC round | release drain engine sign-off (`synth_cells`) |
 | Top-level cells | about 12,000, ceiling 24,000 | 7,984 synthesized; 7,184 placed without buffers and ties | release tile sign-off (`synth_cells`, size check) |
-| SLVT share | at most 32% per level | slice 0.3%, drain 7.5%, tile 0.0% on the development build; drain engine 1.7% at placement in the release run | `make targets`; `runs/release.rst` section 2.15 |
-| Starting utilization | slice 54%, drain 52% | slice 54.2%, drain 51.9% | `make targets` |
+| SLVT share | at most 32% per level | slice 0.0% of 21,581 cells, drain engine 5.6% of 39,686, tile 0.0% of 19,875, routed | release `make targets` |
+| Starting utilization | slice 54%, drain 52% | slice 54.2%, drain engine 52.1% (55.3% and 56.8% routed; tile 46.7%) | release `make targets` |
 | Outline | about 1.6:1, die area at most 9,183.8, 15,467.4 and 118,514 um2 | slice 9,183.8 um2, drain engine 15,467 um2, tile 435.456 x 272.160 um (1.60:1), 118,513.7 um2 | release sign-off runs (`die_area_um2`), `doc/spec.rst` section 9.3 |
-| Plain channels | at most 12 um | 10.368 um, without rows | `make targets` (development build; the floorplan script is unchanged) |
-| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.65%/0.82%, drain engine 0.22%/0.23%, tile 1.17%/1.28% (VDD/VSS); slice and tile together 1.85%/1.97% on the development build | release sign-off runs; `make targets` |
+| Plain channels | at most 12 um | 10.368 um between each pair of partitions, without rows; no cell and no M1 to M4 shape in the keep-out | release `make targets` |
+| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.65%/0.82%, drain engine 0.22%/0.23%, tile 1.17%/1.28% (VDD/VSS); slice and tile together 1.81%/2.10%, drain engine and tile 1.39%/1.51% | release sign-off runs and `make targets` |
 | Clock at the top's port registers | within 62.5 ps of the mean, clock pin slew at most 60 ps at TT | 52.5, 42.3 and 36.7 ps at SS, TT and FF (`core_clk`); slew 42.0 ps | release tile sign-off |
 | Power on the workload run | reported | tile 236.2 mW at TT, with 54.07 mW per slice and 14.37 mW in the drain engine from their own runs | release sign-off runs |
 | Line and branch coverage | 90% each | tile bench 100% and 99.7%; slice 100% and 98.5%; drain engine 100% and 100% | release sign-off runs |
@@ -133,12 +133,11 @@ That start needed two changes, each recorded with its cause in `runs/release.rst
 
 Open, each with its figure in `signoff/pending` or `runs/release.rst` section 3:
 
-- The tile's `signoff run --release` and the project's own checks after the sign-off runs (targets,
-  flat timing at SS and FF, the budget table, the IR split and map, the hand-off boundary and the
+- The tile's `signoff run --release` and the project's own checks after the targets script
+  (flat timing at SS and FF, the budget table, the IR split and map, the hand-off boundary and the
   scan shift simulation, each with its broken cases) were running in the release folder when this
   README was written. Until they end there is no release 1.0 and no tag `v1.0`.
-- The targets script's figures (channels, SLVT share, combined IR drop) and flat timing are quoted
-  above from the development build.
+- Flat timing and the scan shift simulation are quoted above from the development build.
 - On slice 0's data inputs the development tile took 1,081 ps where the slice accepts 1,042.7 ps, so
   one budget cannot hold for both sides, although flat timing passed there (`flat-budget`). The
   release tile's ECO stage ended at -10.0 ps on the budget copies of the views, on slice 2's result
