@@ -425,7 +425,7 @@ on VDD and 2.102% on VSS, of the drain engine and the tile 1.388% and 1.511% (at
 3. Not yet run
 ==============
 
-At 08:15 UTC on 24 December, when this record was written, the eighteenth start was running the
+At 08:11 UTC on 24 December, when this record was written, the eighteenth start was running the
 project's own checks after the targets script (flat timing at SS and FF with its
 broken cases, the budget table with its broken cases, the IR split and map, the hand-off boundary,
 the hand-off broken cases, and the scan shift simulation with its broken cases), and the tile's
