@@ -17,16 +17,17 @@ flow was mended, and each start redid only the stages whose inputs' content had 
 (`flow/content_stamps.py`); section 2 of its record lists every start with its commit and figures.
 Its last start ran at commit b0219f7, and every figure below comes from it. In that start every
 level gave SIGNOFF PASS in its whole sign-off run: `gab_slice` 28 checks, `gab_drain` 28 and
-`gab_tile` 30. `signoff run --release` gave SIGNOFF PASS for `gab_slice` (29 checks) and
-`gab_drain` (29). The project's targets script passed on every level. The tile's `--release` run and the
-own checks after it (flat timing, the budget table, the IR split, the hand-off boundary and the scan
-shift simulation) had not ended when this README was written, so the rows that they measure give
-the development build's figures, marked as such, and there is no release 1.0 yet.
+`gab_tile` 30. `signoff run --release` gave SIGNOFF PASS for `gab_slice` (29 checks), `gab_drain` (29) and
+`gab_tile` (31). The project's targets script passed on every level, and flat timing of both levels
+together passed in both modes at SS and FF. The own checks after it (the budget table, the IR split,
+the hand-off boundary and the scan shift simulation) had not ended when this README was written, so
+the scan chains row gives the development build's figures, marked as such, and there is no release
+1.0 or tag `v1.0` yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, extracted | 0 ps | slice +53.9 ps, drain engine +11.2 ps, tile +4.4 ps (`acc0_addr[3]` to `u_xbar.drain_register[0].open_any_reg`); flat +3.3 ps on the development build | release sign-off runs; `make flat-timing`, `runs/route_gab_tile.rst` section 15.8 |
-| Hold at SS and FF, extracted | 0 ps | slice +6.4 ps, drain engine +4.3 ps, tile +20.6 ps, each at FF; flat +8.1 ps at FF on the development build | release sign-off runs; `make flat-timing` |
+| Setup at SS, extracted | 0 ps | slice +53.9 ps, drain engine +11.2 ps, tile +4.4 ps (`acc0_addr[3]` to `u_xbar.drain_register[0].open_any_reg`); flat +13.9 ps (within the drain engine) | release sign-off runs; release `make flat-timing` |
+| Hold at SS and FF, extracted | 0 ps | slice +6.4 ps, drain engine +4.3 ps, tile +20.6 ps, each at FF; flat +28.1 ps at SS and +5.3 ps at FF | release sign-off runs; release `make flat-timing` |
 | Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.019 FP32 per cycle (ratio 1.0006) | release tile sign-off, bench `workload` |
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | release slice sign-off (`synth_cells`) |
@@ -133,11 +134,10 @@ That start needed two changes, each recorded with its cause in `runs/release.rst
 
 Open, each with its figure in `signoff/pending` or `runs/release.rst` section 3:
 
-- The tile's `signoff run --release` and the project's own checks after the targets script
-  (flat timing at SS and FF, the budget table, the IR split and map, the hand-off boundary and the
+- The project's own checks after flat timing (the budget table, the IR split and map, the hand-off boundary and the
   scan shift simulation, each with its broken cases) were running in the release folder when this
   README was written. Until they end there is no release 1.0 and no tag `v1.0`.
-- Flat timing and the scan shift simulation are quoted above from the development build.
+- The scan shift simulation is quoted above from the development build.
 - On slice 0's data inputs the development tile took 1,081 ps where the slice accepts 1,042.7 ps, so
   one budget cannot hold for both sides, although flat timing passed there (`flat-budget`). The
   release tile's ECO stage ended at -10.0 ps on the budget copies of the views, on slice 2's result
