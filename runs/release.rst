@@ -424,14 +424,14 @@ on VDD and 2.102% on VSS, of the drain engine and the tile 1.388% and 1.511% (at
 
 Flat timing of both levels together (``make flat-timing``, 12 sessions, ``FLAT PASS``): worst setup
 +13.9 ps at SS and +167.4 ps at FF in the functional mode (within the drain engine), hold +28.1 ps
-at SS and +5.3 ps at FF, TNS 0; its two broken cases (a missing SPEF and a short period) failed as
-expected. The tile's ``signoff run --release`` gave ``SIGNOFF PASS gab_tile: 31 passed; not
+at SS and +5.3 ps at FF, TNS 0; its three broken cases (a missing SPEF, a short period and slice 2 without its SPEF) failed
+as expected. The tile's ``signoff run --release`` gave ``SIGNOFF PASS gab_tile: 31 passed; not
 applicable: frozen, antenna, faults``.
 
 3. Not yet run
 ==============
 
-At 08:20 UTC on 24 December, when this record was written, the eighteenth start was running the
+At 08:23 UTC on 24 December, when this record was written, the eighteenth start was running the
 project's own checks after flat timing (the budget table with its broken cases, the IR split and map, the hand-off boundary,
 the hand-off broken cases, and the scan shift simulation with its broken cases). Their figures are not in this record. The next
 start is the command of section 1 in the same folder, which resumes at the first of these that has
