@@ -17,8 +17,11 @@ four times (``u_slice0`` to ``u_slice3``) and ``gab_drain`` placed once (``u_dra
 their protocols are specified in Mordenite-GAB interface, and the design in Mordenite-GAB gradient
 accumulation buffer.
 
-The tile is not signed off. Section 9 lists what is open with its figure. Every timing figure in
-this document rests on the memories' typical-only Liberty views and is an estimate (section 8).
+In the release run's last start (``runs/release.rst`` section 2.17) every level gave SIGNOFF PASS,
+also with ``signoff run --release``; there is no release 1.0 yet, because the project's last own
+checks had not ended (section 9). Figures below that name the development build are not those of
+the release run. Every timing figure in this document rests on the memories' typical-only Liberty
+views and is an estimate (section 8).
 
 2. Outline, keep-out and layers
 ===============================
@@ -439,13 +442,18 @@ and is an estimate. The memories' power and the tile's IR drop rest on the same 
 9. Open items
 =============
 
-The tile is not signed off, and no release run has ended (``runs/release.rst``). The development
-build's tile, rebuilt from its power grid, met setup (+10.4 ps at SS), hold (+20.3 ps at FF), the port
-registers' clock (48.1 ps from the mean at most, against 62.5 ps), the clock pin slew (53.9 ps at TT,
-against 60 ps) and the IR drop (1.17% and 1.28%, against 2%) in its first whole sign-off run
-(``route_gab_tile.rst`` section 15.6), and flat timing of its final databases passed at both corners
-(+3.3 ps of setup at SS, +8.1 ps of hold at FF, section 15.8). The open items are given in the following
-table, as listed in ``signoff/pending``.
+In the release run's last start (``runs/release.rst`` sections 2.16 and 2.17, commit b0219f7) the
+slice, the drain engine and the tile gave SIGNOFF PASS in their whole sign-off runs and with
+``--release``: setup +53.9, +11.2 and +4.4 ps at SS, hold +6.4, +4.3 and +20.6 ps at FF; the tile's
+IR drop 1.17% and 1.28% (against 2%), a slice and the tile together 1.81% and 2.10% (against 3%);
+flat timing of both levels together passed (setup +13.9 ps at SS, hold +5.3 ps at FF). The items
+below were still open when this section was written; the table beneath them is from the development
+build and stands for its own time.
+
+- The release run's budget table, IR split, hand-off boundary and scan shift simulation had not
+  ended, and no tag ``v1.0`` exists.
+- The hand-off views of the release run are in its own ``build/handoff/``; ``runs/handoff.rst``
+  still describes those of the development build.
 
 =========================== ==================================================== ==============
 Item                        Figure                                               Target
