@@ -428,11 +428,18 @@ at SS and +5.3 ps at FF, TNS 0; its three broken cases (a missing SPEF, a short 
 as expected. The tile's ``signoff run --release`` gave ``SIGNOFF PASS gab_tile: 31 passed; not
 applicable: frozen, antenna, faults``.
 
+The budget table (``make flat-budget``, 6 sessions) left 22 outside figures below zero in 50 groups:
+setup -14.8 ps at SS on slice 0's ``in_data[103]`` and -16.8 ps on the drain engine's ``drn_*``
+outputs; hold on outputs into late clocked tile registers down to -97.4 ps (drain engine
+``reg_rdata``), -83.5 ps (slice 3 ``ret_data[44]``) and -81.1 ps (slice 2) at SS. Every inside
+figure (the partition's own side) is positive. Its two broken cases failed as expected. The
+``flat-budget`` row of ``signoff/pending`` carries these figures.
+
 3. Not yet run
 ==============
 
 At 08:23 UTC on 24 December, when this record was written, the eighteenth start was running the
-project's own checks after flat timing (the budget table with its broken cases, the IR split and map, the hand-off boundary,
+project's own checks after the budget table (the IR split and map, the hand-off boundary,
 the hand-off broken cases, and the scan shift simulation with its broken cases). Their figures are not in this record. The next
 start is the command of section 1 in the same folder, which resumes at the first of these that has
 not ended, or in an empty folder on a new machine at commit b0219f7 or later, where the whole build

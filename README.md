@@ -19,8 +19,9 @@ Its last start ran at commit b0219f7, and every figure below comes from it. In t
 level gave SIGNOFF PASS in its whole sign-off run: `gab_slice` 28 checks, `gab_drain` 28 and
 `gab_tile` 30. `signoff run --release` gave SIGNOFF PASS for `gab_slice` (29 checks), `gab_drain` (29) and
 `gab_tile` (31). The project's targets script passed on every level, and flat timing of both levels
-together passed in both modes at SS and FF. The own checks after it (the budget table, the IR split,
-the hand-off boundary and the scan shift simulation) had not ended when this README was written, so
+together passed in both modes at SS and FF. The budget table ran and leaves 22 figures on the tile's
+side below zero (`signoff/pending`). The own checks after it (the IR split, the hand-off boundary
+and the scan shift simulation) had not ended when this README was written, so
 the scan chains row gives the development build's figures, marked as such, and there is no release
 1.0 or tag `v1.0` yet.
 
@@ -134,12 +135,12 @@ That start needed two changes, each recorded with its cause in `runs/release.rst
 
 Open, each with its figure in `signoff/pending` or `runs/release.rst` section 3:
 
-- The project's own checks after flat timing (the budget table, the IR split and map, the hand-off boundary and the
+- The project's own checks after the budget table (the IR split and map, the hand-off boundary and the
   scan shift simulation, each with its broken cases) were running in the release folder when this
   README was written. Until they end there is no release 1.0 and no tag `v1.0`.
 - The scan shift simulation is quoted above from the development build.
-- On slice 0's data inputs the development tile took 1,081 ps where the slice accepts 1,042.7 ps, so
-  one budget cannot hold for both sides, although flat timing passed there (`flat-budget`). The
-  release tile's ECO stage ended at -10.0 ps on the budget copies of the views, on slice 2's result
-  outputs into `u_merge.ret_data`, so its budget table is expected to show that gap too.
+- The release run's budget table leaves 22 figures on the tile's side below zero, while flat timing
+  passes: setup -14.8 ps on slice 0's `in_data` and -16.8 ps on the drain engine's `drn_*` outputs,
+  and hold on partition outputs into late clocked tile registers down to -97.4 ps; each partition
+  keeps its own side of every budget (`flat-budget` in `signoff/pending`, `runs/release.rst`).
 - The tile's setup margin at SS is thin (+4.4 ps), and its worst slew 314.5 ps against 320 ps.
