@@ -96,8 +96,9 @@ on the RTL of commit 1d29912, named by the letter of the run table in section 4.
      - Four stacked 128x64 macros took 134.4 um of a 134.5 um slice, and the two partitions assumed
        different cell densities.
      - minor
-     - Slice about 61 x 140 um and drain about 80 x 140 um at one density, with taps counted.
-     - first synthesis and placements, starting utilization 54.2 % and 51.9 % by ``make targets`` (P)
+     - Slice about 61 x 140 um and drain about 80 x 140 um at one density, with taps counted; the
+       outline later became 65.664 x 139.860 um and 110.592 x 139.860 um (specification, section 9.3).
+     - starting utilization 54.2 % (slice) and 52.1 % (drain engine) by ``make targets`` (P)
 
 2. Second review
 ================
@@ -182,9 +183,10 @@ given in the following table with the run of its last pass (section 4).
 ==========================
 
 The runs named by the letters in the tables above are given in the following table. Their bench,
-gate-level and four-state runs read the RTL of commit 1d29912, which ``rtl/`` still holds. The tile's
-whole sign-off run ended in SIGNOFF FAIL (macros, IR drop, clocks and electrical failed, setup
-open), and its bench, gate-level, coverage and mutant checks passed.
+gate-level and four-state runs read the RTL of commit 1d29912, which ``rtl/`` still holds. Runs T, D,
+S and P are those of the release run at commit b0219f7, in which the whole sign-off run of every
+level gave SIGNOFF PASS, with its bench, gate-level, coverage and mutant checks among the checks
+that passed.
 
 .. list-table::
    :header-rows: 1
@@ -195,19 +197,19 @@ open), and its bench, gate-level, coverage and mutant checks passed.
      - What passed
      - Record
    * - T
-     - 2026-12-22
+     - 2026-12-24
      - The tile's whole sign-off run: the twelve top bench runs on the RTL, and on the synthesized and
        final netlists from three random starts and from all ones
-     - Clock tree and routing of the tile, section 14.1
+     - Release run, section 2.17
    * - D
-     - 2026-12-22
+     - 2026-12-24
      - The drain engine's whole sign-off run: the top bench with ``bucket_edges`` and
        ``bucket_states`` added to two of its runs, on the RTL and on the drain engine's netlists
-     - Clock tree, routing and sign-off of the drain engine, section 9
+     - Release run, section 2.17
    * - S
-     - 2026-12-22
+     - 2026-12-24
      - The slice's whole sign-off run: the eight slice bench runs on the RTL and on its netlists
-     - Clock tree, routing and sign-off of the slice, section 7
+     - Release run, section 2.17
    * - U
      - 2026-12-22
      - ``make test-units``: the eight slice bench runs and the eight crossbar bench runs, each from
@@ -228,8 +230,7 @@ open), and its bench, gate-level, coverage and mutant checks passed.
      - ``make xcheck``: 403 samples of every control output after reset, none unknown
      - this table
    * - P
-     - 2026-12-22
-     - ``make targets`` on the final databases of the slice and the drain engine (starting utilization
-       54.2 % and 51.9 %), after the first synthesis and placements
-     - First synthesis of all levels, section 3; First placement of the slice, section 3; Clock tree,
-       routing and sign-off of the drain engine, section 9
+     - 2026-12-24
+     - ``make targets`` on the final databases of every level (starting utilization 54.2 % and
+       52.1 %, port to memory write 10 cycles)
+     - Release run, sections 2.17 and 2.18

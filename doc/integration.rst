@@ -17,11 +17,13 @@ four times (``u_slice0`` to ``u_slice3``) and ``gab_drain`` placed once (``u_dra
 their protocols are specified in Mordenite-GAB interface, and the design in Mordenite-GAB gradient
 accumulation buffer.
 
-In the release run's last start (``runs/release.rst`` section 2.17) every level gave SIGNOFF PASS,
-also with ``signoff run --release``; there is no release 1.0 yet, because the project's last own
-checks had not ended (section 9). Figures below that name the development build are not those of
-the release run. Every timing figure in this document rests on the memories' typical-only Liberty
-views and is an estimate (section 8).
+This document describes release 1.0, the commit tagged ``v1.0``. Its figures come from the release
+run at commit b0219f7 (``runs/release.rst`` sections 2.17, 2.18 and 3), where every level gave
+SIGNOFF PASS, also with ``signoff run --release``, and every own check of the project passed. One
+item is open: the partition budget set does not hold on the tile's side in every placement
+(section 6.3 and section 9). Figures that name the development build are marked so and are not
+those of the release run. Every timing figure in this document rests on the memories' typical-only
+Liberty views and is an estimate (section 8).
 
 2. Outline, keep-out and layers
 ===============================
@@ -46,8 +48,9 @@ tile         ``gab_tile``  435.456 x 272.160   n/a, outline ratio 1.600:1
 
 The channels between partitions and the side margins are 10.368 um wide and hold no rows, so they
 carry wires only. The north band above the partition row is 54.54 um high and the south band below it
-77.76 um. The targets check (``make targets-gab_tile`` on ``build/gab_tile/6_final.odb``,
-``route_gab_tile.rst`` section 14.1) measured the outline at 1.600:1 and each channel at 10.368 um.
+77.76 um. The targets check of the release run (``make targets-gab_tile`` on
+``build/gab_tile/6_final.odb``, ``runs/release.rst`` section 2.17) measured the outline at 1.600:1
+and each channel at 10.368 um.
 
 2.2 Keep-out
 ------------
@@ -55,29 +58,30 @@ carry wires only. The north band above the partition row is 54.54 um high and th
 The cluster's thermal sensor and process monitor take a keep-out of 25 x 25 um, from x = 132.652 to
 157.652 um and y = 237.160 to 262.160 um in tile coordinates. It is centred at a third of the width
 with its top edge 10 um below the north edge. Inside it the tile has a hard placement blockage and
-obstructions on M1 to M4, and it crosses the keep-out on M5 to M7 only. The targets check of
-``route_gab_tile.rst`` section 14.1 found no cell and no M1 to M4 shape of its 24,198 routed nets in
-it, so M1 to M4 inside the keep-out are left for the sensor and the monitor.
+obstructions on M1 to M4, and it crosses the keep-out on M5 to M7 only. The targets check of the
+release run found no cell and no M1 to M4 shape of the tile's routed nets in it, so M1 to M4 inside
+the keep-out are left for the sensor and the monitor.
 
 2.3 Layers
 ----------
 
 The use of each routing layer is given in the following table. The tile's signal wire lengths count
-its own nets only, from its sign-off run (``route_gab_tile.rst`` section 14.1).
+its own nets only, summed from the routed segments of the release run's
+``build/gab_tile/6_final.def`` (378,515 um in all, the figure of its sign-off run).
 
 ===== ========== ========================================== ==========================================
 Layer Direction  Tile                                       Partitions
 ===== ========== ========================================== ==========================================
 M1    vertical   rails                                      rails, cells
-M2    horizontal rails, signals (71,208 um)                 rails, signals
-M3    vertical   signals (65,388 um)                        signals
-M4    horizontal signals (128,121 um), west pins            signals, memory supply pins
-M5    vertical   straps, signals (46,383 um), north and     straps, memory grid, signals, north and
+M2    horizontal rails, signals (70,107 um)                 rails, signals
+M3    vertical   signals (58,355 um)                        signals
+M4    horizontal signals (125,204 um), west pins            signals, memory supply pins
+M5    vertical   straps, signals (46,370 um), north and     straps, memory grid, signals, north and
                  south pins                                 south pins
-M6    horizontal straps, signals (85,823 um), east pins     straps as supply pins, signals, drain
+M6    horizontal straps, signals (75,281 um), east pins     straps as supply pins, signals, drain
                                                             engine's east pins
 M7    vertical   straps, signals over partitions            not used
-                 (4,490 um)
+                 (3,199 um)
 M8    horizontal supply mesh over the whole die             not used
 M9    vertical   supply mesh over the whole die, supply     not used
                  pins, bump sites
@@ -87,7 +91,8 @@ Pad   horizontal not used                                   not used
 The partitions route signals on M2 to M6, and their abstracts obstruct M1 to M6 over their area. The
 top routes signals on M2 to M7 and over the partitions on M7 only. M8 and M9 carry the tile's supply
 mesh over the whole die at a pitch of 20 um and nothing else. Only the Pad layer is left free above
-the tile. The tile's own abstract has not been written yet (section 8).
+the tile. The tile's abstract (``build/handoff/gab_tile/gab_tile.lef``) obstructs M1 to M9 over
+the whole die and carries its supply pins on M9 (``runs/handoff.rst`` section 2).
 
 3. Pin order
 ============
@@ -138,39 +143,45 @@ shift mode both clock ports carry the same 100 MHz shift clock (10,000 ps).
 ----------------------------
 
 The clock arrivals at the tile's registers are given in the following table, from the clocks check of
-the sign-off run of the tile (``route_gab_tile.rst`` section 14.1). The mean is taken over every
-register of the domain at the top level, and the range of all registers is that of flat timing on the
-same database (``build/flat/summary.txt``). The port registers are those on paths to and from the
-tile's ports, and the limit on their distance from the mean is 5% of the period.
+the release run's sign-off of the tile (``runs/release.rst`` section 2.17). The mean is taken over
+every register of the domain at the top level, and the range of all registers is that of flat timing
+on the same databases (``build/flat/summary.txt``). The port registers are those on paths to and from
+the tile's ports (1,127 of ``core_clk``, 90 of ``axi_clk``), and the limit on their distance from the
+mean is 5% of the period.
 
 ============ ====== ============ ================ ========================== ==========
 Clock        Corner Mean (ps)    All registers    Worst port register from   Limit (ps)
                                  (ps)             the mean (ps)
 ============ ====== ============ ================ ========================== ==========
-``core_clk`` SS     590.3        564.8 to 706.1   +115.8 (1 of 1,127 over)   62.5
-``core_clk`` FF     361.1        340.4 to 462.2   +90.2 (1 of 1,127 over)    62.5
-``axi_clk``  SS     513.6        509.5 to 538.6   +24.9                      125
-``axi_clk``  FF     324.2        320.8 to 338.2   +14.0                      125
+``core_clk`` SS     562.7        510.2 to 606.1   52.5 (0 over)              62.5
+``core_clk`` TT     424.0        n/a              42.3 (0 over)              62.5
+``core_clk`` FF     344.3        307.6 to 388.4   36.7 (0 over)              62.5
+``axi_clk``  SS     487.9        445.7 to 493.6   40.7                       125
+``axi_clk``  FF     308.1        281.3 to 311.6   25.5                       125
 ============ ====== ============ ================ ========================== ==========
 
-The one port register over the limit is the return merge's ``u_merge.cmt_addr[12]_reg``, on a leaf
-of the south band's clock tree (section 9). Inside the tile the ``axi_clk`` registers are clocked
-76.7 ps before the ``core_clk`` registers at SS and 36.9 ps before them at FF, and the crossing
-between the domains is timed with those arrivals.
+The farthest ``core_clk`` port register is ``u_xbar.port_register[0].data[180]_reg`` at every corner,
+early of the mean, and the farthest ``axi_clk`` one ``u_axi_slave.req_wdata[1]_reg``. The worst clock
+pin slew at TT is 42.0 ps (``u_merge.ret_data[245]_reg``, limit 60 ps). Inside the tile the
+``axi_clk`` registers are clocked 74.8 ps before the ``core_clk`` registers at SS and 36.2 ps before
+them at FF, and the crossing between the domains is timed with those arrivals.
 
-The registers inside the partitions are clocked as given in the following table, from flat timing
-across both levels (``make flat-timing``, ``build/flat/summary.txt``, ``route_gab_tile.rst`` section
-14.1).
+The registers inside the partitions are clocked as given in the following table, from the release
+run's flat timing across both levels (``make flat-timing``, ``build/flat/summary.txt``).
 
 ============ ====================== ======================
 Instance     Mean at SS (ps)        Mean at FF (ps)
 ============ ====================== ======================
-``u_slice0`` 571.1                  332.7
-``u_slice1`` 574.7                  340.2
-``u_slice2`` 582.4                  352.8
-``u_slice3`` 585.1                  361.0
-``u_drain``  594.1                  380.6
+``u_slice0`` 530.2                  310.3
+``u_slice1`` 534.2                  318.2
+``u_slice2`` 550.9                  334.0
+``u_slice3`` 553.9                  341.8
+``u_drain``  545.6                  350.1
 ============ ====================== ======================
+
+The return merge's registers, which capture the slices' outputs, are clocked about 100 ps after the
+slices' launching registers at FF in flat timing (hold skew 88.7 to 105.1 ps on the paths out of the
+slices); flat hold passes there, with 14.8 ps at FF at the least (section 6.3).
 
 5. Resets
 =========
@@ -236,8 +247,8 @@ first one that samples it high (Mordenite-GAB interface, section 5.9).
 
 Each port budget is the part of the period that the logic outside the tile may take. It is counted
 from the mean clock arrival at the tile's registers of section 4.2, not from the clock port, so the
-chip's registers that face the tile should be clocked at that arrival (590.3 ps after the
-``core_clk`` port edge at SS, 361.1 ps at FF). Any difference between their clock and the tile's
+chip's registers that face the tile should be clocked at that arrival (562.7 ps after the
+``core_clk`` port edge at SS, 344.3 ps at FF). Any difference between their clock and the tile's
 mean adds to or takes from the budget. The budgets of the tile's constraints
 (``constraints/gab_tile.func.sdc`` and ``gab_tile.shift.sdc``) are given in the following table.
 Every minimum delay is 0 ps.
@@ -264,9 +275,10 @@ every port in the shift mode        shift clock  2,500       25%          in and
 The constraints assume a BUFx4_ASAP7_75t_R driving each input, 10 fF on each ``acc*_ready`` and 5 fF
 on every other output. They take the mean arrival from ``at_mean_arrival`` of the installed sign-off
 command's ``sdc.tcl``. After the clock tree it gives each delay a reference pin at one of the clock's
-registers, chosen at each corner (``u_xbar.port_register[2].data[160]_reg/CLK`` at SS and
-``u_xbar.port_register[1].data[199]_reg/CLK`` at FF for ``core_clk`` in the sign-off run of
-``route_gab_tile.rst`` section 14.1). A chip flow without that command needs the same reference.
+registers, chosen at each corner (``u_xbar.port_register[2].data[74]_reg/CLK`` at SS and
+``u_core_reset.reset_n_reg/CLK`` at FF for ``core_clk``, ``u_axi_slave.req_addr[3]_reg/CLK`` for
+``axi_clk``, in the release run's sign-off of the tile). The standalone constraints of the hand-off
+give these arrivals as numbers (section 8). A chip flow without that command needs the same reference.
 
 6.2 Partition ports
 -------------------
@@ -308,17 +320,18 @@ Ports                                       Direction Max (ps) Min (ps) Share of
 
 In the shift mode every partition port has 3,000 ps of the 10,000 ps period, the slice's
 operation inputs keep their minimum of 50 ps, and the drain engine's scan inputs keep their
-minimum of 100 ps, since the tile's wires to them are the same in both modes. Both partitions close against these budgets in their
-sign-off runs (SIGNOFF PASS, setup +33.2 ps for the slice in ``route_gab_slice.rst`` section 7 and
-+16.4 ps for the drain engine in ``route_gab_drain.rst`` section 9).
+minimum of 100 ps, since the tile's wires to them are the same in both modes. Both partitions
+close against these budgets in the release run's sign-off (SIGNOFF PASS, setup +53.87 ps and hold
++6.40 ps for the slice, +11.19 ps and +4.27 ps for the drain engine, ``runs/release.rst`` section
+2.17).
 
 6.3 Margins in each slice placement
 -----------------------------------
 
-The budgets were derived for the farthest placement, and the flat timing of both levels shows the
-margin that each placement leaves on the paths across its boundary. The worst slack of those paths is
-given in the following table, from ``make flat-timing`` (``build/flat/summary.txt``,
-``route_gab_tile.rst`` section 14.1), in the functional mode. Paths into a slice start at the
+The budgets were derived for the farthest placement, and the release run's flat timing of both
+levels shows the margin that each placement leaves on the paths across its boundary. The worst slack
+of those paths is given in the following table, from ``make flat-timing`` (``build/flat/summary.txt``,
+``runs/release.rst`` section 2.17), in the functional mode. Paths into a slice start at the
 crossbar's port and drain request registers, and paths out of it end at the return merge. Paths into
 and out of the drain engine start and end at the top's registers.
 
@@ -326,19 +339,48 @@ and out of the drain engine start and end at the top's registers.
 Instance     Into, setup  Into, hold   Into, hold   Out, setup   Out, hold    Out, hold
              SS (ps)      SS (ps)      FF (ps)      SS (ps)      SS (ps)      FF (ps)
 ============ ============ ============ ============ ============ ============ ============
-``u_slice0`` 22.7         191.2        105.9        424.4        129.3        -5.5
-``u_slice1`` 142.3        116.7        43.4         421.3        68.5         6.8
-``u_slice2`` 235.6        78.3         24.1         525.3        37.7         -2.0
-``u_slice3`` 179.5        79.7         19.6         470.2        55.8         2.8
-``u_drain``  385.1        125.1        50.0         455.9        65.0         5.8
+``u_slice0`` 88.0         200.5        114.3        456.4        109.8        21.5
+``u_slice1`` 172.4        173.2        72.3         454.0        116.0        19.2
+``u_slice2`` 278.9        92.8         31.5         456.7        87.5         14.8
+``u_slice3`` 201.3        89.0         14.9         542.4        76.0         15.4
+``u_drain``  455.7        128.4        53.6         469.9        77.4         15.3
 ============ ============ ============ ============ ============ ============ ============
 
-Slice 0, the farthest placement, has the least setup margin into the slice, as the budget assumed.
-The hold misses out of slices 0 and 2 end at the return merge's commit and return registers, whose
-clock arrives 177.9 ps (slice 0) and 86.2 ps (slice 2) after the launching register's clock at FF.
-The drain engine's own ``drn_*`` paths to the tile's east edge have 82.6 ps of setup at SS and
-42.1 ps of hold at FF in the same run. The summary gives the worst path of each boundary group. A
-table of the budget's margin at each port of each placement has not been made.
+Every path across a boundary passes, and slice 0, the farthest placement, has the least setup margin
+into the slice, as the budget assumed. The drain port (``drn_ready`` into the drain engine) has
+187.8 ps of setup and 38.1 ps of hold at SS, and 7.4 ps of hold at FF.
+
+The budget table (``make flat-budget``, ``build/flat/budget/budget.txt``, ``runs/release.rst``
+section 3) splits each port group's margin into what the tile leaves of the partition's budget
+(outside) and what the partition keeps beyond it (inside), in each placement. Every inside figure is
+positive, so each partition type meets its budget set in every placement. The outside figures below
+zero, 22 of them, are given in the following table in ps; every other outside figure is positive.
+
+============ =========================================== ======== ======== ======== ========
+Instance     Ports                                       SS setup SS hold  FF setup FF hold
+============ =========================================== ======== ======== ======== ========
+``u_slice0`` ``in_data``                                 -14.8
+``u_slice0`` ``ready``, ``ret_*``, ``cmt_*``                      -24.1             -46.1
+``u_slice0`` ``scan_en``, ``scan_in``                             -0.4
+``u_slice1`` ``ready``, ``ret_*``, ``cmt_*``                      -30.7             -52.8
+``u_slice2`` ``in_valid``, ``in_op``, ``in_addr``                                   -19.1
+``u_slice2`` ``in_data``                                                            -24.2
+``u_slice2`` ``ready``, ``ret_*``, ``cmt_*``                      -81.1             -75.6
+``u_slice3`` ``in_valid``, ``in_op``, ``in_addr``                                   -33.7
+``u_slice3`` ``in_data``                                                            -2.7
+``u_slice3`` ``ready``, ``ret_*``, ``cmt_*``                      -83.5             -66.7
+``u_drain``  ``drq*_valid``, ``drq*_addr``                        -11.3
+``u_drain``  ``reg_ack``, ``reg_err``, ``reg_rdata``              -97.4             -66.2
+``u_drain``  ``drn_ready``                                        -34.0             -29.5
+``u_drain``  ``drn_valid``, ``drn_header``, ``drn_data`` -16.8             -8.9
+``u_drain``  ``scan_en``, ``scan_in``                                               -8.2
+============ =========================================== ======== ======== ======== ========
+
+The tile therefore leans on the partitions' real delays beyond their budgets: a partition rebuilt
+to meet only its budgets, with its outputs changing at the budget's minimum, would miss hold at
+the tile by up to these figures. The budget model counts the partition's reference clock early and
+the tile register's clock late with no credit for the clock path that they share, which alone
+takes 85.6 ps at SS on slice 3, and the outputs' minimum budget is 0 ps. This is open (section 9).
 
 7. Power grid and IR drop
 =========================
@@ -382,24 +424,26 @@ Bumps                       tile       72 VDD (552 feed points), 71 VSS (504)   
 Feed points of a bump       tile       every M9 strap of its net under its pad, at   ``signoff/gab_tile.bumps.toml``
                                        3 points 6 um apart
 Supply in the analysis      all        0.7 V                                         sign-off runs
-Power, workload at TT       tile       236.7 mW, 54.16 mW for each slice and 14.41   first sign-off run of the
-                                       mW for the drain engine included              rebuild, ``route_gab_tile.rst`` 15.6
+Power, workload at TT       tile       236.2 mW, 54.07 mW for each slice and 14.37   release sign-off runs,
+                                       mW for the drain engine included              ``runs/release.rst`` 2.17
 IR limit                    slice      1%                                            ``signoff/gab_slice.limits.toml``
-IR drop VDD, VSS            slice      0.677% (4.74 mV), 0.688% (4.82 mV)            sign-off run,
-                                                                                     ``route_gab_slice.rst`` section 7
+IR drop VDD, VSS            slice      0.646% (4.52 mV), 0.822% (5.75 mV)            release sign-off run
 IR limit                    drain      1%                                            ``signoff/gab_drain.limits.toml``
-IR drop VDD, VSS            drain      0.223% (1.56 mV), 0.239% (1.68 mV)            sign-off run,
-                                                                                     ``route_gab_drain.rst`` section 9
+IR drop VDD, VSS            drain      0.222% (1.55 mV), 0.232% (1.62 mV)            release sign-off run
 IR limit                    tile       2%                                            ``signoff/gab_tile.limits.toml``
-IR drop VDD, VSS            tile       1.168% (8.17 mV at ``u_slice3``), 1.282%      first sign-off run of the
-                                       (8.97 mV at ``u_slice2``)                     rebuild, ``route_gab_tile.rst`` 15.6
+IR drop VDD, VSS            tile       1.166% (8.16 mV at ``u_slice3``), 1.279%      release sign-off run
+                                       (8.96 mV at ``u_slice2``)
+IR drop, slice and tile     both       1.811% on VDD, 2.102% on VSS                  release ``make targets``
+IR drop, drain and tile     both       1.388% on VDD, 1.511% on VSS                  release ``make targets``
 IR limit, levels summed     all        3%                                            Mordenite-GAB gradient accumulation buffer, section 10
 =========================== ========== ============================================= ==================================
 
-The tile's worst VSS drop splits along its path from the nearest feed point as 1.68 mV in M9,
-2.14 mV in M8, 1.19 mV in M7, 0.86 mV in the vias from M7 to M6 and 1.44 mV in the slice's M6 pins
-(``make ir-report``). The drops of a level and of the tile add where a partition stands, and the
-targets script gives their sums (section 9).
+The tile's worst VSS drop splits along its path from the nearest feed point as 1.79 mV in M9,
+0.09 mV in the vias from M9 to M8, 1.99 mV in M8, 1.26 mV in M7, 0.86 mV in the vias from M7 to M6
+and 1.44 mV in the slice's M6 pins, with 1.53 mV that the split does not resolve; the worst VDD
+drop as 2.11, 1.59, 0.66, 0.94 and 1.57 mV in the same segments, with 1.23 mV not resolved (release
+``make ir-report``, ``runs/release.rst`` section 2.18). The drops of a level and of the tile add
+where a partition stands, and the targets script gives their sums in the table above.
 
 8. Views and corners
 ====================
@@ -429,10 +473,11 @@ on the outputs. The constraints stand alone: each port budget's reference regist
 number for its corner, and each file matches the project's own constraints within 0.001 ps of slack.
 
 The timing models carry no on-chip variation and one clock-to-output arc a pin, which also serves
-hold. On the tile they read its inputs 14 to 44 ps better than its netlist with parasitics, and hold
-on ``acc*_ready`` 236 ps better at SS (``runs/handoff.rst``, on the session-6 tile). Timing at the
-chip level should therefore take the tile's boundary from its netlist and SPEF where margins are
-small.
+hold. On the release run's tile they read the inputs up to 49.9 ps better than its netlist with
+parasitics at SS (the ``acc*`` inputs' setup; within 4.7 ps without the derates), and hold on the
+``acc*`` outputs 267.2 ps better at SS and 129.6 ps at FF (``make handoff-boundary``,
+``runs/handoff.rst`` section 8). Timing at the chip level should therefore take the tile's
+boundary from its netlist and SPEF where margins are small.
 
 The memories (``fakeregfile_128x64`` in the slices, ``fakeram7_64x256`` in the drain engine) have a
 typical Liberty view only, which serves every corner with a derate of 10% in place of 5%. Every
@@ -442,33 +487,27 @@ and is an estimate. The memories' power and the tile's IR drop rest on the same 
 9. Open items
 =============
 
-In the release run's last start (``runs/release.rst`` sections 2.16 and 2.17, commit b0219f7) the
-slice, the drain engine and the tile gave SIGNOFF PASS in their whole sign-off runs and with
-``--release``: setup +53.9, +11.2 and +4.4 ps at SS, hold +6.4, +4.3 and +20.6 ps at FF; the tile's
-IR drop 1.17% and 1.28% (against 2%), a slice and the tile together 1.81% and 2.10% (against 3%);
-flat timing of both levels together passed (setup +13.9 ps at SS, hold +5.3 ps at FF). The items
-below were still open when this section was written; the table beneath them is from the development
-build and stands for its own time.
-
-- The release run's budget table, IR split, hand-off boundary and scan shift simulation had not
-  ended, and no tag ``v1.0`` exists.
-- The hand-off views of the release run are in its own ``build/handoff/``; ``runs/handoff.rst``
-  still describes those of the development build.
+In the release run (``runs/release.rst`` sections 2.17, 2.18 and 3, commit b0219f7) the slice, the
+drain engine and the tile gave SIGNOFF PASS in their whole sign-off runs and with ``--release``:
+setup +53.9, +11.2 and +4.4 ps at SS, hold +6.4, +4.3 and +20.6 ps at FF. Flat timing of both
+levels together passed (setup +13.9 ps at SS, hold +5.3 ps at FF), and so did the targets script,
+the IR split, the hand-off read-back and the scan shift simulation. The items below are open or
+thin in release 1.0.
 
 =========================== ==================================================== ==============
 Item                        Figure                                               Target
 =========================== ==================================================== ==============
-Partition abstracts         12 obstruction differences between each final        0
-                            abstract and the masters in the development tile's
-                            database, whose floorplan predates the die-wide
-                            abstracts
-Targets script              refuses the drain engine's sign-off report, which    every report
-                            predates its new test budgets; every measured        current
-                            target passes
-Drain engine's sign-off     not run with the test budgets of section 6.2         SIGNOFF PASS
-Data inputs of slice 0      the tile takes 1,081 ps, the slice accepts           one budget
-                            1,042.7 ps; flat timing passes                       for both
+Partition budgets, tile's   22 outside figures below zero (section 6.3), down    0 or more
+side                        to -97.4 ps of hold at SS and -16.8 ps of setup;
+                            flat timing passes and every inside figure is
+                            positive (``signoff/pending``, ``flat-budget``)
+Tile setup at SS            +4.42 ps (``acc0_addr[3]`` to                        0 or more
+                            ``u_xbar.drain_register[0].open_any_reg``)
+Tile worst slew             314.5 ps                                             at most 320 ps
+Tile Liberty view           optimistic against the netlist by up to 49.9 ps of   none stated
+                            setup and 267.2 ps of hold at SS (section 8)
+Memory timing views         typical only, every timing figure an estimate        all corners
 =========================== ==================================================== ==============
 
-The hand-off views in ``build/handoff/`` were written from the development build (``runs/handoff.rst``
-section 7). The views that go to integration come from the release run.
+Chip integration should keep the partitions' real output delays, which the tile relies on, by using
+the delivered partition views and not views rebuilt to the budgets alone.

@@ -432,6 +432,11 @@ The synthesized logic cell averages 0.102 um2, 28% above the plan's estimate of 
 engine holds 1.8 times the 18,000 cells first estimated for it, so both partitions are wider than the
 plan's 61 um and 80 um.
 
+With the outline fixed at these sizes, the release run's targets script measured a starting
+utilization of 54.2 % for the slice and 52.1 % for the drain engine, whose netlist had grown to
+32,531 cells with its third ABC round, and channels of 10.368 um (``runs/release.rst`` section
+2.17).
+
 The drain engine's planned size is 31,921 standard cells, of which 29,028 are logic cells without
 buffers and ties, against its ceiling of 36,000. It is derived from its parts in the following table.
 The counts are taken from the netlist ``build/gab_drain/1_synth.v`` of the synthesis that ``make synth``
@@ -554,11 +559,15 @@ above therefore brings each pin pair's current down beside the centre: the M8 pa
 pin pair, and the feed straps stand 0.372 um from the centre line. The thin M8 and M9 (0.401 ohm a
 square in sign-off) carry the current sideways from the bumps, so both are dense.
 
-On the tile rebuilt with this grid, sign-off's IR check measured 1.168% (8.17 mV at ``u_slice3``)
-on VDD and 1.282% (8.97 mV at ``u_slice2``) on VSS, against 5.18% and 5.48% with the first grid
-(first sign-off run of the rebuild, ``runs/route_gab_tile.rst`` section 15.6). Along the worst VSS
-path the drop splits as 1.68 mV in M9, 2.14 mV in M8, 1.19 mV in M7, 0.86 mV in the vias from M7
-to M6 and 1.44 mV in the slice's M6 pins, so no layer takes more than a sixth of the top's 14 mV.
+On the tile built with this grid in the release run, sign-off's IR check measured 1.166%
+(8.16 mV at ``u_slice3``) on VDD and 1.279% (8.96 mV at ``u_slice2``) on VSS, against 5.18% and
+5.48% with the first grid (``runs/release.rst`` section 2.17; the first grid in
+``runs/route_gab_tile.rst`` section 15). Along the worst VSS path the drop splits as 1.79 mV in M9,
+1.99 mV in M8, 1.26 mV in M7, 0.86 mV in the vias from M7 to M6 and 1.44 mV in the slice's M6 pins,
+with 1.53 mV that the split does not resolve (``make ir-report``, ``runs/release.rst`` section 2.18),
+so no layer takes more than a sixth of the top's 14 mV. With each partition's own drop the targets
+script gives 1.811% on VDD and 2.102% on VSS for a slice and the tile together, and 1.388% and
+1.511% for the drain engine and the tile, against 3%.
 
 10.3 Bumps
 ----------
@@ -601,11 +610,11 @@ therefore starts and ends on registers with nearly the same mean arrival, and th
 the partitions hold as derived. The figures of each build are printed by the clock tree stage and
 recorded in the run records.
 
-On the rebuilt tile, sign-off measured 573.4 ps of insertion at SS and the farthest of the 1,127
-``core_clk`` port registers (``u_merge.cmt_addr[12]_reg``) 43.2, 46.7 and 48.1 ps from their mean at
-SS, TT and FF, against 62.5 ps allowed and 115.8 ps with the first tree. The worst clock pin slew at
-TT was 53.9 ps, against 60 ps (first sign-off run of the rebuild, ``runs/route_gab_tile.rst``
-section 15.6).
+In the release run, the tile's sign-off measured a mean ``core_clk`` arrival of 562.7 ps at SS,
+424.0 ps at TT and 344.3 ps at FF over its registers, and the farthest of the ``core_clk`` port
+registers 52.5, 42.3 and 36.7 ps from their mean at SS, TT and FF, against 62.5 ps allowed and
+115.8 ps with the first tree. The worst clock pin slew at TT was 42.0 ps, against 60 ps
+(``runs/release.rst`` section 2.17).
 
 11.2 Partition port budgets
 ---------------------------
@@ -671,8 +680,14 @@ within that output's budget; on a trial the flat table's worst output, slice 0's
 53.0 ps over its 600 ps budget, read 8.6 ps over at the tile's global route (section 16.5 of the same
 record). The hold side is not copied: the views keep their earliest arrivals at FF, so the tile's hold
 repair still works against the partitions' real outputs, not against their minimum budgets. The
-release run builds the tile with these copies, and its flat budget table decides whether the
-budgets hold both sides.
+release run built the tile with these copies. Its budget table (``runs/release.rst`` section 3)
+leaves slice 0's data inputs 14.8 ps over their budget at SS and the drain engine's ``drn_*``
+outputs 16.8 ps over, and on hold, which the copies leave out, the partitions' outputs into the
+tile's registers up to 97.4 ps short of their minimum budget of 0 ps at SS and 75.6 ps at FF, while
+flat timing passes and every partition keeps its own side. The budget model counts the partition's
+reference clock early and the tile register's clock late, with no credit for the path that they
+share, which alone takes 85.6 ps at SS on slice 3. The budget set therefore does not yet hold in
+every placement; this is open in ``signoff/pending`` (``flat-budget``).
 
 The tile is built up to its detailed route on the partitions' early views, written from their clock
 tree databases with estimated parasitics, so that it is routed while the drain engine is; its

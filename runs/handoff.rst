@@ -189,3 +189,43 @@ view reads +52.9 ps, 42.4 ps apart, and 1.0 ps apart without derates. The larges
 hold on the accumulate outputs (``acc*_ready``), 246.3 ps at SS and 120.4 ps at FF, which the
 Liberty view gives from its latest path. These views are of a tile that is not signed off, and the
 release run writes the views that go to integration.
+
+8. Views of the release run
+===========================
+
+The release run (``runs/release.rst``) wrote the views that go to integration, from its own final
+databases at commit b0219f7, with ``make signoff``, which runs ``make handoff`` after the three
+levels' sign-off runs and then ``make handoff-boundary`` and ``make handoff-check-broken``. Their
+manifests name the tile's database ``build/gab_tile/6_final.odb`` of 2026-12-24 07:01:15 and the
+commit as ``b0219f7...-dirty``: the one file changed in that folder was ``runs/signoff.csv``, which
+the sign-off runs' ``--record`` writes. The partitions' views came from ``flow/9_views.tcl`` on the
+final databases of 05:18 (drain engine) and 05:29 (slice), one session a corner.
+
+The boundary (``build/handoff/reports/gab_tile/boundary.txt``, 24 December 2026, 08:35 UTC), worst
+slack in ps, with the SDC's derates:
+
+====== ======= ========= ========= ========= ========= ========= ========= ========= =========
+Group  Ports   Setup SS            Hold SS             Setup FF            Hold FF
+------ ------- ------------------- ------------------- ------------------- -------------------
+\              Netlist   Liberty   Netlist   Liberty   Netlist   Liberty   Netlist   Liberty
+====== ======= ========= ========= ========= ========= ========= ========= ========= =========
+acc    inputs  4.4       54.3      74.7      113.7     264.0     289.7     33.2      55.3
+acc    outputs 79.5      87.9      147.7     415.0     304.5     308.2     73.3      202.9
+drn    inputs  182.6     199.5     73.6      92.9      433.0     443.9     22.4      34.1
+drn    outputs 432.9     440.9     102.4     107.1     525.3     528.5     62.9      66.6
+axi    inputs  74.0      78.9      78.2      109.7     167.4     169.7     30.1      50.2
+axi    outputs 74.0      78.9      123.7     131.5     167.4     169.7     60.7      65.8
+scan   inputs  143.0     170.8     41.7      78.0      319.2     337.5     26.5      47.6
+scan   outputs 91.9      100.9     130.3     133.8     256.0     260.2     58.2      55.5
+reset  inputs  296.1     332.4     51.0      89.0      421.7     443.3     33.8      56.0
+====== ======= ========= ========= ========= ========= ========= ========= ========= =========
+
+The pattern of section 4 holds. With the derates left out of both (the nominal columns of the same
+report) the inputs agree within 4.7 ps at SS and 2.1 ps at FF, and the ``acc*`` outputs' hold, which
+the view gives from its latest path, still differs by 281.3 ps at SS and 136.4 ps at FF. The only
+group where the view reads less than the netlist is the scan outputs' hold at FF, by 2.7 ps.
+Flat timing of the same run (``build/flat/summary.txt``) gives the drain port group (``drn_ready``
+into the drain engine) setup +187.8 ps and hold +38.1 ps at SS, setup +422.6 ps and hold +7.4 ps at
+FF; flat timing gives the partitions' cells the wider derate, which the netlist session here does
+not, and its hold at FF is 15.0 ps below the netlist's 22.4 ps. Chip integration should time the
+tile's hold against its netlist and SPEF, as section 4 says.

@@ -182,7 +182,7 @@ resized, 266 nets rerouted) and was in its detailed route when the session's run
 in the third optimization iteration (1,208, 451 and 454 violations after iterations 0, 1 and 2).
 
 2.9 23 December 2026, commit 99bf87c, on a new machine
-----------------------------------------------------
+------------------------------------------------------
 
 The session of the evening of 23 December began on a new machine, without the release folder: the
 eighth start's databases were gone, so the run began again from an empty ``build/`` in a fresh
@@ -435,13 +435,110 @@ outputs; hold on outputs into late clocked tile registers down to -97.4 ps (drai
 figure (the partition's own side) is positive. Its two broken cases failed as expected. The
 ``flat-budget`` row of ``signoff/pending`` carries these figures.
 
-3. Not yet run
-==============
+2.18 24 December 2026, commit b0219f7, nineteenth start
+-------------------------------------------------------
 
-At 08:23 UTC on 24 December, when this record was written, the eighteenth start was running the
-project's own checks after the budget table (the IR split and map, the hand-off boundary,
-the hand-off broken cases, and the scan shift simulation with its broken cases). Their figures are not in this record. The next
-start is the command of section 1 in the same folder, which resumes at the first of these that has
-not ended, or in an empty folder on a new machine at commit b0219f7 or later, where the whole build
-takes about four hours and a half on this machine's 15 cores (the drain engine's detailed route
-4,500 s and the tile's ECO stage 4,694 s are the longest stages).
+The eighteenth start ended with its working session at 08:23 UTC, in the IR split. The nineteenth
+start (08:29 UTC, the command of section 1 in the same folder and at the same commit) found every
+stage and sign-off target up to date. The only tracked file that differed from the commit was
+``runs/signoff.csv``, which the sign-off runs' ``--record`` writes, so each manifest of the hand-off
+views names the commit as ``b0219f7...-dirty``. The make ran the project's own checks again from
+the targets script on; flat timing found its 12 sessions up to date and wrote its summary again, and
+the budget table read its 6 sessions' logs again. ``MAKE EXIT 0`` came at 08:44:11 UTC.
+
+- ``make targets``: PASS on every level, with the figures of section 2.17.
+- ``make flat-timing``: ``FLAT PASS: 12 sessions, 0 problems``, the figures of section 2.17; its
+  three broken cases failed as expected.
+- ``make flat-budget``: ``BUDGET PASS: 6 sessions, 0 problems`` (the script fails only on a log or
+  an SDC that it cannot read), the table of section 2.17 and section 3; its two broken cases failed
+  as expected.
+- ``make ir-report`` (``build/ir/``): the tile's worst node 8.16 mV on VDD at ``u_slice3`` and
+  8.96 mV on VSS at ``u_slice2`` (limit 14.0 mV, 2% of 0.7 V); per partition on VDD ``u_drain``
+  1.50 mV and ``u_slice0`` to ``u_slice3`` 5.18, 7.41, 7.96 and 8.16 mV. The split along the worst
+  path from the nearest M9 feed, in mV (share of the check's figure):
+
+  ====================== ============== ==============
+  Segment                VDD u_slice3   VSS u_slice2
+  ====================== ============== ==============
+  M9                     2.11 (25.8%)   1.79 (20.0%)
+  V8, M9 to M8           0.03 (0.4%)    0.09 (1.0%)
+  M8                     1.59 (19.4%)   1.99 (22.2%)
+  V7, M8 to M7           0.04 (0.5%)    0.01 (0.1%)
+  M7                     0.66 (8.1%)    1.26 (14.0%)
+  V6, M7 to M6           0.94 (11.5%)   0.86 (9.6%)
+  Partition's M6 pin     1.57 (19.2%)   1.44 (16.1%)
+  Not resolved           1.23 (15.1%)   1.53 (17.0%)
+  Check's figure         8.16           8.96
+  ====================== ============== ==============
+
+  The worst path enters the partition at M6 (271.296, 85.137) with 3.199 mA on VDD and at
+  (195.264, 127.953) with 2.930 mA on VSS. Straps: M7 0.544 um, M8 1.7 um, M9 2.0 um; 28 cuts per
+  V6 array, 154 per V7 and 270 per V8.
+  The maps of this run are committed as ``runs/gab_tile_ir_release_vdd.png`` and
+  ``runs/gab_tile_ir_release_vss.png``.
+- ``make handoff-boundary``: the tile's Liberty view against its netlist with SPEF and the
+  partitions' views, with the standalone SDC of the functional mode (section 3 and
+  ``runs/handoff.rst`` section 8).
+- ``make handoff-check-broken``: 4 broken cases failed as expected.
+- ``make scan-sim`` on the routed netlists: ``SCAN PASS gab_slice: 4 of 4 chains, 1315 of 1315
+  flops on chains`` (38 s), ``SCAN PASS gab_drain: 4 of 4 chains, 4806 of 4806 flops on chains``
+  (113 s), ``SCAN PASS gab_tile: 24 of 24 chains, 11720 of 11720 flops on chains`` (277 s): the
+  tile's own chains hold 521, 521, 521 and 91 flops, the drain engine's 1,201 or 1,202 and each
+  slice's 328 or 329.
+- ``make scan-sim-broken``: an SI pin opened on chain 2 of the slice failed that chain alone (206
+  mismatches, 99 flops on no chain), and an SE pin opened on chain 1 failed that chain alone (184
+  mismatches), each ``SCAN CUT PASS``.
+
+After the make, ``make picture-readme`` ran in the same folder on the release databases (5
+partitions, 19,875 top cells) and drew the README's picture, ``runs/gab_tile_readme.png``.
+
+3. Results of the release run
+=============================
+
+With the nineteenth start, ``make signoff`` has run to its end at commit b0219f7. Every level gave
+SIGNOFF PASS in its whole sign-off run (``gab_slice`` 28 checks, ``gab_drain`` 28, ``gab_tile`` 30)
+and again with ``signoff run --release`` (29, 29 and 31), and every own script passed, with the
+figures of sections 2.17 and 2.18. The commits after b0219f7 change only the README, ``doc/``,
+``runs/`` and ``signoff/pending``, and none of them is read by the build; the commit tagged
+``v1.0`` is release 1.0.
+
+One row stays open in ``signoff/pending``: ``flat-budget``. The budget table leaves 22 of its
+outside figures (the tile's side of a partition's budget) below zero, while flat timing passes and
+every inside figure (the partition's side) is positive:
+
+- setup at SS: slice 0's ``in_data`` -14.8 ps (``in_data[103]``); the drain engine's ``drn_*``
+  outputs -16.8 ps, and -8.9 ps at FF;
+- hold on the partitions' outputs into tile registers: slices down to -83.5 ps at SS (slice 3
+  ``ret_data[44]``) and -75.6 ps at FF (slice 2); the drain engine's ``reg_rdata`` -97.4 ps at SS
+  and -66.2 ps at FF, its ``drq*_valid`` and ``drq*_addr`` -11.3 ps at SS;
+- hold on inputs: slice 2 and slice 3 ``in_valid``, ``in_op`` and ``in_addr`` -19.1 and -33.7 ps at
+  FF, slice 2 and slice 3 ``in_data`` -24.2 and -2.7 ps at FF, the drain engine's ``drn_ready``
+  -34.0 ps at SS and -29.5 ps at FF, its scan inputs -8.2 ps at FF, and slice 0's scan inputs
+  -0.4 ps at SS.
+
+The budget model times an output's hold from the reference register's early clock arrival and the
+tile register's late one, with no credit for the clock path that they share
+(``flow/flat_budget.py``). At SS slice 3's reference register ``s_data[27]_reg`` arrives between
+511.1 and 596.7 ps (early and late), so the derates alone take 85.6 ps of the budget's hold window,
+and ``ret_data[44]``'s capturing register needs its data until 604.6 ps. At FF the spread is 47.1 ps
+(slice 2). The slices keep 77.9 ps beyond the outputs' hold budget at SS and 34.8 ps at FF (the
+inside columns), which covers the tile in flat timing but not in the budget, whose minimum on
+outputs is 0 ps. No budget split closes these rows by itself: the slice outputs' minimum would have
+to promise 75.6 ps at FF, where the slice alone keeps 39.8 ps, and the inputs' minimum of 50 ps
+would have to fall to 16.3 ps, below the 22.3 ps that the slice alone accepts at FF. The tile's hold
+repair, on the partitions' own fast views, meets the partitions' real output delays, not their
+budgets. The setup rows could close by moving budgets (slice ``in_data`` 950 to 970 ps, the drain
+engine's ``drn_*`` outputs 560 to 540 ps, where the inside columns would keep at least 38.5 ps and
+360.7 ps), but a budget is in the partitions' SDC, so each move builds and signs off both partitions
+and the tile again. Not done in this release.
+
+Weaknesses of the release, from the same run:
+
+- The tile's setup margin at SS is +4.42 ps, and its ECO stage ended at -10.0 ps on the budget
+  copies of the slow views (``u_slice2`` outputs to ``u_merge.ret_data[231]_reg``).
+- The tile's worst slew is 314.5 ps against 320 ps.
+- The tile's ECO stage took 4,694 s on 9 threads with three detailed routes.
+- The hand-off Liberty view of the tile is optimistic against its netlist: 49.9 ps of setup at SS
+  on the ``acc*`` inputs (with the derates; 2.9 ps without) and 267.2 ps of hold at SS on the
+  ``acc*`` outputs (``runs/handoff.rst`` section 8).
+- Every timing figure rests on the memories' typical-only Liberty views and is an estimate.

@@ -484,3 +484,84 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - n/a (8,478 um2 design area)
      - ``route_gab_drain.rst`` section 10; release build -22.5 ps at the same stage; taken into the flow by commit af10ecb
+   * - gab_drain
+     - release, global route with the third ABC round
+     - 23.0
+     - 0
+     - 15.1
+     - 0
+     - n/a
+     - n/a
+     - ``release.rst`` section 2.16; -57.1 ps after routing, the scratch build's figures repeated
+   * - gab_tile
+     - release, global route on the new early views
+     - -9.8
+     - -23.4
+     - 8.6
+     - 0
+     - n/a
+     - n/a
+     - ``release.rst`` section 2.16; with the 60 ps margin at the partitions' pins; -5.5 ps before the electrical round
+   * - gab_drain
+     - release, detailed route and ECO stage, extracted
+     - 11.2
+     - 0
+     - 4.3
+     - n/a
+     - 0
+     - n/a
+     - ``release.rst`` section 2.16; detailed route 4,500 s on 6 threads; the ECO stage changed nothing
+   * - gab_slice
+     - release, ECO stage with the slew repair at drivers, extracted
+     - 53.9
+     - 0
+     - 6.4
+     - n/a
+     - 0
+     - n/a
+     - ``release.rst`` section 2.17; 2 buffers at drivers, no violator left
+   * - gab_tile
+     - release, ECO stage on the final views, extracted
+     - -10.0
+     - n/a
+     - 20.6
+     - n/a
+     - 0
+     - n/a
+     - ``release.rst`` section 2.17; on the budget copies with the margin; 33 cells resized, 336 hold cells, worst slew 314.5 ps; 4,694 s on 9 threads
+   * - gab_slice
+     - release, sign-off (SIGNOFF PASS, 28 checks; 29 with ``--release``)
+     - 53.87
+     - 0
+     - 6.40
+     - n/a
+     - 0
+     - 2,548.1
+     - ``release.rst`` section 2.17; 54.07 mW, IR drop 0.646% and 0.822%
+   * - gab_drain
+     - release, sign-off (SIGNOFF PASS, 28 checks; 29 with ``--release``)
+     - 11.19
+     - 0
+     - 4.27
+     - n/a
+     - 0
+     - 5,316.1
+     - ``release.rst`` section 2.17; 14.37 mW, IR drop 0.222% and 0.232%
+   * - gab_tile
+     - release, sign-off (SIGNOFF PASS, 30 checks; 31 with ``--release``)
+     - 4.42
+     - 0
+     - 20.55
+     - n/a
+     - 0
+     - n/a
+     - ``release.rst`` section 2.17; 236.18 mW, IR drop 1.166% and 1.279%, port registers within 52.5 ps of the mean, worst slew 314.5 ps
+   * - all levels
+     - release, flat timing of both levels, functional mode (FLAT PASS)
+     - 13.9
+     - 0
+     - 5.3
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst`` sections 2.17 and 2.18; hold +28.1 ps at SS; budget table with 22 outside figures below zero (section 3)

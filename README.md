@@ -11,19 +11,23 @@ partitions of the top level `gab_tile`.
 
 ## Targets and results
 
-The release run (`runs/release.rst`) is one `make signoff` in a folder that began empty on
-23 December 2026. It was stopped and started again 18 times, as working sessions ended and as the
-flow was mended, and each start redid only the stages whose inputs' content had changed
-(`flow/content_stamps.py`); section 2 of its record lists every start with its commit and figures.
-Its last start ran at commit b0219f7, and every figure below comes from it. In that start every
-level gave SIGNOFF PASS in its whole sign-off run: `gab_slice` 28 checks, `gab_drain` 28 and
-`gab_tile` 30. `signoff run --release` gave SIGNOFF PASS for `gab_slice` (29 checks), `gab_drain` (29) and
-`gab_tile` (31). The project's targets script passed on every level, and flat timing of both levels
-together passed in both modes at SS and FF. The budget table ran and leaves 22 figures on the tile's
-side below zero (`signoff/pending`). The own checks after it (the IR split, the hand-off boundary
-and the scan shift simulation) had not ended when this README was written, so
-the scan chains row gives the development build's figures, marked as such, and there is no release
-1.0 or tag `v1.0` yet.
+Release 1.0 is the commit tagged `v1.0`. Its release run (`runs/release.rst`) is one `make signoff`
+in a folder that began empty on 23 December 2026. It ran in 19 starts, as working sessions ended
+and as the flow was mended, and each start redid only the stages whose inputs' content had changed (`flow/content_stamps.py`); section 2 of its record lists every start with its
+commit and figures. Its last two starts ran at commit b0219f7 and ended on 24 December 2026 at
+08:44 UTC, and every figure below comes from them. The commits from b0219f7 to `v1.0` change only
+this README, `doc/`, `runs/` and `signoff/pending`. No stage of the build reads them; the sign-off
+runs read `signoff/pending`, from which only rows under which nothing failed were removed.
+
+Every level gave SIGNOFF PASS in its whole sign-off run (`gab_slice` 28 checks, `gab_drain` 28,
+`gab_tile` 30) and again with `signoff run --release` (29, 29 and 31). The project's own checks all
+passed: the targets script on every level, flat timing of both levels together in both modes at SS
+and FF, the budget table, the IR split, the hand-off read-back and boundary, and the scan shift
+simulation of every routed netlist, each with its broken cases. One item is not closed: the budget
+table leaves 22 figures on the tile's side of the partitions' budgets below zero while flat timing
+passes (`flat-budget` in `signoff/pending`, see Status). The design is signed off by `signoff` at
+every level; the partition budget set that the specification asks for does not yet hold in every
+placement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -43,7 +47,7 @@ the scan chains row gives the development build's figures, marked as such, and t
 | Power on the workload run | reported | tile 236.2 mW at TT, with 54.07 mW per slice and 14.37 mW in the drain engine from their own runs | release sign-off runs |
 | Line and branch coverage | 90% each | tile bench 100% and 99.7%; slice 100% and 98.5%; drain engine 100% and 100% | release sign-off runs |
 | Mutants | 85% of all, 70% of control | tile 29 of 30 and 18 of 20, slice 27 of 30 and 17 of 20, drain engine 29 of 30 and 20 of 20 | release sign-off runs; survivors in `runs/mutants.rst` |
-| Scan chains, routed netlists | every flop on a chain | slice 4 chains, drain 4,806 flops, tile 24 chains and 11,720 flops on the development build | `make scan-sim` |
+| Scan chains, routed netlists | every flop on a chain | slice 4 chains and 1,315 flops, drain engine 4 chains and 4,806 flops, tile 24 chains and 11,720 flops, every flop on a chain, each chain shifts | release `make scan-sim` |
 
 Every timing figure rests on the memories' typical-only Liberty views and is an estimate.
 
@@ -116,15 +120,14 @@ copies what that changes.
 
 Closed: the RTL at full size and frozen, the benches, the reference model, the Murphi models, the
 flow from synthesis to GDS and views for every level, the hand-off views (`make handoff`,
-`runs/handoff.rst`), the integration notes (`doc/integration.rst`) with pin tables generated from the
-layouts, and the partition budget table from flat timing (`runs/flat_budget.rst`). The own checks are
-written and each fails on its broken cases: the targets check, the scan shift simulation, the
-four-state reset check, flat timing, the budget table, the IR split and map, the pin tables and the
-hand-off read-back. In the release run's last start every level gave SIGNOFF PASS in its whole
-sign-off run, and the slice and the drain engine also with `--release` (`runs/release.rst`
-section 2.17).
+`runs/handoff.rst` section 8), the integration notes (`doc/integration.rst`) with pin tables generated
+from the layouts, and the partition budget table from flat timing. The own checks are written and
+each fails on its broken cases: the targets check, the scan shift simulation, the four-state reset
+check, flat timing, the budget table, the IR split and map, the pin tables and the hand-off
+read-back. In the release run every level gave SIGNOFF PASS, in its whole sign-off run and with
+`--release` (`runs/release.rst` sections 2.17 and 3).
 
-That start needed two changes, each recorded with its cause in `runs/release.rst`:
+The release run needed two changes, each recorded with its cause in `runs/release.rst`:
 
 - The drain engine's shift mode gave its scan inputs a minimum delay of 0 ps, where the functional
   mode gives 100 ps for the same wires from the tile, and its sign-off missed hold in the shift mode
@@ -133,14 +136,24 @@ That start needed two changes, each recorded with its cause in `runs/release.rst
   limit; the delay cells are now barred from its repair_design, and a net that repair_design leaves
   over a limit gets a buffer at its driver (`flow/slew_drivers.tcl`, commits 14f8995 and b0219f7).
 
-Open, each with its figure in `signoff/pending` or `runs/release.rst` section 3:
+Open, with its figures in `signoff/pending` and `runs/release.rst` section 3:
 
-- The project's own checks after the budget table (the IR split and map, the hand-off boundary and the
-  scan shift simulation, each with its broken cases) were running in the release folder when this
-  README was written. Until they end there is no release 1.0 and no tag `v1.0`.
-- The scan shift simulation is quoted above from the development build.
-- The release run's budget table leaves 22 figures on the tile's side below zero, while flat timing
-  passes: setup -14.8 ps on slice 0's `in_data` and -16.8 ps on the drain engine's `drn_*` outputs,
-  and hold on partition outputs into late clocked tile registers down to -97.4 ps; each partition
-  keeps its own side of every budget (`flat-budget` in `signoff/pending`, `runs/release.rst`).
-- The tile's setup margin at SS is thin (+4.4 ps), and its worst slew 314.5 ps against 320 ps.
+- `flat-budget`: the budget table leaves 22 of its 50 groups' outside figures below zero, while flat
+  timing passes and every figure on the partitions' side is positive. Setup: -14.8 ps on slice 0's
+  `in_data` and -16.8 ps on the drain engine's `drn_*` outputs at SS. Hold: on partition outputs
+  into tile registers down to -97.4 ps (drain engine `reg_rdata`) and -83.5 ps (slice 3 `ret_data`)
+  at SS and -75.6 ps at FF, and on inputs down to -34.0 ps. The budget model counts the partition's
+  reference clock early and the tile register's clock late with no credit for their shared path,
+  which alone takes 85.6 ps at SS, and the outputs' hold budget is 0 ps. No budget split closes the
+  hold rows, since the slices keep only 39.8 ps beyond it at FF; the tile's hold repair would have to
+  pad against the budgets rather than the partitions' real delays, or the budget model take the
+  shared path into account. Either change rebuilds and signs off every level again.
+
+Weaknesses, from the same run:
+
+- The tile's setup margin at SS is thin (+4.4 ps), and its worst slew is 314.5 ps against 320 ps.
+- The tile's Liberty view is optimistic against its netlist: by 49.9 ps of setup at SS on the
+  `acc*` inputs and by 267.2 ps of hold on the `acc*` outputs (`runs/handoff.rst` section 8).
+- Every timing figure rests on the memories' typical-only Liberty views and is an estimate.
+- The whole build takes about four hours and a half on 15 cores; the tile's ECO stage alone took
+  4,694 s with three detailed routes.
