@@ -25,9 +25,9 @@ passed: the targets script on every level, flat timing of both levels together i
 and FF, the budget table, the IR split, the hand-off read-back and boundary, and the scan shift
 simulation of every routed netlist, each with its broken cases. One item is not closed: the budget
 table leaves 22 figures on the tile's side of the partitions' budgets below zero while flat timing
-passes (`flat-budget` in `signoff/pending`, see Status). The design is signed off by `signoff` at
-every level; the partition budget set that the specification asks for does not yet hold in every
-placement.
+passes (`flat-budget` in `signoff/pending`, see Status). Release 1.0 is therefore not signed off in
+full: `signoff` gives SIGNOFF PASS at every level, but the partition budget set that the
+specification asks for as a deliverable does not yet hold in every placement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
