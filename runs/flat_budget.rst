@@ -294,3 +294,28 @@ slice's data inputs the tile takes 1,081 ps at ``in_data[227]`` and the slice ac
 1,042.7 ps, so neither side's budget can move alone; flat timing passes there because the two worst
 pins differ. The hold figures below zero outside are as in section 2, outputs into late clocked tile
 registers, which the tile repairs below 20 ps; flat hold is met.
+
+7. The release run
+==================
+
+The release run's budget table (``make flat-budget`` at commit b0219f7, 24 December 2026,
+``runs/release.rst`` sections 2.17, 2.18 and 3) is built from the release databases, with the
+budgets of section 6 and the tile repaired on the budget copies of the partitions' slow views. Every
+inside figure is positive, so each partition meets its budget set in every placement, including the
+drain engine's scan inputs and outputs, which section 6 left short on the development build
+(inside now +29.7 ps of setup on the scan inputs and +21.7 ps on the scan outputs at SS, drain
+engine in the tile). 22 outside figures are below zero:
+
+- setup at SS: slice 0's ``in_data`` -14.8 ps, against the 1,081 ps that the development tile took
+  (-131 ps), and the drain engine's ``drn_*`` outputs -16.8 ps (-8.9 ps at FF);
+- hold on outputs into the tile's registers: slices -24.1 to -83.5 ps at SS and -46.1 to -75.6 ps
+  at FF, the drain engine's ``reg_rdata`` -97.4 and -66.2 ps and ``drq*_valid`` -11.3 ps at SS;
+- hold on inputs at FF: slices 2 and 3's operation inputs -19.1 and -33.7 ps and data inputs -24.2
+  and -2.7 ps, the drain engine's scan inputs -8.2 ps and ``drn_ready`` -29.5 ps (-34.0 ps at SS),
+  and slice 0's scan inputs -0.4 ps at SS.
+
+The hold rows are the pattern of section 2: the budget model times a partition's output from its
+reference register's early clock and the tile register's late one, with no credit for their shared
+clock path (85.6 ps of derate at SS on slice 3's reference register alone), against a minimum
+budget of 0 ps, while the tile's hold repair works on the partitions' real output delays. Section 3
+of the release record gives the arithmetic by which no budget split closes them.
