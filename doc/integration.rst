@@ -378,9 +378,12 @@ Instance     Ports                                       SS setup SS hold  FF se
 
 The tile therefore leans on the partitions' real delays beyond their budgets: a partition rebuilt
 to meet only its budgets, with its outputs changing at the budget's minimum, would miss hold at
-the tile by up to these figures. The budget model counts the partition's reference clock early and
-the tile register's clock late with no credit for the clock path that they share, which alone
-takes 85.6 ps at SS on slice 3, and the outputs' minimum budget is 0 ps. This is open (section 9).
+the tile by up to these figures. The worst rows end at the south band's registers (the return merge's
+``ret_data`` and ``cmt_addr`` registers and the AXI4-Lite bridge's response registers), whose clock
+arrives 129 to 155 ps after the partitions' launching registers at SS and 81 to 117 ps at FF in flat
+timing, with no clock path shared but the port; the outputs' minimum budget of 0 ps promises none
+of the partitions' clock to output delay that covers it (``runs/release.rst`` section 3). This is
+open (section 9).
 
 7. Power grid and IR drop
 =========================

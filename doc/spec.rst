@@ -684,9 +684,13 @@ release run built the tile with these copies. Its budget table (``runs/release.r
 leaves slice 0's data inputs 14.8 ps over their budget at SS and the drain engine's ``drn_*``
 outputs 16.8 ps over, and on hold, which the copies leave out, the partitions' outputs into the
 tile's registers up to 97.4 ps short of their minimum budget of 0 ps at SS and 75.6 ps at FF, while
-flat timing passes and every partition keeps its own side. The budget model counts the partition's
-reference clock early and the tile register's clock late, with no credit for the path that they
-share, which alone takes 85.6 ps at SS on slice 3. The budget set therefore does not yet hold in
+flat timing passes and every partition keeps its own side. The worst hold rows end at the south
+band's registers that capture partition outputs, the return merge's behind its clock gate and the
+AXI4-Lite bridge's, which the tile clocks 129 to 155 ps after the partitions' registers at SS, with
+no clock path shared but the port; the partitions' clock to output delay covers that in flat timing
+(hold +85.3 ps at SS on slice 3's ``ret_data[44]``), but the outputs' minimum budget of 0 ps
+promises none of it. The balancing rounds of section 11.1 align the branches' means and the port
+registers, not these registers with the partitions'. The budget set therefore does not yet hold in
 every placement; this is open in ``signoff/pending`` (``flat-budget``).
 
 The tile is built up to its detailed route on the partitions' early views, written from their clock

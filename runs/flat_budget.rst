@@ -309,13 +309,14 @@ engine in the tile). 22 outside figures are below zero:
 - setup at SS: slice 0's ``in_data`` -14.8 ps, against the 1,081 ps that the development tile took
   (-131 ps), and the drain engine's ``drn_*`` outputs -16.8 ps (-8.9 ps at FF);
 - hold on outputs into the tile's registers: slices -24.1 to -83.5 ps at SS and -46.1 to -75.6 ps
-  at FF, the drain engine's ``reg_rdata`` -97.4 and -66.2 ps and ``drq*_valid`` -11.3 ps at SS;
+  at FF, the drain engine's ``reg_err`` -97.4 and -66.2 ps and ``drq*_valid`` -11.3 ps at SS;
 - hold on inputs at FF: slices 2 and 3's operation inputs -19.1 and -33.7 ps and data inputs -24.2
   and -2.7 ps, the drain engine's scan inputs -8.2 ps and ``drn_ready`` -29.5 ps (-34.0 ps at SS),
   and slice 0's scan inputs -0.4 ps at SS.
 
-The hold rows are the pattern of section 2: the budget model times a partition's output from its
-reference register's early clock and the tile register's late one, with no credit for their shared
-clock path (85.6 ps of derate at SS on slice 3's reference register alone), against a minimum
-budget of 0 ps, while the tile's hold repair works on the partitions' real output delays. Section 3
-of the release record gives the arithmetic by which no budget split closes them.
+The hold rows are the pattern of section 2, outputs into the tile's late clocked registers: the
+worst end at the south band's registers (the return merge's and the AXI4-Lite bridge's), clocked
+129 to 155 ps after the partitions' launching registers at SS and 81 to 117 ps at FF, with no clock
+path shared but the port, against an output hold budget of 0 ps, while the tile's hold repair works
+on the partitions' real output delays. Section 3 of the release record gives the paths and the
+arithmetic by which no budget split closes them.

@@ -431,7 +431,7 @@ applicable: frozen, antenna, faults``.
 The budget table (``make flat-budget``, 6 sessions) left 22 outside figures below zero in 50 groups:
 setup -14.8 ps at SS on slice 0's ``in_data[103]`` and -16.8 ps on the drain engine's ``drn_*``
 outputs; hold on outputs into late clocked tile registers down to -97.4 ps (drain engine
-``reg_rdata``), -83.5 ps (slice 3 ``ret_data[44]``) and -81.1 ps (slice 2) at SS. Every inside
+``reg_err``, in the group with ``reg_rdata``), -83.5 ps (slice 3 ``ret_data[44]``) and -81.1 ps (slice 2) at SS. Every inside
 figure (the partition's own side) is positive. Its two broken cases failed as expected. The
 ``flat-budget`` row of ``signoff/pending`` carries these figures.
 
@@ -509,25 +509,75 @@ every inside figure (the partition's side) is positive:
 - setup at SS: slice 0's ``in_data`` -14.8 ps (``in_data[103]``); the drain engine's ``drn_*``
   outputs -16.8 ps, and -8.9 ps at FF;
 - hold on the partitions' outputs into tile registers: slices down to -83.5 ps at SS (slice 3
-  ``ret_data[44]``) and -75.6 ps at FF (slice 2); the drain engine's ``reg_rdata`` -97.4 ps at SS
+  ``ret_data[44]``) and -75.6 ps at FF (slice 2); the drain engine's ``reg_err`` -97.4 ps at SS
   and -66.2 ps at FF, its ``drq*_valid`` and ``drq*_addr`` -11.3 ps at SS;
 - hold on inputs: slice 2 and slice 3 ``in_valid``, ``in_op`` and ``in_addr`` -19.1 and -33.7 ps at
   FF, slice 2 and slice 3 ``in_data`` -24.2 and -2.7 ps at FF, the drain engine's ``drn_ready``
   -34.0 ps at SS and -29.5 ps at FF, its scan inputs -8.2 ps at FF, and slice 0's scan inputs
   -0.4 ps at SS.
 
-The budget model times an output's hold from the reference register's early clock arrival and the
-tile register's late one, with no credit for the clock path that they share
-(``flow/flat_budget.py``). At SS slice 3's reference register ``s_data[27]_reg`` arrives between
-511.1 and 596.7 ps (early and late), so the derates alone take 85.6 ps of the budget's hold window,
-and ``ret_data[44]``'s capturing register needs its data until 604.6 ps. At FF the spread is 47.1 ps
-(slice 2). The slices keep 77.9 ps beyond the outputs' hold budget at SS and 34.8 ps at FF (the
-inside columns), which covers the tile in flat timing but not in the budget, whose minimum on
-outputs is 0 ps. No budget split closes these rows by itself: the slice outputs' minimum would have
-to promise 75.6 ps at FF, where the slice alone keeps 39.8 ps, and the inputs' minimum of 50 ps
-would have to fall to 16.3 ps, below the 22.3 ps that the slice alone accepts at FF. The tile's hold
+To find the cause, the worst pin of each hold row was timed through in one flat session at SS and
+one at FF on the release databases after the make (75 s each, 4 threads), with the loading part of
+``flow/flat_timing.tcl`` and this script, run from the release folder in place of
+``flow/flat_budget.tcl`` with the same environment as ``make flat-budget`` gives it:
+
+::
+
+   set ::flat_load_only 1
+   source flow/flat_timing.tcl
+   foreach p {u_slice3/ret_data[44] u_slice2/ret_data[47] u_slice2/ret_data[40] u_slice0/cmt_addr[0]
+              u_slice1/ret_data[39] u_drain/reg_err u_drain/drq0_addr[6] u_drain/drn_ready
+              u_slice3/in_addr[5] u_slice2/in_addr[6] u_slice2/in_data[157]} {
+     puts "PROBE pin $p"
+     report_checks -path_delay min -through [get_pins $p] -format full_clock_expanded -digits 1
+   }
+
+Its figures, in ps: the clock pin arrivals of the launching and the capturing register (late for
+the capture, early for the launch) and the flat hold slack.
+
+===================== ===================================== ========= ========= ========== ========== ======== ========
+Pin                   Capturing register                    Launch SS Launch FF Capture SS Capture FF Slack SS Slack FF
+===================== ===================================== ========= ========= ========== ========== ======== ========
+u_slice3/ret_data[44] u_merge.ret_data[44]_reg              508.1     317.1     647.3      413.1      85.3     30.3
+u_slice2/ret_data[40] u_merge.ret_data[40]_reg              504.8     309.5     643.9      412.4      92.6     19.7
+u_slice1/ret_data[39] u_merge.ret_data[39]_reg              489.1     294.8     643.6      412.2      117.1    24.8
+u_slice0/cmt_addr[0]  u_merge.cmt_addr[0]_reg               494.5     294.8     623.2      399.8      109.8    21.5
+u_drain/reg_err       u_axi_bridge.rsp_err_reg              500.4     322.0     629.3      403.3      88.5     35.5
+u_drain/drq0_addr[6]  u_xbar.drain_register[0].addr[6]_reg  510.2     331.0     603.6      360.3      110.7    82.1
+u_slice3/in_addr[5]   x_addr[5]_reg (SS), a memory (FF)     511.0     309.7     599.1      376.5      105.9    34.4
+u_slice2/in_data[157] u_slice2/x_data[157]_reg              502.0     304.5     580.2      347.5      112.6    56.9
+u_drain/drn_ready     u_drain/u_output.drn_valid_reg        506.4     314.4     588.5      376.5      38.1     7.4
+===================== ===================================== ========= ========= ========== ========== ======== ========
+
+The paths from the partitions' outputs to the south band's registers (the return merge's
+``ret_data`` and ``cmt_addr`` registers behind its clock gate, the AXI4-Lite bridge's response
+registers) share only the ``core_clk`` port with the launching register, so the clock reconvergence
+pessimism credit is 0.0 ps in flat timing too, and the budget's lack of that credit costs nothing on
+them. Their capture clock arrives 128.7 to 154.5 ps after the launch at SS and 81.3 to 117.4 ps at FF:
+the tile's clock tree balances its port registers (within 52.5 ps of their mean) and the branches'
+means, but clocks these registers, behind the south trunk's eight buffers and the return clock gate,
+later than the partitions' registers. The clock tree stage had balanced the return merge's
+branch (256 clock pins) at a mean of 551.9 ps at SS on estimated wires
+(``build/gab_tile/reports/5_cts_tree_balanced.rpt``), near the ``core_clk`` registers' 551.7 ps and
+the slices' means, where the routed tile's flat timing gives ``u_merge.ret_data[44]_reg`` 647.3 ps
+with the late derate (616.5 ps without it) and the tile's ``core_clk`` registers a mean of 562.7 ps.
+In flat timing the partitions' clock to output path covers the
+skew (181.7 ps from ``u_slice3/ret_data[44]_reg/CLK`` to the slice's output buffer at SS, hold
++85.3 ps at SS and +30.3 ps at FF), but the outputs' hold budget of 0 ps promises none of it, so the
+outside figure carries the whole skew. On the inputs (the crossbar's registers into the slices and
+``drn_ready`` into the drain engine) the partition's capture is clocked 43 to 88 ps after the
+launch, and there the two share the north trunk (22.4 ps of credit at SS and 13.6 ps at FF in flat
+timing, which the budget does not take).
+
+The slices keep 77.9 ps beyond the outputs' hold budget at SS and 34.8 ps at FF (the inside
+columns). No budget split closes the hold rows by itself: the slice outputs' minimum would have to
+promise 75.6 ps at FF, where the slice alone keeps 39.8 ps, and the inputs' minimum of 50 ps would
+have to fall to 16.3 ps, below the 22.3 ps that the slice alone accepts at FF. The tile's hold
 repair, on the partitions' own fast views, meets the partitions' real output delays, not their
-budgets. The setup rows could close by moving budgets (slice ``in_data`` 950 to 970 ps, the drain
+budgets. The fix at the cause is in the tile's clock tree: the south band's registers that capture
+partition outputs clocked no later than the partitions' registers, which moves the outside hold
+figures by the skew removed and takes it from these registers' setup (flat setup out of the slices
+is +454.0 ps at SS). The setup rows could close by moving budgets (slice ``in_data`` 950 to 970 ps, the drain
 engine's ``drn_*`` outputs 560 to 540 ps, where the inside columns would keep at least 38.5 ps and
 360.7 ps), but a budget is in the partitions' SDC, so each move builds and signs off both partitions
 and the tile again. Not done in this release.

@@ -141,13 +141,15 @@ Open, with its figures in `signoff/pending` and `runs/release.rst` section 3:
 - `flat-budget`: the budget table leaves 22 of its 50 groups' outside figures below zero, while flat
   timing passes and every figure on the partitions' side is positive. Setup: -14.8 ps on slice 0's
   `in_data` and -16.8 ps on the drain engine's `drn_*` outputs at SS. Hold: on partition outputs
-  into tile registers down to -97.4 ps (drain engine `reg_rdata`) and -83.5 ps (slice 3 `ret_data`)
-  at SS and -75.6 ps at FF, and on inputs down to -34.0 ps. The budget model counts the partition's
-  reference clock early and the tile register's clock late with no credit for their shared path,
-  which alone takes 85.6 ps at SS, and the outputs' hold budget is 0 ps. No budget split closes the
-  hold rows, since the slices keep only 39.8 ps beyond it at FF; the tile's hold repair would have to
-  pad against the budgets rather than the partitions' real delays, or the budget model take the
-  shared path into account. Either change rebuilds and signs off every level again.
+  into tile registers down to -97.4 ps (drain engine `reg_err`) and -83.5 ps (slice 3 `ret_data`)
+  at SS and -75.6 ps at FF, and on inputs down to -34.0 ps. The worst hold rows end at the south
+  band's registers (the return merge, the AXI4-Lite bridge's responses), whose clock arrives 129 to
+  155 ps after the partitions' launching registers at SS and 81 to 117 ps at FF, with no shared
+  clock path but the port; the partitions' clock to output delay covers that in flat timing, but
+  the outputs' hold budget of 0 ps promises none of it. No budget split closes the hold rows, since
+  the slices keep only 39.8 ps beyond the budget at FF. The fix at the cause is the tile's clock
+  tree, clocking those registers no later than the partitions' registers; it rebuilds the tile and
+  signs it off again.
 
 Weaknesses, from the same run:
 
