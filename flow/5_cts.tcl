@@ -468,6 +468,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verb
 report_slack "setup repaired"
 if {[llength $partitions]} {
   repair_port_hold_at_endpoints $::env(HOLD_MARGIN_PS) 30.0 5.0
+  if {$::env(PARTITION_OUTPUT_HOLD_EXTRA_PS) ne ""} {
+    source $::env(FLOW_DIR)/hold_endpoints.tcl
+    repair_partition_output_hold $::env(HOLD_MARGIN_PS) $::env(PARTITION_OUTPUT_HOLD_EXTRA_PS) 30.0 5.0
+  }
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT) -verbose
 report_slack "hold repaired"

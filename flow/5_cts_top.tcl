@@ -596,3 +596,101 @@ proc endpoint_setup {pin} {
   set path [find_timing_paths -path_delay max -corner slow -to $pin]
   return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
 }
+
+# -----------------------------------------------------------------------------
+# Hold after the partitions' outputs
+# -----------------------------------------------------------------------------
+# With the partitions' fast views tightened to the outputs' minimum budget
+# (flow/budget_view.py), the return merge's registers, clocked after the
+# partitions' registers, missed hold after every slice output. repair_timing
+# put its buffers at the registers' D pins, which the return select's long
+# fan-out path shares, and left 84 endpoints up to 17.0 ps short at FF at
+# this stage and 6 up to 33.2 ps short after global route, with setup at
+# -43.8 ps on the select paths (runs/route_gab_tile.rst section 16.6). Here
+# the delay cell goes on the output's own net, just outside the partition's
+# edge, in front of all its loads, where only paths from that output pass,
+# one a round while the setup through the output allows it. The margin is the
+# repair's plus EXTRA: the south band's clock trunk came out 54.8 ps later at
+# SS on its routed wires than on the estimate here (the same section).
+proc repair_partition_output_hold {margin extra setup_reserve setup_margin} {
+  global partitions
+  set cells [lsort -dictionary $::env(HOLD_DELAY_CELLS)]
+  set small [lindex $cells 0]
+  set cell  [lindex $cells end]
+  set added 0
+  set taken 0
+  for {set round 0} {$round < 6} {incr round} {
+    set outputs {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max [expr {$margin + $extra}] \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin  [get_property $point pin]
+        set name [get_full_name $pin]
+        set cut  [string first / $name]
+        if {$cut < 0 || [string range $name 0 [expr {$cut - 1}]] ni $partitions} {
+          continue
+        }
+        if {[get_property $pin direction] eq "output" && [lsearch -exact $outputs $name] < 0} {
+          lappend outputs $name
+        }
+        break
+      }
+    }
+    set pins {}
+    foreach name $outputs {
+      if {[partition_output_setup [get_pins $name]] >= $setup_reserve} {
+        lappend pins $name
+      }
+    }
+    if {$pins eq ""} {
+      break
+    }
+    set inserted {}
+    foreach name $pins {
+      set pin   [get_pins $name]
+      set loads {}
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      if {$loads eq ""} {
+        continue
+      }
+      incr added
+      insert_buffer -load_pins $loads -buffer_cell $cell -location [hold_endpoint_location $pin] \
+        -buffer_name partition_hold_$added -net_name partition_hold_net_$added
+      # insert_buffer appends a number to the name, so the cell is found
+      # again as its loads' new driver.
+      set buffer [net_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]]
+      lappend inserted [list [$buffer getName] $name]
+    }
+    estimate_parasitics -placement
+
+    # Setup through each output with its new cell
+    set removed {}
+    foreach pair $inserted {
+      lassign $pair buffer name
+      if {[partition_output_setup [get_pins $name]] < $setup_margin} {
+        replace_cell [get_cells $buffer] $small
+        estimate_parasitics -placement
+        if {[partition_output_setup [get_pins $name]] < $setup_margin} {
+          lappend removed $buffer
+        }
+      }
+    }
+    if {$removed ne ""} {
+      remove_buffers {*}$removed
+      incr taken [llength $removed]
+      estimate_parasitics -placement
+    }
+    puts [format "CTS partition output hold round %d: %d outputs delayed, %d taken out, worst hold %.1f ps, setup %.1f ps" \
+      $round [llength $inserted] [llength $removed] [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
+  }
+  puts "CTS partition output hold: [expr {$added - $taken}] delay cells after partition outputs, $taken taken out again"
+}
+
+proc partition_output_setup {pin} {
+  set path [find_timing_paths -path_delay max -corner slow -through $pin]
+  return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+}

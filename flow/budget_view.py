@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# budget_view.py : a partition's slow timing view tightened to its input budgets
+# budget_view.py : a partition's timing view tightened to its port budgets
 # -----------------------------------------------------------------------------
-"""A partition's slow timing view tightened to its port budgets.
+"""A partition's slow or fast timing view tightened to its port budgets.
 
 The tile is built on the partitions' timing views, whose setup check at an
 input pin asks only what the partition's own paths from that pin need. A pin
@@ -43,13 +43,46 @@ where it lies below it. The view has one table for the earliest and the latest
 arrival, so the raise also lifts the output's earliest arrival in this slow
 copy; hold at the tile is judged on the fast views, which stay unchanged.
 
-The hold checks, the transitions and every other arc are copied unchanged. The
-budgets are those of the partition's SDC, read as flow/flat_budget.py reads
-them; a port with no budget or with two fails the script, as do a view that it
-cannot parse, a setup arc in a form other than a scalar and an output table
+Hold is tightened the same way, since the views' hold checks ask only what
+the partition's own paths need as well. In the release run's budget table the
+tile met hold on the partitions' real clock to output delays but left the
+outputs' minimum budget of 0 ps short by up to 97.4 ps at SS and 75.6 ps at FF
+(results into the south band's late clocked registers), and the inputs'
+minimum budget short by up to 33.7 ps at FF. With Dmin an input's minimum
+budget, e the driving cell's smaller delay into the pin's load (rise or fall,
+at the smallest input slew) and Uh the tile's hold uncertainty in the stages,
+the budget asks arrival >= clock pin arrival + I + Dmin + e at the pin, and the
+tile's check reads arrival >= clock pin arrival + Uh + hold, so each value of
+the input's hold check is raised to
+
+    I + Dmin + e - Uh
+
+where it lies below it, in the slow and the fast copy alike. An output may
+change from the partition's mean clock arrival plus Uhs - Dmin on, with Uhs the
+hold uncertainty of the partition's SDC, so in the fast copy (--corner fast)
+each entry of the output's clock to output delay tables is lowered to
+
+    I + Uhs - Dmin
+
+where it lies above it, and the tile's hold repair at FF delays what follows
+the pin against the budget. The fast copy keeps every setup check as it is;
+its lowered output delays also serve the tile's setup at FF, which the stages
+do not repair and sign-off times on the partitions' own views. The slow copy
+keeps its raised output delays, so the tile's hold at SS after an output is
+repaired at FF only.
+
+A pin named with --keep-hold keeps the view's own hold check: one whose
+budget window the tile cannot meet at both ends, so that hold repair would
+only take the setup that the pin needs (the drain engine's drn_ready, fed
+from the tile's port whose own budget leaves the wire no time).
+
+The transitions and every other arc are copied unchanged. The budgets are
+those of the partition's SDC, read as flow/flat_budget.py reads them; a port
+with no budget or with two fails the script, as do a view that it cannot
+parse, a setup or hold arc in a form other than a scalar and an output table
 whose values are not one line of numbers.
 
-Only the tile's flow reads the copy, in the stages that repair setup;
+Only the tile's flow reads the copies, in the stages that repair timing;
 sign-off and the views handed off are the partition's own.
 """
 import argparse
@@ -114,17 +147,20 @@ def interpolate(table, load):
     return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
-def budget(sdc, port, direction="input"):
-    """Maximum budget of a port in ps."""
+def budget(sdc, port, direction="input", side="max"):
+    """Maximum or minimum budget of a port in ps."""
     found = [group for group in sdc["groups"]
              if group["direction"] == direction and any(matches(port, p) for p in group["patterns"])]
     if len(found) != 1:
         raise BudgetError(f"{direction} {port} has {len(found)} budget lines in {sdc['path']}")
-    return found[0]["max"]
+    return found[0][side]
 
 
-def tighten(text, sdc, uncertainty, driver):
-    """The view's text with raised setup values and output delays, and a line per port."""
+def tighten(text, sdc, uncertainty, hold_uncertainty, driver, corner="slow", keep_hold=()):
+    """The view's text with tightened checks and output delays, and a line per port and kind.
+
+    Each report entry is [pin, bound, values, kind], kind one of input
+    (setup), hold, output (raised delays) and early (lowered delays)."""
     period = sdc["clock"]["period"]
     inside = insertion(text)
     lines = text.split("\n")
@@ -135,6 +171,7 @@ def tighten(text, sdc, uncertainty, driver):
     timing = None
     table = None
     load = None
+    kept = 0
     for number, line in enumerate(lines, 1):
         match = PIN.match(line)
         if match:
@@ -150,42 +187,59 @@ def tighten(text, sdc, uncertainty, driver):
         match = TIMING_TYPE.match(line)
         if match:
             timing, table = match.group(1), None
-            if timing == "setup_rising" and pin and direction == "input":
-                if load is None:
-                    raise BudgetError(f"line {number}: input {pin} has no capacitance")
+            if timing in ("setup_rising", "hold_rising") and pin and direction == "input" and load is None:
+                raise BudgetError(f"line {number}: input {pin} has no capacitance")
+            if timing == "setup_rising" and pin and direction == "input" and corner == "slow":
                 drive = max(interpolate(curve, load) for curve in driver)
                 floor = period - uncertainty - inside - budget(sdc, pin) - drive
                 report.append([pin, floor, [], "input"])
-            elif timing == "rising_edge" and pin and direction == "output":
+            elif timing == "hold_rising" and pin and direction == "input" and pin in keep_hold:
+                kept += 1
+            elif timing == "hold_rising" and pin and direction == "input":
+                drive = min(interpolate(curve, load) for curve in driver)
+                floor = inside + budget(sdc, pin, "input", "min") + drive - hold_uncertainty
+                report.append([pin, floor, [], "hold"])
+            elif timing == "rising_edge" and pin and direction == "output" and corner == "slow":
                 floor = inside + period - sdc["uncertainty"]["setup"] - budget(sdc, pin, "output")
                 report.append([pin, floor, [], "output"])
+            elif timing == "rising_edge" and pin and direction == "output":
+                ceiling = inside + sdc["uncertainty"]["hold"] - budget(sdc, pin, "output", "min")
+                report.append([pin, ceiling, [], "early"])
+        kind = report[-1][3] if report and report[-1][0] == pin else None
+        checked = kind is not None and direction == "input" \
+            and {"setup_rising": "input", "hold_rising": "hold"}.get(timing) == kind
         match = TABLE.match(line)
         if match:
             table = match.group(1)
-        if "constraint(" in line and timing == "setup_rising" and direction == "input":
-            if "scalar" not in line:
-                raise BudgetError(f"line {number}: setup of {pin} is not a scalar")
+        if "constraint(" in line and checked and "scalar" not in line:
+            raise BudgetError(f"line {number}: {timing.split('_')[0]} of {pin} is not a scalar")
         match = VALUES.match(line)
-        if match and timing == "setup_rising" and direction == "input":
+        if match and checked:
             value = float(match.group(2))
             floor = report[-1][1]
             report[-1][2].append(value)
             if value < floor:
                 line = f"{match.group(1)}{floor:.5f}{match.group(3)}"
         if "values(" in line and timing == "rising_edge" and direction == "output" \
-                and table in ("cell_rise", "cell_fall"):
+                and kind in ("output", "early") and table in ("cell_rise", "cell_fall"):
             match = LIST.match(line)
             if not match:
                 raise BudgetError(f"line {number}: delay table of {pin} is not one line of numbers")
             values = [float(value) for value in match.group(2).split(",")]
-            floor = report[-1][1]
+            bound = report[-1][1]
             report[-1][2].extend(values)
-            line = match.group(1) + ",".join(f"{max(value, floor):.5f}" for value in values) + match.group(3)
+            pick = max if kind == "output" else min
+            line = match.group(1) + ",".join(f"{pick(value, bound):.5f}" for value in values) + match.group(3)
         out.append(line)
-    if not any(entry[3] == "input" for entry in report):
+    if corner == "slow" and not any(entry[3] == "input" for entry in report):
         raise BudgetError("the view has no setup check at an input")
-    if not any(entry[3] == "output" for entry in report):
+    if not kept and not any(entry[3] == "hold" for entry in report):
+        raise BudgetError("the view has no hold check at an input")
+    if not any(entry[3] in ("output", "early") for entry in report):
         raise BudgetError("the view has no clock to output arc")
+    for name in keep_hold:
+        if f'pin("{name}")' not in text:
+            raise BudgetError(f"--keep-hold {name}: no such pin in the view")
     for entry in report:
         if not entry[2]:
             raise BudgetError(f"{entry[3]} {entry[0]} has no values")
@@ -194,12 +248,19 @@ def tighten(text, sdc, uncertainty, driver):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--view", required=True, help="the partition's slow timing view")
+    parser.add_argument("--view", required=True, help="the partition's slow or fast timing view")
+    parser.add_argument("--corner", required=True, choices=("slow", "fast"),
+                        help="slow: setup, hold and raised output delays; fast: hold and lowered output delays")
     parser.add_argument("--sdc", required=True, help="the partition's functional SDC with its budgets")
     parser.add_argument("--uncertainty", required=True, type=float,
                         help="the tile's setup uncertainty at the partition's clock pin, ps")
+    parser.add_argument("--hold-uncertainty", required=True, type=float,
+                        help="the tile's hold uncertainty at the partition's clock pin, ps")
     parser.add_argument("--driver", required=True, help="the SDC's driving cell")
-    parser.add_argument("--driver-libs", required=True, nargs="+", help="slow libraries, one holding the driver")
+    parser.add_argument("--driver-libs", required=True, nargs="+",
+                        help="libraries of the view's corner, one holding the driver")
+    parser.add_argument("--keep-hold", nargs="*", default=[],
+                        help="input pins whose hold check stays the view's own")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
@@ -207,22 +268,36 @@ def main():
             text = view.read()
         sdc = read_sdc(args.sdc)
         driver = driver_delay(args.driver_libs, args.driver)
-        tightened, inside, report = tighten(text, sdc, args.uncertainty, driver)
+        tightened, inside, report = tighten(text, sdc, args.uncertainty, args.hold_uncertainty, driver,
+                                            args.corner, args.keep_hold)
     except (OSError, BudgetError) as error:
         print(f"BUDGET-VIEW-ERROR {error}")
         return 1
     with open(args.out, "w", encoding="utf-8") as out:
         out.write(f"/* Generated by flow/budget_view.py from {args.view} and {args.sdc}:\n"
-                  f"   input setup checks and output delays raised to the budgets, for the tile's flow only. */\n")
+                  f"   {'input setup and hold checks and output delays raised' if args.corner == 'slow' else 'input hold checks raised and output delays lowered'}"
+                  f" to the budgets ({args.corner} copy), for the tile's flow only. */\n")
         out.write(tightened)
-    for kind, figure in (("input", "setup"), ("output", "delay")):
+    if args.keep_hold:
+        print(f"BUDGET-VIEW {args.view}: hold checks kept as the view gives them: {' '.join(args.keep_hold)}")
+    kinds = (("input", "setup", "inputs' setup", "raised"), ("hold", "hold", "inputs' hold", "raised"),
+             ("output", "delay", "outputs", "raised"), ("early", "delay", "outputs", "lowered"))
+    for kind, figure, noun, verb in kinds:
         entries = [entry for entry in report if entry[3] == kind]
-        changed = [entry for entry in entries if any(value < entry[1] for value in entry[2])]
-        print(f"BUDGET-VIEW {args.view}: insertion {inside:.1f} ps, uncertainty {args.uncertainty:.1f} ps, "
-              f"{len(changed)} of {len(entries)} {kind}s raised")
-        worst = sorted(entries, key=lambda entry: min(entry[2]) - entry[1])[:5]
-        for pin, floor, values, _ in worst:
-            print(f"BUDGET-VIEW   {pin}: {figure} {min(values):.1f} ps, budget asks {floor:.1f} ps")
+        if not entries:
+            continue
+        lowered = kind == "early"
+        changed = [entry for entry in entries
+                   if any((value > entry[1]) if lowered else (value < entry[1]) for value in entry[2])]
+        print(f"BUDGET-VIEW {args.view}: insertion {inside:.1f} ps, uncertainty {args.uncertainty:.1f} ps setup, "
+              f"{args.hold_uncertainty:.1f} ps hold, {len(changed)} of {len(entries)} {noun} {verb}")
+        if lowered:
+            worst = sorted(entries, key=lambda entry: entry[1] - max(entry[2]))[:5]
+        else:
+            worst = sorted(entries, key=lambda entry: min(entry[2]) - entry[1])[:5]
+        for pin, bound, values, _ in worst:
+            shown = max(values) if lowered else min(values)
+            print(f"BUDGET-VIEW   {pin}: {figure} {shown:.1f} ps, budget asks {bound:.1f} ps")
     return 0
 
 

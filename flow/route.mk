@@ -71,7 +71,29 @@ PARTITION_SETUP_MARGIN_PS_gab_tile := 60
 # made for the uncertainty that the stage times with: the tile's 40 ps
 # (constraints/gab_tile.func.sdc) and the partition margin above. Sign-off,
 # the final stage and the hand-off read the partitions' own views.
+# The same stages repair hold on copies of the fast views too, with every
+# input's hold check raised to its minimum budget and every output's clock to
+# output delay lowered to the output's minimum budget (the slow copies raise
+# the inputs' hold checks as well). The release run's tile met hold on the
+# partitions' real delays and left the outputs' minimum budget of 0 ps short
+# by up to 97.4 ps at SS and 75.6 ps at FF, into the south band's registers,
+# whose clock came 129 to 155 ps after the partitions' registers at SS
+# (runs/release.rst section 3).
 TILE_SETUP_UNCERTAINTY_PS := 40
+TILE_HOLD_UNCERTAINTY_PS  := 10
+# Inputs whose hold check the copies keep as the views give it. drn_ready
+# comes from the tile's port of the same name, whose budget (500 ps, minimum
+# 0 ps from the tile's mean clock arrival) leaves the tile's wire between 0
+# and 60 ps against the drain engine's (560 ps, minimum 0 ps from its own);
+# the release run's budget table gave its outside figures +11.1 ps of setup
+# and -34.0 ps of hold at SS, a window 22.9 ps short that no delay closes. On
+# a trial with the check raised, the clock tree stage's hold repair left it at
+# -93.9 ps at SS and -63.4 ps at FF. The row stays open in signoff/pending.
+BUDGET_HOLD_KEPT_gab_drain := drn_ready
+# The clock tree stage delays the partitions' outputs on their own nets where
+# hold after them is short by the repair's margin plus this much
+# (flow/5_cts_top.tcl, repair_partition_output_hold); empty for none.
+PARTITION_OUTPUT_HOLD_EXTRA_PS_gab_tile := 30
 BUDGET_VIEW_STAGES_gab_tile := 5_cts 6_groute 7_eco
 
 # The tile's stages up to detailed routing read the partitions' early views,
@@ -89,7 +111,7 @@ EARLY_VIEW_STAGES   := 2_floorplan 3_pdn 4_place 5_cts 6_groute 7_droute
 partition_views      = $(if $(filter $(1),$(EARLY_VIEW_STAGES)),views_early,views)
 # The budget copies of the partitions' slow views that a tile stage reads.
 budget_dir           = $(BUILD_DIR)/gab_tile/$(if $(filter $(1),$(EARLY_VIEW_STAGES)),budget_early,budget)
-budget_views         = $(foreach level,$(PARTITIONS),$(call budget_dir,$(1))/$(level)_slow.lib)
+budget_views         = $(foreach level,$(PARTITIONS),$(call budget_dir,$(1))/$(level)_$(or $(2),slow).lib)
 
 # Global route's hold repair counts extra clock uncertainty on a crossing
 # whose two trees part in the layout: LAUNCH CAPTURE UNCERTAINTY_PS. The
@@ -168,6 +190,7 @@ route_macro_libs                  = $(if $(filter gab_tile,$(1)), \
                                       $(if $(filter gab_slice,$(1)),$(MACRO_LIB_REGFILE),$(MACRO_LIB_STAGE)))
 # The slow libraries of a level's stage: the budget views where listed
 route_slow_libs                   = $(if $(filter $(2),$(BUDGET_VIEW_STAGES_$(1))),$(call budget_views,$(2)),$(call route_macro_libs,$(1),slow,$(2)))
+route_fast_libs                   = $(if $(filter $(2),$(BUDGET_VIEW_STAGES_$(1))),$(call budget_views,$(2),fast),$(call route_macro_libs,$(1),fast,$(2)))
 
 # -----------------------------------------------------------------------------
 # One OpenROAD stage: level, script, extra variables
@@ -180,13 +203,13 @@ define route_stage
 	TECH_LEF="$(TECH_LEF)" SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(if $(and $(filter gab_tile,$(1)),$(filter $(2),$(EARLY_VIEW_STAGES))),$(EARLY_MACRO_LEFS_gab_tile),$(ROUTE_MACRO_LEFS_$(1)))" \
 	LIBS_SLOW="$(LIB_SS) $(call route_slow_libs,$(1),$(2))" \
 	LIBS_TYPICAL="$(LIB_TT) $(call route_macro_libs,$(1),typical,$(2))" \
-	LIBS_FAST="$(LIB_FF) $(call route_macro_libs,$(1),fast,$(2))" \
+	LIBS_FAST="$(LIB_FF) $(call route_fast_libs,$(1),$(2))" \
 	SDC_FILES="$(SDC_DIR)/$(1).func.sdc" RC_TCL="$(RC_TCL)" RCX_RULES="$(RCX_RULES)" \
 	DONT_USE="$(DONT_USE_CELLS)" MEMORY_CELLS="$(MEMORY_CELLS)" ROUTE_TOP_LAYER=$(ROUTE_TOP_$(1)) \
 	CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) \
 	CLOCK_VT=$(CLOCK_VT) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
-	HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS_$(1))" HOLD_MAX_BUFFER_PCT=$(or $(HOLD_MAX_BUFFER_PCT_$(1)),$(HOLD_MAX_BUFFER_PCT)) \
+	HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS_$(1))" PARTITION_OUTPUT_HOLD_EXTRA_PS="$(PARTITION_OUTPUT_HOLD_EXTRA_PS_$(1))" HOLD_MAX_BUFFER_PCT=$(or $(HOLD_MAX_BUFFER_PCT_$(1)),$(HOLD_MAX_BUFFER_PCT)) \
 	PARTITION_SETUP_MARGIN_PS=$(if $(filter 5_cts 6_groute 7_eco,$(2)),$(or $(PARTITION_SETUP_MARGIN_PS_$(1)),0),0) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) HOLD_ECO_BELOW_PS=$(or $(HOLD_ECO_BELOW_PS_$(1)),$(HOLD_ECO_BELOW_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) SCAN_EN_REPAIR_MARGIN_PCT="$(SCAN_EN_REPAIR_MARGIN_PCT_$(1))" GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(or $(GRT_REPAIR_ROUNDS_$(1)),$(GRT_REPAIR_ROUNDS)) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) ECO_SETUP_SKIP="$(or $(ECO_SETUP_SKIP_$(1)),$(ECO_SETUP_SKIP))" DROUTE_MIN_HOLD_PS=$(or $(DROUTE_MIN_HOLD_PS_$(1)),$(DROUTE_MIN_HOLD_PS)) ECO_HOLD_CELLS="$(ECO_HOLD_CELLS) $(HOLD_DELAY_CELLS_$(1))" ECO_SLEW_CELL=$(ECO_SLEW_CELL) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
 	FILL_CELLS="$(FINAL_FILL_CELLS)" KLAYOUT_TECH="$(KLAYOUT_TECH)" PYTHON_EXE=$(PYTHON_EXE) \
@@ -215,17 +238,21 @@ $(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/4_place.odb flow/5_cts.tcl $(SDC_DIR)/%
 # The partitions' SDCs drive every input with PORT_DRIVER_CELL. Copies of the
 # early views (budget_early/) serve the tile's clock tree and global route
 # stages, copies of the final views (budget/) its ECO stage.
+# LEVEL VIEWS COPIES CORNER KIT_LIBS
 define budget_view_rule
-$(BUILD_DIR)/gab_tile/$(3)/$(1)_slow.lib: $(BUILD_DIR)/$(1)/$(2)/$(1)_fast.lib flow/budget_view.py flow/flat_budget.py $(SDC_DIR)/$(1).func.sdc
+$(BUILD_DIR)/gab_tile/$(3)/$(1)_$(4).lib: $(BUILD_DIR)/$(1)/$(2)/$(1)_fast.lib flow/budget_view.py flow/flat_budget.py $(SDC_DIR)/$(1).func.sdc
 	@mkdir -p $(BUILD_DIR)/gab_tile/$(3)
-	$(PYTHON) flow/budget_view.py --view $(BUILD_DIR)/$(1)/$(2)/$(1)_slow.lib --sdc $(SDC_DIR)/$(1).func.sdc \
+	$(PYTHON) flow/budget_view.py --view $(BUILD_DIR)/$(1)/$(2)/$(1)_$(4).lib --sdc $(SDC_DIR)/$(1).func.sdc --corner $(4) \
 	  --uncertainty $$$$(( $(TILE_SETUP_UNCERTAINTY_PS) + $(or $(PARTITION_SETUP_MARGIN_PS_gab_tile),0) )) \
-	  --driver $(PORT_DRIVER_CELL) --driver-libs $(LIB_SS) --out $$@
+	  --hold-uncertainty $(TILE_HOLD_UNCERTAINTY_PS) $(if $(BUDGET_HOLD_KEPT_$(1)),--keep-hold $(BUDGET_HOLD_KEPT_$(1))) \
+	  --driver $(PORT_DRIVER_CELL) --driver-libs $(5) --out $$@
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views_early,budget_early)))
-$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views,budget)))
+$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views_early,budget_early,slow,$(LIB_SS))))
+$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views_early,budget_early,fast,$(LIB_FF))))
+$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views,budget,slow,$(LIB_SS))))
+$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views,budget,fast,$(LIB_FF))))
 
-$(foreach stage,$(BUDGET_VIEW_STAGES_gab_tile),$(eval $(BUILD_DIR)/gab_tile/$(stage).odb: $(call budget_views,$(stage))))
+$(foreach stage,$(BUDGET_VIEW_STAGES_gab_tile),$(eval $(BUILD_DIR)/gab_tile/$(stage).odb: $(call budget_views,$(stage)) $(call budget_views,$(stage),fast)))
 
 $(BUILD_DIR)/%/6_groute.odb: $(BUILD_DIR)/%/5_cts.odb flow/6_groute.tcl
 	$(call route_stage,$*,6_groute)
