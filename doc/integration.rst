@@ -514,3 +514,10 @@ Memory timing views         typical only, every timing figure an estimate       
 
 Chip integration should keep the partitions' real output delays, which the tile relies on, by using
 the delivered partition views and not views rebuilt to the budgets alone.
+
+After release 1.0 the tile's flow repairs hold against the partitions' minimum budgets as well, the
+drain engine's ``drn_ready`` excepted (``runs/route_gab_tile.rst`` section 16.6). A tile rebuilt so
+from its clock tree stage on the release partitions leaves 5 outside figures below zero, against
+22: ``drn_ready``'s hold (-41.7 ps at SS), slice 0's ``in_data`` setup (-19.1 ps at SS) and the
+drain engine's ``drn_*`` outputs' setup (-20.3 ps at SS), with every output's hold row positive
+(``runs/flat_budget.rst`` section 8). That tile is not part of release 1.0.

@@ -678,20 +678,34 @@ partition's share, the partition's mean clock arrival plus the period less the p
 uncertainty and the output's budget, so that the tile's repair keeps what it takes after an output
 within that output's budget; on a trial the flat table's worst output, slice 0's ``ret_valid`` at
 53.0 ps over its 600 ps budget, read 8.6 ps over at the tile's global route (section 16.5 of the same
-record). The hold side is not copied: the views keep their earliest arrivals at FF, so the tile's hold
-repair still works against the partitions' real outputs, not against their minimum budgets. The
-release run built the tile with these copies. Its budget table (``runs/release.rst`` section 3)
+record). The release run built the tile with these copies, which then left the hold side out: the fast
+views kept their earliest arrivals, so the tile's hold repair worked against the partitions' real
+outputs, not against their minimum budgets. Its budget table (``runs/release.rst`` section 3)
 leaves slice 0's data inputs 14.8 ps over their budget at SS and the drain engine's ``drn_*``
-outputs 16.8 ps over, and on hold, which the copies leave out, the partitions' outputs into the
-tile's registers up to 97.4 ps short of their minimum budget of 0 ps at SS and 75.6 ps at FF, while
-flat timing passes and every partition keeps its own side. The worst hold rows end at the south
-band's registers that capture partition outputs, the return merge's behind its clock gate and the
-AXI4-Lite bridge's, which the tile clocks 129 to 155 ps after the partitions' registers at SS, with
-no clock path shared but the port; the partitions' clock to output delay covers that in flat timing
-(hold +85.3 ps at SS on slice 3's ``ret_data[44]``), but the outputs' minimum budget of 0 ps
-promises none of it. The balancing rounds of section 11.1 align the branches' means and the port
-registers, not these registers with the partitions'. The budget set therefore does not yet hold in
-every placement; this is open in ``signoff/pending`` (``flat-budget``).
+outputs 16.8 ps over, and on hold the partitions' outputs into the tile's registers up to 97.4 ps
+short of their minimum budget of 0 ps at SS and 75.6 ps at FF, while flat timing passes and every
+partition keeps its own side. The worst hold rows end at the south band's registers that capture
+partition outputs, the return merge's behind its clock gate and the AXI4-Lite bridge's, which the
+tile clocks 129 to 155 ps after the partitions' registers at SS, with no clock path shared but the
+port; the partitions' clock to output delay covers that in flat timing (hold +85.3 ps at SS on
+slice 3's ``ret_data[44]``), but the outputs' minimum budget of 0 ps promises none of it. The
+balancing rounds of section 11.1 align the branches' means and the port registers, not these
+registers with the partitions'.
+
+After the release the copies carry the minimum budgets as well: each input's hold check is raised
+to the partition's mean clock arrival plus the input's minimum budget and the driving cell's
+smaller delay, and a copy of the fast view lowers each output's clock to output delay to the mean
+clock arrival plus the partition's hold uncertainty, less the output's minimum budget. The drain
+engine's ``drn_ready`` keeps its own check, since the tile's port budget (500 ps, minimum 0 ps) and
+the drain engine's (560 ps, minimum 0 ps) leave the wire between them no window at SS. The tile's
+clock tree stage puts delay cells on a partition output's own net, in front of all its loads, where
+hold after it is short, since the repair's own buffers at the return registers' D pins took the
+setup of the return select that shares them. Rebuilt so from its clock tree stage on the release
+partitions, the tile's budget table (``runs/flat_budget.rst`` section 8) leaves 5 outside figures
+below zero, against 22: ``drn_ready``'s hold (-41.7 ps at SS), slice 0's data inputs (setup
+-19.1 ps at SS) and the drain engine's ``drn_*`` outputs (setup -20.3 ps at SS, -13.5 ps at FF). The
+three need budget moves, which rebuild both partitions and the tile. The budget set therefore does
+not yet hold in every placement; this is open in ``signoff/pending`` (``flat-budget``).
 
 The tile is built up to its detailed route on the partitions' early views, written from their clock
 tree databases with estimated parasitics, so that it is routed while the drain engine is; its

@@ -320,3 +320,69 @@ worst end at the south band's registers (the return merge's and the AXI4-Lite br
 path shared but the port, against an output hold budget of 0 ps, while the tile's hold repair works
 on the partitions' real output delays. Section 3 of the release record gives the paths and the
 arithmetic by which no budget split closes them.
+
+8. The trial of the minimum budgets in the tile's flow
+======================================================
+
+After the release, the tile's flow repairs hold against the partitions' minimum budgets as well
+(``runs/route_gab_tile.rst`` section 16.6): the budget copies of the partitions' views raise each
+input's hold check to its minimum budget and lower each output's clock to output delay to its
+minimum budget at FF, the drain engine's ``drn_ready`` excepted, and the clock tree stage delays
+partition outputs on their own nets. The tile was rebuilt from its clock tree stage with that flow on
+the release run's partitions (commit b0219f7), and ``make flat-budget`` read its final databases on
+24 December 2026. Its table, the partitions' rows in the tile (the rows of each partition timed
+alone are those of section 7):
+
+::
+
+                                                              Budget |              Outside               |               Inside               |
+   Instance  Ports                                    Dir   Max  Min | SS setup  SS hold FF setup  FF hold | SS setup  SS hold FF setup  FF hold |
+   -----------------------------------------------------------------------------------------------------------------------------------------------
+   u_slice0  in_valid in_op in_addr*                  in    780   50 |     34.6    129.1    306.3     72.1 |     10.8     94.8    149.7     50.7 |
+   u_slice0  in_data*                                 in    950   50 |    -19.1    134.5    320.5     60.6 |     49.1     49.0    123.6     43.4 |
+   u_slice0  ready ret_valid ret_data* cmt_valid c... ou    600    0 |     29.1     69.8    294.0     10.3 |    350.3     90.5    479.7     39.9 |
+   u_slice0  rst_n                                    in    625    0 |    227.9    256.2    395.9    153.3 |    375.8     99.9    481.9     44.0 |
+   u_slice0  scan_en scan_in*                         in    940    0 |    103.6     72.6    179.9     59.7 |     72.8     68.3    174.3     21.6 |
+   u_slice0  scan_out*                                ou    960    0 |    188.9     93.2    276.8     33.6 |     92.2     72.3    160.6     34.0 |
+   u_slice1  in_valid in_op in_addr*                  in    780   50 |    121.8    124.8    423.7     56.0 |     26.8     83.7    161.7     51.5 |
+   u_slice1  in_data*                                 in    950   50 |     37.8    109.0    406.9     39.1 |     58.5     58.4    142.6     44.5 |
+   u_slice1  ready ret_valid ret_data* cmt_valid c... ou    600    0 |     38.5     71.0    290.8     11.3 |    366.9     78.0    489.5     34.8 |
+   u_slice1  rst_n                                    in    625    0 |    245.5    239.7    416.9    132.6 |    382.5    100.6    488.6     43.1 |
+   u_slice1  scan_en scan_in*                         in    940    0 |    102.2     71.6    172.2     59.6 |     38.9    102.2    151.2     40.4 |
+   u_slice1  scan_out*                                ou    960    0 |    181.6    102.6    240.3     49.5 |     91.5     73.0    160.2     34.1 |
+   u_slice2  in_valid in_op in_addr*                  in    780   50 |    131.5    124.7    441.8     31.2 |     73.4     86.7    193.9     47.8 |
+   u_slice2  in_data*                                 in    950   50 |     51.2    104.2    420.9     26.6 |     97.4     46.7    163.9     39.4 |
+   u_slice2  ready ret_valid ret_data* cmt_valid c... ou    600    0 |     21.3     91.8    270.0     19.4 |    386.9     78.3    489.0     34.9 |
+   u_slice2  rst_n                                    in    625    0 |    292.8    191.7    461.1     88.2 |    395.6    106.2    500.1     44.9 |
+   u_slice2  scan_en scan_in*                         in    940    0 |    111.9     66.9    168.6     52.0 |     21.2    108.5    140.0     46.3 |
+   u_slice2  scan_out*                                ou    960    0 |     98.6    161.6    183.1     88.3 |     78.4     83.0    154.5     37.1 |
+   u_slice3  in_valid in_op in_addr*                  in    780   50 |    186.8    135.5    485.6     29.0 |     79.0     81.2    197.2     45.2 |
+   u_slice3  in_data*                                 in    950   50 |     14.6    110.8    402.8     24.0 |     70.2     55.3    150.7     45.4 |
+   u_slice3  ready ret_valid ret_data* cmt_valid c... ou    600    0 |     42.7     78.4    301.0     21.4 |    382.4     78.9    489.6     35.7 |
+   u_slice3  rst_n                                    in    625    0 |    137.7    317.1    370.7    156.5 |    416.0     89.4    506.4     37.5 |
+   u_slice3  scan_en scan_in*                         in    940    0 |     59.9     70.1    136.3     53.3 |     22.7    101.1    138.2     44.0 |
+   u_slice3  scan_out*                                ou    960    0 |    108.3    188.6    187.2    113.0 |     60.9    101.8    151.7     43.4 |
+   u_drain   drq*_ready                               in    600    0 |     70.8    111.1    257.5     36.1 |    347.1    180.1    471.1     47.3 |
+   u_drain   drq*_valid drq*_addr*                    ou    600    0 |     22.1     30.1    266.0     62.9 |    421.1     89.1    518.2     40.7 |
+   u_drain   ret_valid ret_slice* ret_data* cmt*_v... in    600    0 |    186.3    101.3    319.7     51.0 |    317.3     70.0    450.6     23.3 |
+   u_drain   reg_req reg_write reg_addr* reg_wdata... in    600    0 |    319.0    115.1    458.6     54.9 |    392.2     51.5    502.1     12.0 |
+   u_drain   reg_ack reg_err reg_rdata*               ou    600    0 |    121.2    152.9    338.8     75.4 |    357.5     85.4    470.2     38.4 |
+   u_drain   drn_ready                                in    560    0 |     12.7    -41.7     39.3    -33.9 |    176.0     72.2    386.8     36.9 |
+   u_drain   drn_valid drn_header* drn_data*          ou    560    0 |    -20.3     28.1    -13.5     28.7 |    400.0     63.9    503.1     21.8 |
+   u_drain   rst_n                                    in    625    0 |    127.8    339.3    374.8    158.8 |    378.4    123.7    484.1     51.3 |
+   u_drain   scan_en scan_in*                         in   1050  100 |     22.4     91.0    183.0     48.5 |      8.0    108.2     58.4     95.6 |
+   u_drain   scan_out*                                ou   1000    0 |     46.6    236.7    132.1    160.2 |     20.8     96.8    112.5     42.0 |
+
+Every inside figure stays positive, and 5 outside figures are below zero, against 22 in section 7:
+
+- ``drn_ready``, hold -41.7 ps at SS and -33.9 ps at FF: the tile's port budget (500 ps, minimum
+  0 ps) and the drain engine's (560 ps, minimum 0 ps) leave the wire between them a window that is
+  22.9 ps short at SS in the release table (+11.1 ps of setup against -34.0 ps of hold), so no delay
+  on the tile's side closes it; its hold check is kept out of the copies;
+- slice 0's ``in_data``, setup -19.1 ps at SS (``in_data[64]``), and the drain engine's ``drn_*``
+  outputs, setup -20.3 ps at SS and -13.5 ps at FF (``drn_data``), the two setup rows of the release
+  run (-14.8, -16.8 and -8.9 ps there), which need a budget move and so a rebuild of both partitions.
+
+Every hold row of the partitions' outputs, down to -97.4 ps in section 7, is positive (worst
++10.3 ps at FF on slice 0), and so are the inputs of slices 2 and 3 at FF (worst +24.0 ps), the
+drain engine's scan inputs (+48.5 ps) and slice 0's scan inputs at SS (+72.6 ps).

@@ -565,3 +565,39 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - n/a
      - ``release.rst`` sections 2.17 and 2.18; hold +28.1 ps at SS; budget table with 22 outside figures below zero (section 3)
+   * - gab_tile
+     - trial after the release: clock tree with the minimum budgets in the copies, on the release partitions
+     - 1.6
+     - 0
+     - 8.3
+     - n/a
+     - n/a
+     - n/a
+     - ``route_gab_tile.rst`` section 16.6; on the budget copies; 1,091 delay cells on partition outputs' nets
+   * - gab_tile
+     - trial after the release: global route
+     - -3.8
+     - -13.2
+     - 3.3
+     - 0
+     - n/a
+     - n/a
+     - ``route_gab_tile.rst`` section 16.6; on the budget copies
+   * - gab_tile
+     - trial after the release: final (detailed route, ECO, extraction)
+     - 3.7
+     - 0
+     - 18.8
+     - n/a
+     - 0
+     - n/a
+     - ``route_gab_tile.rst`` section 16.6; core_clk skew 76.9 ps at SS over 1,563 registers
+   * - all levels
+     - trial after the release: flat timing of both levels, functional mode (FLAT PASS)
+     - 13.9
+     - 0
+     - 3.0
+     - n/a
+     - n/a
+     - n/a
+     - ``flat_budget.rst`` section 8; hold +30.5 ps at SS; budget table with 5 outside figures below zero

@@ -138,18 +138,26 @@ The release run needed two changes, each recorded with its cause in `runs/releas
 
 Open, with its figures in `signoff/pending` and `runs/release.rst` section 3:
 
-- `flat-budget`: the budget table leaves 22 of its 50 groups' outside figures below zero, while flat
-  timing passes and every figure on the partitions' side is positive. Setup: -14.8 ps on slice 0's
-  `in_data` and -16.8 ps on the drain engine's `drn_*` outputs at SS. Hold: on partition outputs
-  into tile registers down to -97.4 ps (drain engine `reg_err`) and -83.5 ps (slice 3 `ret_data`)
-  at SS and -75.6 ps at FF, and on inputs down to -34.0 ps. The worst hold rows end at the south
-  band's registers (the return merge, the AXI4-Lite bridge's responses), whose clock arrives 129 to
-  155 ps after the partitions' launching registers at SS and 81 to 117 ps at FF, with no shared
-  clock path but the port; the partitions' clock to output delay covers that in flat timing, but
-  the outputs' hold budget of 0 ps promises none of it. No budget split closes the hold rows, since
-  the slices keep only 39.8 ps beyond the budget at FF. The fix at the cause is the tile's clock
-  tree, clocking those registers no later than the partitions' registers; it rebuilds the tile and
-  signs it off again.
+- `flat-budget`: the release run's budget table leaves 22 of its 50 groups' outside figures below
+  zero, while flat timing passes and every figure on the partitions' side is positive. Setup:
+  -14.8 ps on slice 0's `in_data` and -16.8 ps on the drain engine's `drn_*` outputs at SS. Hold:
+  on partition outputs into tile registers down to -97.4 ps (drain engine `reg_err`) and -83.5 ps
+  (slice 3 `ret_data`) at SS and -75.6 ps at FF, and on inputs down to -34.0 ps. The worst hold rows
+  end at the south band's registers (the return merge, the AXI4-Lite bridge's responses), whose
+  clock arrives 129 to 155 ps after the partitions' launching registers at SS, with no shared clock
+  path but the port, and the release's tile repaired hold on the partitions' real outputs, not on
+  their minimum budgets.
+
+  The commits after `v1.0` make the tile's flow repair hold against the minimum budgets too
+  (`runs/route_gab_tile.rst` section 16.6): the budget copies of the partitions' fast views lower
+  each output's clock to output delay to its minimum budget and raise each input's hold check to
+  its own, and the clock tree stage puts delay cells on the partitions' output nets. The tile
+  rebuilt with it from its clock tree stage on the release partitions gives a budget table with 5
+  outside figures below zero (`runs/flat_budget.rst` section 8): `drn_ready` (hold -41.7 ps at SS),
+  whose port budget and drain engine budget leave the wire a window 22.9 ps short, slice 0's
+  `in_data` (setup -19.1 ps) and the drain engine's `drn_*` outputs (setup -20.3 ps). Each needs a
+  budget move, which rebuilds both partitions and the tile. That tile has not been through a whole
+  `make signoff`; its own sign-off run is in `runs/route_gab_tile.rst` section 16.6.
 
 Weaknesses, from the same run:
 
