@@ -601,3 +601,12 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - n/a
      - ``flat_budget.rst`` section 8; hold +30.5 ps at SS; budget table with 5 outside figures below zero
+   * - gab_tile
+     - trial after the release: sign-off of the final databases, without ``--record`` (30 checks passed; ``record`` failed)
+     - 4.15
+     - 0
+     - 19.69
+     - n/a
+     - 0
+     - n/a
+     - ``route_gab_tile.rst`` section 16.6; cell area 2,494.2 um2 and wire length 389,830 um over 2% from the recorded release figures; 236.4 mW, IR drop 1.166% and 1.280%, port registers within 48.1 ps of the mean, worst slew 319.0 ps

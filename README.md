@@ -157,7 +157,10 @@ Open, with its figures in `signoff/pending` and `runs/release.rst` section 3:
   whose port budget and drain engine budget leave the wire a window 22.9 ps short, slice 0's
   `in_data` (setup -19.1 ps) and the drain engine's `drn_*` outputs (setup -20.3 ps). Each needs a
   budget move, which rebuilds both partitions and the tile. That tile has not been through a whole
-  `make signoff`; its own sign-off run is in `runs/route_gab_tile.rst` section 16.6.
+  `make signoff`. Its own sign-off run, without `--record`, passed 30 checks (setup +4.15 ps at SS,
+  hold +19.69 ps at FF, worst slew 319.0 ps against 320 ps) and failed `record`, since its cell
+  area and wire length lie more than 2% from the release's recorded figures
+  (`runs/route_gab_tile.rst` section 16.6).
 
 Weaknesses, from the same run:
 
