@@ -60,10 +60,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 #   cmt*_valid cmt*_addr                205          60     600          395           550
 #   reg_req reg_write reg_addr          110         150     600          490           460
 #   reg_wdata reg_wstrb                 110         150     600          490           460
-#   drn_ready                           540         200     560           20           450
+#   drn_ready                           540         200     580           40           430
 #   drq*_valid drq*_addr                215         110     600          385           500
 #   reg_ack reg_err reg_rdata           110         110     600          490           500
-#   drn_valid drn_header drn_data       540         100     560           20           550
+#   drn_valid drn_header drn_data       540         100     600           60           510
 #   rst_n                               260          50     625          365           535
 #   scan_en scan_in                    1021         100    1050           29            60
 #   scan_out                           1001         211    1000           -1            -1
@@ -88,6 +88,20 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # are timed in the functional mode because the scan flops' data and scan
 # inputs share one clock and the Liberty gives their checks no condition on
 # the scan enable.
+#
+# The drn_* budgets were 560 ps with a minimum of 0 ps and moved from the
+# budget table of a tile rebuilt with hold repair against the minimum budgets
+# (Port budgets against flat timing, section 8). The tile took 580.3 ps at SS
+# after the drn_* outputs, where the drain engine kept 400.0 ps inside: the
+# outputs take 600 ps. drn_ready reached the drain engine 41.7 ps at SS and
+# 33.9 ps at FF before the minimum of 0 ps, with 12.7 ps of setup left: the
+# budgets of both levels count from their own mean clock arrival, the drain
+# engine's registers are clocked later than the tile's port registers, and
+# the window between the tile's port budget and the drain engine's was 22.9 ps
+# short in the release run's table, so no delay in the tile closes it. The
+# input takes 580 ps with a minimum of -50 ps: the drain engine, which kept
+# 176.0 ps of setup and 36.9 ps of hold at FF on it, repairs the rest of the
+# hold inside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -113,9 +127,9 @@ set_output_delay {*}$outside -min 0   $register_outputs
 
 # Flit output to the tile's east edge
 set flit_outputs [get_ports {drn_valid drn_header* drn_data*}]
-set_input_delay  {*}$outside -max 560 [get_ports drn_ready]
-set_input_delay  {*}$outside -min 0   [get_ports drn_ready]
-set_output_delay {*}$outside -max 560 $flit_outputs
+set_input_delay  {*}$outside -max 580 [get_ports drn_ready]
+set_input_delay  {*}$outside -min -50 [get_ports drn_ready]
+set_output_delay {*}$outside -max 600 $flit_outputs
 set_output_delay {*}$outside -min 0   $flit_outputs
 
 # Reset

@@ -56,7 +56,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 #
 #   Ports                    Tile part  Slice part  Budget  Tile margin  Slice margin
 #   in_valid in_op in_addr         680         200     780          100           330
-#   in_data                        680          90     950          270           170
+#   in_data                        680          90     980          300           140
 #   ready ret_* cmt_*              230         140     600          370           470
 #   rst_n                          260          50     625          365           535
 #   scan_en scan_in                913         242     940           27            28
@@ -84,6 +84,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # take 940 ps and the outputs 960 ps. The minimum stays 0 ps, because the
 # tile delivers slice 0's scan inputs only 20.7 ps after it at FF.
 #
+# The data budget was 950 and moved to 980 from the budget table of a tile
+# rebuilt with hold repair against the minimum budgets (Port budgets against
+# flat timing, section 8): the tile took 969.1 ps to slice 0's in_data[64] at
+# SS, 19.1 ps over, where slice 0 kept 49.1 ps inside. 980 leaves the tile
+# about 11 ps there and the slice about 19 ps, which its own repair against
+# the new budget can widen.
+#
 # Minimum input delay of in_* is the nearest path at FF (register 20, AND-OR
 # 15, one buffer 15), so the tile must keep at least 50 there.
 source /opt/signoff/sdc.tcl
@@ -93,7 +100,7 @@ set outside [at_mean_arrival core_clk]
 set operation_inputs [get_ports {in_valid in_op in_addr*}]
 set_input_delay {*}$outside -max 780 $operation_inputs
 set_input_delay {*}$outside -min 50  $operation_inputs
-set_input_delay {*}$outside -max 950 [get_ports in_data*]
+set_input_delay {*}$outside -max 980 [get_ports in_data*]
 set_input_delay {*}$outside -min 50  [get_ports in_data*]
 
 # Returns, commits and ready

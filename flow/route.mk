@@ -81,15 +81,18 @@ PARTITION_SETUP_MARGIN_PS_gab_tile := 60
 # (runs/release.rst section 3).
 TILE_SETUP_UNCERTAINTY_PS := 40
 TILE_HOLD_UNCERTAINTY_PS  := 10
-# Inputs whose hold check the copies keep as the views give it. drn_ready
-# comes from the tile's port of the same name, whose budget (500 ps, minimum
-# 0 ps from the tile's mean clock arrival) leaves the tile's wire between 0
-# and 60 ps against the drain engine's (560 ps, minimum 0 ps from its own);
-# the release run's budget table gave its outside figures +11.1 ps of setup
-# and -34.0 ps of hold at SS, a window 22.9 ps short that no delay closes. On
-# a trial with the check raised, the clock tree stage's hold repair left it at
-# -93.9 ps at SS and -63.4 ps at FF. The row stays open in signoff/pending.
-BUDGET_HOLD_KEPT_gab_drain := drn_ready
+# Inputs whose hold check the copies keep as the views give it (flow/
+# budget_view.py --keep-hold), for an input whose window between the tile's
+# port budget and the partition's is shorter than the wire between them needs;
+# empty for none. drn_ready was kept until its budget moved: the tile's port
+# budget (500 ps, minimum 0 ps from the tile's mean clock arrival) and the
+# drain engine's (560 ps, minimum 0 ps from its own) gave the release run's
+# budget table +11.1 ps of setup and -34.0 ps of hold at SS, a window 22.9 ps
+# short that no delay closes, and on a trial with the check raised the clock
+# tree stage's hold repair left it at -93.9 ps at SS and -63.4 ps at FF. The
+# drain engine's budget is now 580 ps with a minimum of -50 ps
+# (constraints/gab_drain.func.sdc), which the trial's tile met on both sides.
+BUDGET_HOLD_KEPT_gab_drain :=
 # The clock tree stage delays the partitions' outputs on their own nets where
 # hold after them is short by the repair's margin plus this much
 # (flow/5_cts_top.tcl, repair_partition_output_hold); empty for none.
