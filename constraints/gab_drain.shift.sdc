@@ -54,6 +54,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # mode alone, by up to 34.6 at SS, from scan_in[0..3] to the chains' first
 # flops, which the flow's hold repair in the functional mode did not see.
 # Flat timing times these inputs in both modes (make flat-timing).
+#
+# drn_ready keeps its functional minimum of -50 for the same reason: the
+# tile's wire to it is the same in both modes (see the functional
+# constraints).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -61,5 +65,6 @@ set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -max 3000 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 100  $test_inputs
+set_input_delay  {*}$outside -min -50  [get_ports drn_ready]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]

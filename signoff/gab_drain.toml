@@ -21,8 +21,8 @@ sdc  = ["constraints/gab_drain.shift.sdc"]
 [[timing.port]]
 name      = "drn_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.56]
-output_ns = [0.0, 0.56]
+input_ns  = [-0.05, 0.58]
+output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
@@ -54,6 +54,13 @@ name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.1, 3.0]
 output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "drn_ready"
+modes     = ["shift"]
+input_ns  = [-0.05, 3.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 

@@ -21,7 +21,7 @@ sdc  = ["constraints/gab_slice.shift.sdc"]
 [[timing.port]]
 name      = "in_data*"
 modes     = ["func"]
-input_ns  = [0.05, 0.95]
+input_ns  = [0.05, 0.98]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
