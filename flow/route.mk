@@ -82,17 +82,19 @@ PARTITION_SETUP_MARGIN_PS_gab_tile := 60
 TILE_SETUP_UNCERTAINTY_PS := 40
 TILE_HOLD_UNCERTAINTY_PS  := 10
 # Inputs whose hold check the copies keep as the views give it (flow/
-# budget_view.py --keep-hold), for an input whose window between the tile's
-# port budget and the partition's is shorter than the wire between them needs;
-# empty for none. drn_ready was kept until its budget moved: the tile's port
-# budget (500 ps, minimum 0 ps from the tile's mean clock arrival) and the
-# drain engine's (560 ps, minimum 0 ps from its own) gave the release run's
-# budget table +11.1 ps of setup and -34.0 ps of hold at SS, a window 22.9 ps
-# short that no delay closes, and on a trial with the check raised the clock
-# tree stage's hold repair left it at -93.9 ps at SS and -63.4 ps at FF. The
-# drain engine's budget is now 580 ps with a minimum of -50 ps
-# (constraints/gab_drain.func.sdc), which the trial's tile met on both sides.
-BUDGET_HOLD_KEPT_gab_drain :=
+# budget_view.py --keep-hold), for an input whose window in the copies is
+# shorter than the tile's arrivals at the pin spread; empty for none.
+# drn_ready runs from the tile's port through its input buffer to the drain
+# engine, with no logic to trade. The tile's port budget spreads its arrivals
+# over 500 ps plus the tile's clock tree derates, and the copies add the
+# partition margin above to the drain engine's 580 ps, so their window is
+# the shorter: with the check raised to the minimum of -50 ps, the tile's
+# clock tree stage read hold -34.1 ps and setup -13.9 ps on that path at SS,
+# and its global route ended at hold -29.1 ps there (runs/release_2.rst
+# section 2.1). The tile that kept the view's check met the new minimum in
+# flat timing (the budget table of runs/flat_budget.rst section 8 gives
+# -41.7 ps at SS against the old minimum of 0 ps); make flat-budget judges it.
+BUDGET_HOLD_KEPT_gab_drain := drn_ready
 # The clock tree stage delays the partitions' outputs on their own nets where
 # hold after them is short by the repair's margin plus this much
 # (flow/5_cts_top.tcl, repair_partition_output_hold); empty for none.
@@ -111,7 +113,17 @@ BUDGET_VIEW_STAGES_gab_tile := 5_cts 6_groute 7_eco
 # and hand-off read the final views, and the ECO stage repairs on their
 # budget copies what the extracted partitions changed.
 EARLY_VIEW_STAGES   := 2_floorplan 3_pdn 4_place 5_cts 6_groute 7_droute
-partition_views      = $(if $(filter $(1),$(EARLY_VIEW_STAGES)),views_early,views)
+# Of those, the clock tree, global route and detailed route stages time the
+# partitions by views written from their global route databases
+# (VIEW_STAGE=groute, views_groute/), after each partition's own repair on
+# its global routes. The clock tree databases' views left the drain engine's
+# drn_ready 33 ps beyond its budget, where its legalized hold buffers stood
+# before the drain engine's global route repaired it, and the tile's global
+# route then missed its gate on that pin (runs/release_2.rst section 2.1);
+# their clock insertion is also estimated on placement. The abstracts stay
+# those of views_early/.
+GROUTE_VIEW_STAGES  := 5_cts 6_groute 7_droute
+partition_views      = $(if $(filter $(1),$(GROUTE_VIEW_STAGES)),views_groute,$(if $(filter $(1),$(EARLY_VIEW_STAGES)),views_early,views))
 # The budget copies of the partitions' slow views that a tile stage reads.
 budget_dir           = $(BUILD_DIR)/gab_tile/$(if $(filter $(1),$(EARLY_VIEW_STAGES)),budget_early,budget)
 budget_views         = $(foreach level,$(PARTITIONS),$(call budget_dir,$(1))/$(level)_$(or $(2),slow).lib)
@@ -239,7 +251,7 @@ $(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/4_place.odb flow/5_cts.tcl $(SDC_DIR)/%
 	$(call route_stage,$*,5_cts)
 
 # The partitions' SDCs drive every input with PORT_DRIVER_CELL. Copies of the
-# early views (budget_early/) serve the tile's clock tree and global route
+# global route views (budget_early/) serve the tile's clock tree and global route
 # stages, copies of the final views (budget/) its ECO stage.
 # LEVEL VIEWS COPIES CORNER KIT_LIBS
 define budget_view_rule
@@ -250,8 +262,8 @@ $(BUILD_DIR)/gab_tile/$(3)/$(1)_$(4).lib: $(BUILD_DIR)/$(1)/$(2)/$(1)_fast.lib f
 	  --hold-uncertainty $(TILE_HOLD_UNCERTAINTY_PS) $(if $(BUDGET_HOLD_KEPT_$(1)),--keep-hold $(BUDGET_HOLD_KEPT_$(1))) \
 	  --driver $(PORT_DRIVER_CELL) --driver-libs $(5) --out $$@
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views_early,budget_early,slow,$(LIB_SS))))
-$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views_early,budget_early,fast,$(LIB_FF))))
+$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views_groute,budget_early,slow,$(LIB_SS))))
+$(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views_groute,budget_early,fast,$(LIB_FF))))
 $(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views,budget,slow,$(LIB_SS))))
 $(foreach level,$(PARTITIONS),$(eval $(call budget_view_rule,$(level),views,budget,fast,$(LIB_FF))))
 
@@ -291,10 +303,20 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call views_early_rule,$(level))))
 .PHONY: $(foreach level,$(PARTITIONS),views-early-$(level))
 
+# Timing views of a partition from its global route database, in
+# views_groute/, for the tile's stages in GROUTE_VIEW_STAGES.
+define views_groute_rule
+$(BUILD_DIR)/$(1)/views_groute/$(1)_fast.lib: $(BUILD_DIR)/$(1)/6_groute.odb flow/9_views.tcl $(SDC_DIR)/$(1).func.sdc
+	$$(call route_stage,$(1),9_views,VIEW_STAGE=groute VIEW_CORNER=slow,_groute_slow)
+	$$(call route_stage,$(1),9_views,VIEW_STAGE=groute VIEW_CORNER=typical,_groute_typical)
+	$$(call route_stage,$(1),9_views,VIEW_STAGE=groute VIEW_CORNER=fast,_groute_fast)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call views_groute_rule,$(level))))
+
 # The top routes over hardened partitions: up to its detailed route on their
 # early views, from its ECO stage on with their final views, once the two
 # abstracts of each partition are found the same.
-$(BUILD_DIR)/gab_tile/5_cts.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views_early/$(level)_fast.lib) flow/5_cts_top.tcl
+$(BUILD_DIR)/gab_tile/5_cts.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views_groute/$(level)_fast.lib) flow/5_cts_top.tcl
 $(BUILD_DIR)/gab_tile/7_eco.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib) \
                                  $(BUILD_DIR)/gab_tile/reports/same_abstracts.txt
 
