@@ -292,7 +292,7 @@ the farthest slice placement, counted from the mean clock arrival at the partiti
 Ports                                  Direction Max (ps) Min (ps) Share of 1,250 ps
 ====================================== ========= ======== ======== =================
 ``in_valid``, ``in_op``, ``in_addr``   in        780      50       62.4%
-``in_data``                            in        950      50       76%
+``in_data``                            in        980      50       78.4%
 ``ready``, ``ret_*``, ``cmt_*``        out       600      0        48%
 ``rst_n``                              in        625      0        50%
 ``scan_en``, ``scan_in``               in        940      0        75.2%
@@ -311,19 +311,21 @@ Ports                                       Direction Max (ps) Min (ps) Share of
 ``reg_req``, ``reg_write``, ``reg_addr``    in        600      0        48%
 ``reg_wdata``, ``reg_wstrb``                in        600      0        48%
 ``reg_ack``, ``reg_err``, ``reg_rdata``     out       600      0        48%
-``drn_ready``                               in        560      0        44.8%
-``drn_valid``, ``drn_header``, ``drn_data`` out       560      0        44.8%
+``drn_ready``                               in        580      -50      46.4%
+``drn_valid``, ``drn_header``, ``drn_data`` out       600      0        48%
 ``rst_n``                                   in        625      0        50%
 ``scan_en``, ``scan_in``                    in        1,050    100      84%
 ``scan_out``                                out       1,000    0        80%
 =========================================== ========= ======== ======== =================
 
 In the shift mode every partition port has 3,000 ps of the 10,000 ps period, the slice's
-operation inputs keep their minimum of 50 ps, and the drain engine's scan inputs keep their
-minimum of 100 ps, since the tile's wires to them are the same in both modes. Both partitions
-close against these budgets in the release run's sign-off (SIGNOFF PASS, setup +53.87 ps and hold
-+6.40 ps for the slice, +11.19 ps and +4.27 ps for the drain engine, ``runs/release.rst`` section
-2.17).
+operation inputs keep their minimum of 50 ps, the drain engine's scan inputs keep their
+minimum of 100 ps and its ``drn_ready`` its minimum of -50 ps, since the tile's wires to them are the same in both modes. Both partitions
+close against these budgets in the second release run's sign-off (SIGNOFF PASS, setup +20.74 ps and
+hold +7.35 ps for the slice, +17.78 ps and +13.19 ps for the drain engine, ``runs/release_2.rst``
+section 2.3). Release 1.0's partitions closed against the budgets before the moves (``in_data``
+950 ps, ``drn_*`` 560 ps with a minimum of 0 ps; setup +53.87 ps and hold +6.40 ps for the slice,
++11.19 ps and +4.27 ps for the drain engine, ``runs/release.rst`` section 2.17).
 
 6.3 Margins in each slice placement
 -----------------------------------
@@ -520,4 +522,7 @@ drain engine's ``drn_ready`` excepted (``runs/route_gab_tile.rst`` section 16.6)
 from its clock tree stage on the release partitions leaves 5 outside figures below zero, against
 22: ``drn_ready``'s hold (-41.7 ps at SS), slice 0's ``in_data`` setup (-19.1 ps at SS) and the
 drain engine's ``drn_*`` outputs' setup (-20.3 ps at SS), with every output's hold row positive
-(``runs/flat_budget.rst`` section 8). That tile is not part of release 1.0.
+(``runs/flat_budget.rst`` section 8). That tile is not part of release 1.0. After the budget moves of section 6.2,
+the second release run (``runs/release_2.rst`` section 2.5) leaves 3 outside figures below zero.
+All three are the slices' ``in_data`` setup at SS, down to -19.9 ps on slice 1. The tables of
+section 6.2 give the moved budgets. Section 6.3 and the figures above remain release 1.0's.

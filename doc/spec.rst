@@ -629,13 +629,15 @@ Ports                           Tile part  Budget     Basis
 =============================== ========== ========== ==========================================
 slice ``in_valid``, ``in_op``,  680 ps     780 ps     grant logic and wire to slice 0, 180 um
 ``in_addr``
-slice ``in_data``               680 ps     950 ps     AND-OR select and wire
+slice ``in_data``               680 ps     980 ps     AND-OR select and wire
 slice ``ready``, ``ret_*``,     230 ps     600 ps     wire to the return and commit registers
 ``cmt_*``
 drain inputs and outputs to     under      600 ps     registered at the tile on both sides
 tile registers                  600 ps
-drain ``drn_*``                 60 ps      560 ps     the tile's 500 ps port budget with its
-                                                      port buffer and wire
+drain ``drn_ready``             60 ps      580 ps,    the tile's 500 ps port budget with its
+                                           min -50 ps port buffer and wire
+drain ``drn_valid``,            60 ps      600 ps     the tile's 500 ps port budget with its
+``drn_header``, ``drn_data``                          port buffer and wire
 ``rst_n``                       260 ps     625 ps     registered reset
 =============================== ========== ========== ==========================================
 
@@ -704,8 +706,17 @@ setup of the return select that shares them. Rebuilt so from its clock tree stag
 partitions, the tile's budget table (``runs/flat_budget.rst`` section 8) leaves 5 outside figures
 below zero, against 22: ``drn_ready``'s hold (-41.7 ps at SS), slice 0's data inputs (setup
 -19.1 ps at SS) and the drain engine's ``drn_*`` outputs (setup -20.3 ps at SS, -13.5 ps at FF). The
-three need budget moves, which rebuild both partitions and the tile. The budget set therefore does
-not yet hold in every placement; this is open in ``signoff/pending`` (``flat-budget``).
+three needed budget moves. The slice's data inputs moved from 950 to 980 ps, the drain engine's
+``drn_*`` outputs from 560 to 600 ps and its ``drn_ready`` input from 560 to 580 ps with a minimum
+of -50 ps (the table above), in both partitions' constraints and sign-off configurations. The
+minimum of ``drn_ready`` is below zero because each level's budgets count from its own mean clock
+arrival and the drain engine's registers are clocked later than the tile's port registers. In the
+second release run (``runs/release_2.rst`` section 2.5) both partitions pass their sign-off against
+the moved budgets, and the budget table leaves 3 outside figures below zero. All three are the
+slices' data inputs at SS: -8.1, -19.9 and -7.1 ps on slices 0, 1 and 3, on the tile's grant to
+data select path. The ``drn_ready`` and ``drn_*`` rows and every hold row are positive. The budget
+set therefore does not yet hold in every placement; this is open in ``signoff/pending``
+(``flat-budget``).
 
 The tile is built up to its detailed route on the partitions' early views, written from their clock
 tree databases with estimated parasitics, so that it is routed while the drain engine is; its

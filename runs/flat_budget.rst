@@ -386,3 +386,15 @@ Every inside figure stays positive, and 5 outside figures are below zero, agains
 Every hold row of the partitions' outputs, down to -97.4 ps in section 7, is positive (worst
 +10.3 ps at FF on slice 0), and so are the inputs of slices 2 and 3 at FF (worst +24.0 ps), the
 drain engine's scan inputs (+48.5 ps) and slice 0's scan inputs at SS (+72.6 ps).
+
+9. The second release run, after the budget moves
+=================================================
+
+The budgets moved from section 8's table: the slice's ``in_data`` from 950 to 980 ps, the drain
+engine's ``drn_*`` outputs from 560 to 600 ps and ``drn_ready`` from 560 to 580 ps with a minimum of
+-50 ps. Both partitions and the tile were built again in the second release run, and ``make
+flat-budget`` read its final databases on 24 December 2026 (``runs/release_2.rst`` section 2.5,
+with the table). It leaves 3 outside figures below zero, the slices' ``in_data`` setup at SS
+(-8.1 ps on slice 0, -19.9 ps on slice 1, -7.1 ps on slice 3). Every inside figure and every hold
+row is positive, and the moved rows hold: ``drn_ready`` +21.2 ps of setup and +18.9 ps of hold at
+SS, the ``drn_*`` outputs +10.5 ps of setup at SS.

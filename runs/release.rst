@@ -578,7 +578,8 @@ budgets. The fix at the cause is in the tile's clock tree: the south band's regi
 partition outputs clocked no later than the partitions' registers, which moves the outside hold
 figures by the skew removed and takes it from these registers' setup (flat setup out of the slices
 is +454.0 ps at SS). The setup rows could close by moving budgets (slice ``in_data`` 950 to 970 ps, the drain
-engine's ``drn_*`` outputs 560 to 540 ps, where the inside columns would keep at least 38.5 ps and
+engine's ``drn_*`` outputs 560 to 600 ps (this record first gave 540 ps, the wrong way for an
+output's budget), where the inside columns would keep at least 38.5 ps and
 360.7 ps), but a budget is in the partitions' SDC, so each move builds and signs off both partitions
 and the tile again. Not done in this release.
 

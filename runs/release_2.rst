@@ -89,3 +89,134 @@ runs; its drain engine stages from the ECO stage on failed at once for want of t
 the detailed route had ended, a second make in the same folder built the drain engine's ECO and
 final stages, views and sign-off run with the thread counts of section 1
 (``make -k -j 1 build/signoff/full_gab_drain.done`` with the same variables).
+
+The drain engine's detailed route ended at 20:27 UTC after 4,535 s, with 0 violations and 0 antenna
+violations, and the second make started then (20:27 UTC). The fourth start (21:29 UTC, the command
+of section 1 with ``-o build/signoff/full_gab_drain.done``, so that it left the drain engine's
+sign-off run to the second make) began once the drain engine's final views were written, and built
+the tile from its ECO stage on.
+
+2.3 Figures of the partitions
+-----------------------------
+
+=================================== ======================== ========================
+Figure                              ``gab_slice``            ``gab_drain``
+=================================== ======================== ========================
+Final stage setup at SS             +23.1 ps                 +17.8 ps
+Final stage hold at SS and FF       +19.6 ps and +7.5 ps     +36.4 ps and +13.2 ps
+Clock insertion and skew at SS      231.3 ps, 40.6 ps        282.2 ps, 70.9 ps
+Sign-off run (``--record``)         SIGNOFF PASS, 28 checks  SIGNOFF PASS, 28 checks
+Sign-off setup and hold             +20.74 ps, +7.35 ps      +17.78 ps, +13.19 ps
+Cell area, wire length              2,542.2 um2, 149,821 um  5,332.3 um2, 373,630 um
+Power (own run)                     54.06 mW                 14.38 mW
+=================================== ======================== ========================
+
+The slice's setup margin fell from +53.87 ps in the first release run to +20.74 ps, since its data
+inputs now keep 30 ps less of the cycle. The drain engine's ECO stage took 3,303 s on 14 threads
+(115 cells added; setup +18.0 to +17.8 ps, hold at FF -2.8 to +13.2 ps) and its final stage 158 s.
+The slice's sign-off run was made at commit c939f11 and again at 945f26c (both SIGNOFF PASS, 28
+checks); the figures above are the second's.
+
+2.4 Figures of the tile up to its ECO stage
+-------------------------------------------
+
+- Floorplan 14 s, power grid 216 s, placement 351 s, on the early views.
+- Clock tree stage (1,479 s, on the global route views' budget copies): 4,384 delay cells at the
+  port registers' endpoints and 1,514 after partition outputs (32 taken out again); setup +5.5 ps
+  after repair and +5.6 ps legalized, hold +45.2 ps at SS and +22.6 ps at FF.
+- Global route stage (1,111 s): setup -62.6 ps, hold -22.4 ps at SS and -62.4 ps at FF on the
+  global routes; after the repair round setup -22.3 ps (TNS -80.5 ps), hold +32.4 ps at SS and
+  +0.8 ps at FF, within the detailed route's gate.
+- Detailed route (2,150 s on 9 threads): 0 violations, 0 antenna violations.
+- ECO stage, on the final views' budget copies: setup -76.8 ps at SS and hold -13.0 ps at FF
+  before it; the electrical round left one slew violator fixed (worst slew 318.7 ps); the resizing
+  round took setup to +5.0 ps; the hold round added 555 cells and rerouted 1,098 nets, and left
+  setup -11.4 ps at SS on the copies with hold +45.7 ps at SS and +15.9 ps at FF, 0 routing
+  violations and a worst slew of 318.3 ps. The stage took 4,964 s on 9 threads (the trial of
+  ``runs/route_gab_tile.rst`` section 16.6: 2,859 s, ending at -2.6 ps).
+- Final stage (443 s), on the partitions' own final views: setup +9.2 ps, hold +54.4 ps at SS and
+  +21.1 ps at FF, 0 antenna violations; ``core_clk`` insertion 567.0 ps and skew 84.0 ps at SS over
+  1,563 registers, 347.1 ps and 75.8 ps at FF.
+
+2.5 Flat timing and the budget table, beside the tile's sign-off run
+--------------------------------------------------------------------
+
+Once the tile's final stage was written (23:03 UTC), ``make -k -j 3 flat-timing flat-budget`` ran in
+the same folder beside the fourth make, whose tile sign-off run had started; it ended at 23:13 UTC.
+
+- ``make flat-timing``: ``FLAT PASS: 12 sessions, 0 problems``. Functional mode: setup +12.5 ps at
+  SS (within the drain engine +17.8 ps, into slice 0 +43.7 ps), hold +35.1 ps at SS and +12.8 ps at
+  FF; shift mode: hold +35.1 ps at SS and +12.8 ps at FF.
+- ``make flat-budget``: ``BUDGET PASS: 6 sessions, 0 problems`` (the script fails only on a log or
+  an SDC that it cannot read). Its table, the partitions' rows in the tile
+  (``build/flat/budget/budget.txt``):
+
+::
+
+                                                              Budget |              Outside               |               Inside               |
+   Instance  Ports                                    Dir   Max  Min | SS setup  SS hold FF setup  FF hold | SS setup  SS hold FF setup  FF hold |
+   -----------------------------------------------------------------------------------------------------------------------------------------------
+   u_slice0  in_valid in_op in_addr*                  in    780   50 |     75.3    140.5    369.2     72.3 |     20.8     90.1    166.0     53.3 |
+   u_slice0  in_data*                                 in    980   50 |     -8.1    114.9    364.8     51.1 |     32.4     47.9    122.1     43.5 |
+   u_slice0  ready ret_valid ret_data* cmt_valid c... ou    600    0 |      3.9     96.6    273.2     18.5 |    365.2    101.5    477.7     44.7 |
+   u_slice0  rst_n                                    in    625    0 |    218.1    267.0    394.4    152.7 |    391.8     77.2    491.4     36.1 |
+   u_slice0  scan_en scan_in*                         in    940    0 |     85.5     69.0    175.3     54.2 |     61.2     72.5    169.2     26.4 |
+   u_slice0  scan_out*                                ou    960    0 |    176.2    113.4    271.5     46.9 |     30.6     65.0    124.7     29.8 |
+   u_slice1  in_valid in_op in_addr*                  in    780   50 |    110.9    115.3    420.0     41.0 |     37.8     91.1    179.0     52.2 |
+   u_slice1  in_data*                                 in    980   50 |    -19.9    113.5    351.9     31.7 |     29.5     51.8    128.4     42.2 |
+   u_slice1  ready ret_valid ret_data* cmt_valid c... ou    600    0 |      8.0     95.2    288.5     13.0 |    364.6     88.0    477.1     40.5 |
+   u_slice1  rst_n                                    in    625    0 |    227.8    257.9    409.1    138.4 |    397.9     79.2    496.9     36.4 |
+   u_slice1  scan_en scan_in*                         in    940    0 |     78.1     62.9    165.9     53.2 |     30.9     73.0    149.5     26.8 |
+   u_slice1  scan_out*                                ou    960    0 |    197.2     61.5    253.2     26.5 |     22.6     67.2    121.1     30.7 |
+   u_slice2  in_valid in_op in_addr*                  in    780   50 |    153.7    135.8    452.4     38.4 |     75.9     82.4    202.7     49.8 |
+   u_slice2  in_data*                                 in    980   50 |     79.8    119.6    454.5     29.0 |     64.8     45.3    147.1     39.6 |
+   u_slice2  ready ret_valid ret_data* cmt_valid c... ou    600    0 |     22.8    100.4    303.0     24.5 |    363.3     88.6    476.4     40.8 |
+   u_slice2  rst_n                                    in    625    0 |    269.7    217.3    450.4     97.7 |    409.6     84.4    506.5     38.0 |
+   u_slice2  scan_en scan_in*                         in    940    0 |     73.2     56.2    153.4     54.3 |     12.8    103.9    133.8     44.2 |
+   u_slice2  scan_out*                                ou    960    0 |    120.2    129.9    203.5     73.0 |     15.3     72.4    118.9     32.7 |
+   u_slice3  in_valid in_op in_addr*                  in    780   50 |    185.0    136.6    472.3     29.2 |     77.8     81.1    204.3     49.3 |
+   u_slice3  in_data*                                 in    980   50 |     -7.1    110.9    426.9     25.1 |     40.1     53.5    135.7     44.0 |
+   u_slice3  ready ret_valid ret_data* cmt_valid c... ou    600    0 |     10.9     86.7    294.8     24.6 |    364.2     89.0    476.3     41.0 |
+   u_slice3  rst_n                                    in    625    0 |    133.3    331.8    370.2    159.7 |    425.0     72.2    511.5     32.6 |
+   u_slice3  scan_en scan_in*                         in    940    0 |     28.9    116.4    104.0     94.3 |      2.8    123.7    127.5     56.4 |
+   u_slice3  scan_out*                                ou    960    0 |    101.9    196.6    179.7    115.2 |     22.9     86.9    122.2     35.7 |
+   u_drain   drq*_ready                               in    600    0 |    102.8    132.9    294.4     52.3 |    348.2    172.5    473.4     81.8 |
+   u_drain   drq*_valid drq*_addr*                    ou    600    0 |     25.1      3.6    268.3     52.8 |    413.3     89.0    514.0     41.6 |
+   u_drain   ret_valid ret_slice* ret_data* cmt*_v... in    600    0 |    166.2    121.9    296.2     63.4 |    312.2     73.9    444.8     26.6 |
+   u_drain   reg_req reg_write reg_addr* reg_wdata... in    600    0 |    302.6    140.3    445.1     68.8 |    385.6     60.2    497.6     17.7 |
+   u_drain   reg_ack reg_err reg_rdata*               ou    600    0 |     60.4    160.1    307.5     82.8 |    365.2     84.8    479.6     38.7 |
+   u_drain   drn_ready                                in    580  -50 |     21.2     18.9     56.3     21.9 |    119.0    114.6    351.1     27.6 |
+   u_drain   drn_valid drn_header* drn_data*          ou    600    0 |     10.5     39.5     22.7     31.9 |    357.1     64.6    467.4     25.5 |
+   u_drain   rst_n                                    in    625    0 |    106.9    363.7    364.1    172.1 |    373.0    126.9    480.9     53.0 |
+   u_drain   scan_en scan_in*                         in   1050  100 |     12.8    164.5    190.7     39.7 |     23.0    102.8     74.6     94.5 |
+   u_drain   scan_out*                                ou   1000    0 |     83.2    235.9    164.3    161.1 |     25.1     95.5    110.9     39.5 |
+
+Every inside figure is positive (the least, +2.8 ps of setup on slice 3's scan inputs), and 3 of the
+outside figures are below zero, against 5 in the trial of ``runs/flat_budget.rst`` section 8 and 22
+in the first release run: the setup of the slices' data inputs at SS, -8.1 ps on slice 0
+(``in_data[33]``), -19.9 ps on slice 1 (``in_data[74]``) and -7.1 ps on slice 3 (``in_data[19]``),
+where the slices keep +32.4, +29.5 and +40.1 ps inside. The tile took up to 999.9 ps of the 980 ps
+budget, on the crossbar's grant to data select path (``u_xbar.drain_register[0].open_any_reg``
+through the grant fanout to the slices' ``in_data``), which its ECO stage left at -11.4 ps on the
+budget copies. The three moved budgets hold: ``drn_ready`` +21.2 ps of setup and +18.9 ps of hold
+at SS against 580 ps and -50 ps, and +21.9 ps of hold at FF; the drain engine's ``drn_*`` outputs
++10.5 ps of setup at SS and +22.7 ps at FF. Every hold row is positive (the least, +3.6 ps at SS on
+the drain engine's ``drq*_valid`` and ``drq*_addr`` outputs).
+
+3. State of the run
+===================
+
+At 23:20 UTC the fourth make was running the tile's whole sign-off run (``signoff run
+signoff/gab_tile.toml --record``, started at about 23:03 UTC), after which it runs the targets
+script, flat timing and the budget table again (up to date), the IR split, the boundary of the
+tile's views, and the scan simulations. Both partitions gave SIGNOFF PASS (28 checks each) in this
+run, and flat timing passes. Open:
+
+- the data inputs' outside setup, 3 figures from -7.1 to -19.9 ps at SS: the tile's grant to data
+  select path to the slices, whose cause is in the tile, not in the budget; a further move of the
+  budget would leave the slices +9.6 ps inside at the least;
+- the tile's sign-off run and the project's scripts after it, which had not ended when the working
+  session stopped. The make resumes in the same folder from the tile's sign-off run.
+
+``runs/signoff.csv``, which the sign-off runs' ``--record`` writes, carries the two partitions'
+figures of this run and still the tile's of release 1.0.

@@ -610,3 +610,48 @@ area with taps, without macros. Each run's record names its commands and the too
      - 0
      - n/a
      - ``route_gab_tile.rst`` section 16.6; cell area 2,494.2 um2 and wire length 389,830 um over 2% from the recorded release figures; 236.4 mW, IR drop 1.166% and 1.280%, port registers within 48.1 ps of the mean, worst slew 319.0 ps
+   * - gab_slice
+     - second release run: final stage and sign-off (``--record``), budgets moved
+     - 20.74
+     - 0
+     - 7.35
+     - n/a
+     - 0
+     - 2,542.2
+     - ``release_2.rst`` section 2.3; SIGNOFF PASS, 28 checks; final stage +23.1 ps
+   * - gab_drain
+     - second release run: final stage and sign-off (``--record``), budgets moved
+     - 17.78
+     - 0
+     - 13.19
+     - n/a
+     - 0
+     - 5,332.3
+     - ``release_2.rst`` section 2.3; SIGNOFF PASS, 28 checks; ECO stage 3,303 s
+   * - gab_tile
+     - second release run: global route on the partitions' global route views
+     - -22.3
+     - -80.5
+     - 0.8
+     - 0
+     - n/a
+     - n/a
+     - ``release_2.rst`` section 2.4; the start before, on clock tree views, -40.7 ps and hold -29.1 ps (below the detailed route's gate)
+   * - gab_tile
+     - second release run: final stage
+     - 9.2
+     - 0
+     - 21.1
+     - n/a
+     - 0
+     - n/a
+     - ``release_2.rst`` section 2.4; ECO stage 4,964 s ending at -11.4 ps on the budget copies
+   * - flat
+     - second release run: ``make flat-timing`` and ``make flat-budget``
+     - 12.5
+     - 0
+     - 12.8
+     - n/a
+     - n/a
+     - n/a
+     - ``release_2.rst`` section 2.5; FLAT PASS; budget table with 3 outside figures below zero (slices' ``in_data`` setup, down to -19.9 ps)

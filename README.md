@@ -29,6 +29,22 @@ passes (`flat-budget` in `signoff/pending`, see Status). Release 1.0 is therefor
 full: `signoff` gives SIGNOFF PASS at every level, but the partition budget set that the
 specification asks for as a deliverable does not yet hold in every placement.
 
+A second release run (`runs/release_2.rst`) began on 24 December 2026 at commit c939f11, after the
+partitions' budgets moved (slice `in_data` 950 to 980 ps, drain engine `drn_*` outputs 560 to
+600 ps, `drn_ready` 560 to 580 ps with a minimum of -50 ps). At commit 945f26c the tile's clock tree
+and global route stages time the partitions by views from their global route databases. In that
+run:
+
+- both partitions gave SIGNOFF PASS (28 checks each): slice setup +20.74 ps and hold +7.35 ps,
+  drain engine +17.78 ps and +13.19 ps;
+- the tile's final stage read setup +9.2 ps and hold +21.1 ps at FF;
+- flat timing passed (setup +12.5 ps at SS, hold +12.8 ps at FF);
+- the budget table leaves 3 outside figures below zero, against 22 in release 1.0. All three are
+  the slices' `in_data` setup, down to -19.9 ps.
+
+The tile's sign-off run and the project's scripts after it had not ended when the working session
+stopped. The table below is release 1.0's.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup at SS, extracted | 0 ps | slice +53.9 ps, drain engine +11.2 ps, tile +4.4 ps (`acc0_addr[3]` to `u_xbar.drain_register[0].open_any_reg`); flat +13.9 ps (within the drain engine) | release sign-off runs; release `make flat-timing` |
@@ -161,6 +177,12 @@ Open, with its figures in `signoff/pending` and `runs/release.rst` section 3:
   hold +19.69 ps at FF, worst slew 319.0 ps against 320 ps) and failed `record`, since its cell
   area and wire length lie more than 2% from the release's recorded figures
   (`runs/route_gab_tile.rst` section 16.6).
+
+  The budgets then moved, and the second release run (`runs/release_2.rst` section 2.5) gives a
+  table with 3 outside figures below zero. They are the slices' `in_data` setup at SS: -8.1 ps on
+  slice 0, -19.9 ps on slice 1 and -7.1 ps on slice 3. The tile's grant to data select path in the
+  crossbar takes up to 999.9 ps of the 980 ps budget there, and the slices keep at least +29.5 ps
+  inside. The `drn_ready` and `drn_*` rows and every hold row are positive.
 
 Weaknesses, from the same run:
 
