@@ -215,6 +215,17 @@ run, and flat timing passes. Open:
 - the data inputs' outside setup, 3 figures from -7.1 to -19.9 ps at SS: the tile's grant to data
   select path to the slices, whose cause is in the tile, not in the budget; a further move of the
   budget would leave the slices +9.6 ps inside at the least;
+- the cause of those three figures, from a flat probe at SS through the worst pins
+  (``report_checks -through`` on ``u_slice1/in_data[74]``, ``u_slice0/in_data[33]`` and
+  ``u_slice3/in_data[19]``, with the loading part of ``flow/flat_timing.tcl`` and the environment of
+  ``make flat-budget``, 3 threads). Each path runs from a crossbar ``open_any`` register through an
+  OR4 into the grant's select, which reaches 256 data bits in each slice through buffer trees of
+  BUFx2 to BUFx5 cells driving 26 to 68 loads with 130 to 180 ps of slew. It ends at an AO221 that
+  drives the wire to the slice's pin (17 to 32 fF, 108 to 156 ps). On slice 1 a NAND2x1 in the
+  select takes 151 ps at a slew of 178 ps, and a hold buffer (``hold14524``, 41.6 ps) stands on the
+  data path, where the outside hold figure is +113.5 ps. The tile's ECO stage only resizes
+  (``ECO_SETUP_SKIP`` bars buffering), so the fix lies in the global route stage's repair of these
+  trees or in the crossbar's structure (the select registered once per slice);
 - the tile's sign-off run and the project's scripts after it, which had not ended when the working
   session stopped. The make resumes in the same folder from the tile's sign-off run.
 
