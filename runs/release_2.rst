@@ -231,3 +231,9 @@ run, and flat timing passes. Open:
 
 ``runs/signoff.csv``, which the sign-off runs' ``--record`` writes, carries the two partitions'
 figures of this run and still the tile's of release 1.0.
+
+At 00:07 UTC on 25 December the tile's sign-off run had reported these checks, each PASS: lock, size,
+equiv, structure, design, rtl, coverage, bench, gatesim, placement, mutants, lvs, crossings, grid,
+power, parasitics, slack, electrical, corners, macros, exceptions, clocks, constrained, sdc, drc and
+ir (frozen, rebuilt and antenna not applicable). routing, levels, goals and record had not reported,
+and the working session's stop ends the run, so the tile has no verdict from this build.
