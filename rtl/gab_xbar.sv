@@ -280,12 +280,14 @@ module gab_xbar
     // One drain per cycle over the tile
     assign drain_chosen[slice] = drain_eligible[slice] && !(|(drain_eligible & ~drain_ahead[slice]));
 
+    // The slice ignores the data of a drain, so the data select leaves the
+    // drain choice out, which keeps the wide fanout off its path.
     always_comb begin
       word = '0;
       data = '0;
       for (int port = 0; port < PORTS; port++) begin
         word = word | ({SLICE_BITS{candidate[slice][port]}} & port_word[port]);
-        data = data | ({WORD_BITS{grant[slice][port]}} & port_data[port]);
+        data = data | ({WORD_BITS{candidate[slice][port]}} & port_data[port]);
       end
     end
 
