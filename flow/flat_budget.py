@@ -43,9 +43,10 @@ the worst arrival and the worst required time are of different transitions.
 An input's wire inside the partition is counted in d as the partition's own
 timing counts it. An output's driver is timed with the tile's load on it, and
 its wire to the pin counts as outside. A group's figure is the worst over its
-pins. A report, not a check: it fails only when a log or an SDC can't be read
-in full, a session is missing, a pin is timed in one run only, or a port has
-no budget line, several, or a group none of its pins timed.
+pins. The table fails on any figure below zero, on either side of a budget,
+and when a log or an SDC can't be read in full, a session is missing, a pin
+is timed in one run only, or a port has no budget line, several, or a group
+none of its pins timed. The table is written whenever every input was read.
 """
 import argparse
 import fnmatch
@@ -406,11 +407,26 @@ def table(sessions, sdcs, results, rows):
                          f"early {reference['early']:.1f}, mean of {reference['registers']} registers "
                          f"{reference['mean']:.1f}; clock enters at {reference['entry']}, late "
                          f"{reference['entry_late']:.1f}, early {reference['entry_early']:.1f}")
-    over = sum(1 for entry in results.values() for (corner, where, side), value in entry.items()
-               if where == "outside" and value[0] < 0)
-    lines += ["", f"{over} outside figures below zero, {len(rows)} groups, "
+    over = {where: sum(1 for entry in results.values() for (_, side_of, _), value in entry.items()
+                       if side_of == where and value[0] < 0) for where in ("outside", "inside")}
+    lines += ["", f"{over['outside']} outside and {over['inside']} inside figures below zero, {len(rows)} groups, "
                   f"{len(sessions)} sessions ({', '.join(session['path'] for session in sessions)})"]
     return "\n".join(lines) + "\n"
+
+
+def below_zero(sessions, sdcs, results, rows):
+    """One problem for each figure below zero."""
+    levels = {}
+    for session in sessions:
+        levels.update(session["instances"])
+    misses = []
+    for instance, index in rows:
+        group = sdcs[levels[instance]]["groups"][index]
+        for (corner, where, side), (value, port) in sorted(results.get((instance, index), {}).items()):
+            if value < 0:
+                misses.append(f"{instance} {group['ports']}: {corner.upper()} {where} {side} {value:.1f} ps "
+                              f"at {port}, below zero")
+    return misses
 
 
 def main():
@@ -455,9 +471,11 @@ def main():
     if not problems:
         results, rows, problems = evaluate(sessions, sdcs)
         text = table(sessions, sdcs, results, rows)
-        if arguments.table and not problems:
-            with open(arguments.table, "w", encoding="utf-8") as out:
-                out.write(text)
+        if not problems:
+            problems = below_zero(sessions, sdcs, results, rows)
+            if arguments.table:
+                with open(arguments.table, "w", encoding="utf-8") as out:
+                    out.write(text)
         sys.stdout.write(text)
     for problem in problems:
         print(f"BUDGET-FAIL {problem}")
