@@ -55,7 +55,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # out of 1210 (period less setup uncertainty):
 #
 #   Ports                    Tile part  Slice part  Budget  Tile margin  Slice margin
-#   in_valid in_op in_addr         680         200     780          100           330
+#   in_valid in_op in_addr         680         200     780          100           230
 #   in_data                        680          90     980          300           140
 #   ready ret_* cmt_*              230         140     600          370           470
 #   rst_n                          260          50     625          365           535

@@ -54,9 +54,9 @@
       "+test=random +seed=1",
       "+test=one_word",
       "+test=same_word",
-      "+test=drain",
-      "+test=axi",
-      "+test=core_reset",
+      "+test=drain,walk_deep",
+      "+test=axi,axi_registered_outputs",
+      "+test=core_reset,reset_one_cycle",
       "+test=axi_reset",
       "+test=overrun",
       "+test=fp32,bucket_edges",

@@ -31,26 +31,24 @@ Liberty views and is an estimate (section 8).
 2.1 Outline
 -----------
 
-The outlines and the partition placements are given in the following table, read from
-``build/gab_tile/6_final.def`` (``make pin-tables``). The partitions are placed in orientation N, and
+The outlines and the partition placements are given in the following table, read from the tile's
+floorplan database of the layout after the design repairs (``runs/repair_layout.rst`` section 2). The partitions are placed in orientation N, and
 the core of every level is inset 1.08 um from its die.
 
 ============ ============= =================== ==================================
 Instance     Cell          Size (um)           Origin in the tile (um)
 ============ ============= =================== ==================================
-tile         ``gab_tile``  435.456 x 272.160   n/a, outline ratio 1.600:1
-``u_slice0`` ``gab_slice`` 65.664 x 139.860    (10.368, 77.760)
-``u_slice1`` ``gab_slice`` 65.664 x 139.860    (86.400, 77.760)
-``u_slice2`` ``gab_slice`` 65.664 x 139.860    (162.432, 77.760)
-``u_slice3`` ``gab_slice`` 65.664 x 139.860    (238.464, 77.760)
-``u_drain``  ``gab_drain`` 110.592 x 139.860   (314.496, 77.760)
+tile         ``gab_tile``  451.008 x 281.880   n/a, outline ratio 1.600:1
+``u_slice0`` ``gab_slice`` 65.664 x 139.860    (10.368, 95.040)
+``u_slice1`` ``gab_slice`` 65.664 x 139.860    (86.400, 95.040)
+``u_slice2`` ``gab_slice`` 65.664 x 139.860    (162.432, 95.040)
+``u_slice3`` ``gab_slice`` 65.664 x 139.860    (238.464, 95.040)
+``u_drain``  ``gab_drain`` 126.144 x 139.860   (314.496, 95.040)
 ============ ============= =================== ==================================
 
 The channels between partitions and the side margins are 10.368 um wide and hold no rows, so they
-carry wires only. The north band above the partition row is 54.54 um high and the south band below it
-77.76 um. The targets check of the release run (``make targets-gab_tile`` on
-``build/gab_tile/6_final.odb``, ``runs/release.rst`` section 2.17) measured the outline at 1.600:1
-and each channel at 10.368 um.
+carry wires only. The north band above the partition row is 46.98 um high and the south band below it
+95.04 um.
 
 2.2 Keep-out
 ------------
@@ -134,10 +132,11 @@ Clock        Period     Rise, fall    Domain
 ============ ========== ============= ========================================================
 
 ``axi_clk`` must be divided by two from the source of ``core_clk`` and be in phase with it, so that
-every second rising edge of ``core_clk`` is a rising edge of ``axi_clk``. The two clocks are timed as
-one synchronous pair, with no clock groups and no synchronizers between them, and the tile has no
-asynchronous input. Setup uncertainty is 40 ps and hold uncertainty 10 ps on both clocks. In the scan
-shift mode both clock ports carry the same 100 MHz shift clock (10,000 ps).
+every second rising edge of ``core_clk`` is a rising edge of ``axi_clk``. The rising edges of
+``axi_clk`` and ``core_clk`` must reach their ports within 10 ps of each other, either way. The two
+clocks are timed as one synchronous pair, with no clock groups and no synchronizers between them, and
+the tile has no asynchronous input. Setup uncertainty is 40 ps and hold uncertainty 10 ps on both
+clocks. In the scan shift mode both clock ports carry the same 100 MHz shift clock (10,000 ps).
 
 4.2 Insertion delay and skew
 ----------------------------

@@ -339,7 +339,8 @@ accumulation buffer, section 3.3.
 --------------
 
 The drain engine walks one bucket at a time and issues at most one word read per cycle. With
-``drn_ready`` high and no accumulate traffic, flits leave at one per cycle. Under full accumulate load
+``drn_ready`` high and no accumulate traffic, the flits of a bucket leave at one per cycle. The walker
+spends a bucket's word count plus two cycles on it, and at least four. Under full accumulate load
 each slice serves about one drain read in six cycles, so a bucket drains at about four words in six
 cycles. The staging buffer holds 128 flits. While ``drn_ready`` is low, the walk stops once all 128
 staging entries are reserved, and accumulation goes on. The output register and the read outputs of the
@@ -353,11 +354,17 @@ one edge. A read is one AR transfer. The slave is free while it is out of reset,
 in reset, no complete access waits for its response, and no response waits to be transferred. The
 handshake rules are as follows.
 
-- ``s_axi_awready`` is high while the slave is free and the AW of the current access has not been
-  taken. ``s_axi_wready`` follows the same rule for W.
-- ``s_axi_arready`` is high only while the slave is free, neither AW nor W has been taken, and
-  ``s_axi_awvalid`` and ``s_axi_wvalid`` are both low. It depends combinationally on those two
-  inputs. A write presented together with a read therefore goes first.
+- The slave gives the next cycle to a read after each AXI edge at which ``s_axi_arvalid`` is high
+  and AR does not transfer, ``s_axi_awvalid`` and ``s_axi_wvalid`` are low, and neither AW nor W has
+  been taken.
+- ``s_axi_awready`` is high while the slave is free, the AW of the current access has not been
+  taken, and the cycle is not given to a read. ``s_axi_wready`` follows the same rule for W.
+- ``s_axi_arready`` is high only while the slave is free, neither AW nor W has been taken, and the
+  cycle is given to a read. A write presented together with a read therefore goes first, and a read
+  presented alone transfers one AXI edge after ``s_axi_arvalid`` is first sampled high, at the
+  earliest.
+- Every output of the slave changes only after a rising edge of ``axi_clk``. No output depends on an
+  input in the same cycle.
 - ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until the response transfers. The next access can
   transfer from the AXI edge after that.
 - The responses are OKAY (2'b00) and SLVERR (2'b10). Read data is zero with SLVERR.
@@ -523,7 +530,7 @@ The fields are given in the following table. Bits not listed read as zero and ar
 The target of a bucket is (LAST - FIRST + 1) x BATCHES, at most 261,120. Every accumulate sends a
 commit notice once its word is written. The notice adds one to the counter of the enabled bucket whose
 range holds the word. Enabling a bucket sets its counter to zero. Counting stops once the counter
-is more than 131,072 above the target.
+is more than 131,072 above the target at the start of a cycle, so it ends at most 131,076 above it.
 
 A bucket is pending when PENDING is set. Whenever the drain engine is free to start a bucket, it takes
 the lowest-numbered pending bucket and sets DRAINING. The target is subtracted from the counter at the
@@ -567,7 +574,9 @@ Each access becomes one request on the drain engine's register bus. Its duration
 cycles from ``reg_req`` to ``reg_ack``, is given in the following table, with the AXI edge after which
 the response is valid. The access is complete at AXI edge n, when its last channel transfers. The
 figures hold when the core side of the bridge is idle, which it is unless an AXI reset alone has just
-left an earlier request running (section 5.9).
+left an earlier request running (section 5.9). A write to a free slave can be complete at the edge
+that first samples its last valid. A read waits one edge more (section 2.3), so a read whose
+``s_axi_arvalid`` is first sampled at AXI edge m by a free slave is complete at AXI edge m + 1.
 
 .. list-table::
    :header-rows: 1
@@ -633,9 +642,10 @@ becomes pending during another bucket's walk follows that bucket.
 Beats to one word are added one at a time, because a slice takes one operation per cycle and no
 operation follows an accumulate to the same word in the next cycle. Every beat is added exactly once.
 Beats from one port are added in the order of their transfer. Beats from different ports, whether
-transferred in one cycle or not, are added in an order that the arbiters choose, which a test must
-treat as free. FP32 addition is not associative, so the stored sum is independent of that order only
-where every order gives exact sums, for example with small integer values.
+transferred in one cycle or not, are added in grant order, which rules 1 to 4 of Mordenite-GAB
+gradient accumulation buffer, section 3.3, fix. FP32 addition is not associative, so the stored sum is
+independent of that order only where every order gives exact sums, for example with small integer
+values.
 
 5.2 Accumulate and drain on one word
 ------------------------------------
@@ -651,17 +661,18 @@ whichever side of the read it falls.
 
 A bucket's overrun window opens in the cycle in which its counter reaches the target. It closes when
 DRAINING falls, after every return of the drain has been written to the staging buffer. A commit
-notice counted in the window sets the bucket's OVERRUN bit and still counts toward the next step. The
-notices of one cycle are counted one at a time, so a group of notices that carries the counter past
-the target sets the bit. The beat's value leaves with this drain if the beat was granted before the
-read of its word, and stays for the next step otherwise.
+notice counted in the window sets the bucket's OVERRUN bit and still counts toward the next step. A
+group of notices in one cycle that carries the counter past the target also sets the bit. The beat's
+value leaves with this drain if the beat was granted before the read of its word, and stays for the
+next step otherwise.
 
 The sources must offer a beat of step s+1 of a bucket only after every beat of step s to it has been
 written, which is 10 cycles after the last of them transferred (section 2.1). A beat of step s+1
 offered earlier can be counted ahead of a late beat of step s, and the two steps then mix with OVERRUN
 clear. With this rule the window covers every beat whose value and count can fall into different
-steps. When OVERRUN is clear and every beat to the bucket's words was transferred while the bucket was
-enabled, each drained value therefore holds exactly the beats counted in its step.
+steps. When OVERRUN is clear, the bucket's words held +0 when it was enabled, and every beat to them
+since was transferred while it was enabled, each drained value therefore holds exactly the beats
+counted in its step.
 
 When OVERRUN is set, every drain of the bucket up to the one that takes the overrun notice's count is
 unreliable. While the drain engine is busy with other buckets the counter can collect more than one
@@ -679,16 +690,18 @@ and BATCHES can't change while a bucket is enabled. A write to them is refused, 
 disabled first.
 
 BOUNDS can be written once a bucket is disabled, even while it still drains. Its walk keeps the range
-that it started with, but the overlap check compares against BOUNDS as they stand. An enable that
-overlaps the walked range but not the new BOUNDS is then accepted, and the walk can still read and
-clear words of the newly enabled bucket, whose beats then leave in flits under the old bucket's number.
+that it started with, but the overlap check compares against BOUNDS as they stand. While its LAST is
+below FIRST, whether an enable overlaps such a bucket is free. An enable that overlaps the walked
+range but not the new BOUNDS is then accepted, and the walk can still read and clear words of the
+newly enabled bucket, whose beats then leave in flits under the old bucket's number.
 To avoid this, BOUNDS of a disabled bucket are written only after its DRAINING has fallen.
 
 A beat counts toward a bucket when its commit notice arrives while the bucket is enabled. Every beat
-transferred after the write response of an accepted enable counts. A beat transferred before the
-enable's last channel transfers does not count. A beat transferred between these two points may or may
-not count. Beats that do not count still add into their words. They leave with the next drain of a
-bucket that covers the word, or stay in the word while no bucket covers it.
+transferred at or after the AXI edge at which the write response of an accepted enable becomes valid
+counts. A beat transferred before the enable's last channel transfers does not count. A beat
+transferred between these two points may or may not count. Beats that do not count still add into
+their words. They leave with the next drain of a bucket that covers the word, or stay in the word
+while no bucket covers it.
 
 5.5 Disable while pending or draining
 -------------------------------------
@@ -713,8 +726,8 @@ order of section 4.2.
 ---------------------
 
 A write and a read presented in one cycle are performed write first. The read transfers at the first
-AXI edge after the write response has transferred at which no AW or W is valid, so a master that keeps
-presenting writes holds its reads back. When a notice sets an OVERRUN bit in the cycle in which a write
+AXI edge at which the slave is free that follows an edge at which the read was valid and no AW or W
+was valid or taken, so a master that keeps presenting writes holds its reads back. When a notice sets an OVERRUN bit in the cycle in which a write
 clears it, the bit stays set.
 
 5.8 Core reset alone
@@ -781,9 +794,10 @@ counters are not affected. The behaviour of the AXI4-Lite port is given in the f
      - Dropped
    * - Access complete before A and not yet answered
      - May or may not be performed, and gets no response. An access already handed to the core side
-       is always performed.
+       is always performed. An access is handed over at the first AXI edge after it is complete at
+       which the core side is idle, edge A included.
    * - First transfer after the reset
-     - At the AXI edge after B
+     - At the AXI edge after B for AW and W, and at the second AXI edge after B for AR (section 2.3)
    * - First access after the reset
      - Performed once the core side has finished any earlier request, so its response can come later
        than section 3.4 gives, by up to the duration of that request

@@ -43,7 +43,7 @@ the model allows more orders than the fixed timing does.
 
 A value is held as the number of contributions of each step, which is enough because the sum is
 independent of the FP32 values. Both slice layouts and both microbatch counts are start states of the
-same run. The staging buffer has 3 entries in place of 128, and the header queue 3 descriptors.
+same run. The staging buffer has 3 entries in place of 128, and each entry holds the header of its flit.
 
 2.2 Checks
 ----------

@@ -13,7 +13,7 @@ set macro_halo         1.0
 set core_margin        1.08
 set core_height        137.70
 set die_height         [expr {$core_height + 2 * $core_margin}]
-set die_width          110.592
+set die_width          126.144
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

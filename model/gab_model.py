@@ -253,25 +253,27 @@ class Scoreboard:
                 return number
         return None
 
-    def commit(self, address):
+    def commit(self, address, start=None):
         """One commit notice. A notice counted while its bucket has reached its
         target or is draining is an overrun and still counts toward the next
         step. Counting stops once the counter is more than COUNT_STOP above
-        the target."""
+        the target at the start of a cycle, given by start."""
         number = self.bucket_of(address)
         if number is None:
             return None
         bucket = self.buckets[number]
         if bucket.counter >= bucket.target or bucket.draining:
             bucket.overrun = True
-        if bucket.counter <= bucket.target + COUNT_STOP:
+        counted = bucket.counter if start is None else start[number]
+        if counted <= bucket.target + COUNT_STOP:
             bucket.counter += 1
         return number
 
     def commit_group(self, addresses):
         """The notices of one cycle count one at a time, so those of a group
         that carry the counter past the target are overruns."""
-        return [self.commit(address) for address in addresses]
+        start = [bucket.counter for bucket in self.buckets]
+        return [self.commit(address, start) for address in addresses]
 
     def next_pending(self):
         for number, bucket in enumerate(self.buckets):

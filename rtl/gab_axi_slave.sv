@@ -50,6 +50,7 @@ module gab_axi_slave (
   logic ar_fire;
   logic access_complete;
   logic access_started;
+  logic read_turn;
   logic bridge_idle;
   logic handover;
   logic refuse;
@@ -60,11 +61,13 @@ module gab_axi_slave (
   // ---------------------------------------------------------------------------
   // Channel readys
   // ---------------------------------------------------------------------------
-  // One access at a time, writes first
+  // One access at a time, writes first. The read's turn is taken at the edge
+  // where a read waits with no write valid, so that the readys depend on
+  // registered state alone and a read is accepted one edge later.
   assign write_open    = rst_n && !core_held && !ar_taken && !handed && !bvalid && !rvalid;
-  assign s_axi_awready = write_open && !aw_taken;
-  assign s_axi_wready  = write_open && !w_taken;
-  assign s_axi_arready = write_open && !aw_taken && !w_taken && !s_axi_awvalid && !s_axi_wvalid;
+  assign s_axi_awready = write_open && !aw_taken && !read_turn;
+  assign s_axi_wready  = write_open && !w_taken && !read_turn;
+  assign s_axi_arready = write_open && !aw_taken && !w_taken && read_turn;
 
   assign aw_fire = s_axi_awvalid && s_axi_awready;
   assign w_fire  = s_axi_wvalid && s_axi_wready;
@@ -88,6 +91,14 @@ module gab_axi_slave (
   // register can change in the middle of an axi_clk cycle.
   always_ff @(posedge clk) begin
     core_held <= core_hold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_turn <= 1'b0;
+    end else begin
+      read_turn <= s_axi_arvalid && !ar_fire && !s_axi_awvalid && !s_axi_wvalid && !aw_taken && !w_taken;
+    end
   end
 
   always_ff @(posedge clk) begin

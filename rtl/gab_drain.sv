@@ -101,10 +101,8 @@ module gab_drain
   logic                                  read_bank;
   logic [1:0][WORD_BITS-1:0]             bank_data;
 
-  logic [BUCKET_BITS-1:0]                head_bucket;
-  logic [ADDR_BITS-1:0]                  head_first;
-  logic [ADDR_BITS-1:0]                  head_last;
-  logic                                  head_pop;
+  logic [HEADER_BITS-1:0]                reserve_header;
+  logic [HEADER_BITS-1:0]                read_header;
 
   // ---------------------------------------------------------------------------
   // Reset and scan
@@ -222,13 +220,10 @@ module gab_drain
     .reserve_ready  (reserve_ready),
     .reserve_valid  (reserve_valid),
     .reserve_slice  (reserve_slice),
+    .reserve_header (reserve_header),
     .commit_advance (commit_advance),
     .done_valid     (done_valid),
-    .done_bucket    (done_bucket),
-    .head_bucket    (head_bucket),
-    .head_first     (head_first),
-    .head_last      (head_last),
-    .head_pop       (head_pop)
+    .done_bucket    (done_bucket)
   );
 
   gab_drain_staging u_staging (
@@ -240,10 +235,12 @@ module gab_drain
     .ret_data       (ret_data),
     .reserve_valid  (reserve_valid),
     .reserve_slice  (reserve_slice),
+    .reserve_header (reserve_header),
     .reserve_ready  (reserve_ready),
     .read_request   (read_request),
     .read_go        (read_go),
     .read_bank      (read_bank),
+    .read_header    (read_header),
     .bank_data      (bank_data),
     .commit_advance (commit_advance)
   );
@@ -256,10 +253,7 @@ module gab_drain
     .read_go        (read_go),
     .read_bank      (read_bank),
     .bank_data      (bank_data),
-    .head_bucket    (head_bucket),
-    .head_first     (head_first),
-    .head_last      (head_last),
-    .head_pop       (head_pop),
+    .read_header    (read_header),
     .drn_valid      (drn_valid),
     .drn_ready      (drn_ready),
     .drn_header     (drn_header),

@@ -12,21 +12,13 @@ module gab_drain_output
   input  logic                       read_go,
   input  logic                       read_bank,
   input  logic [1:0][WORD_BITS-1:0]  bank_data,
-
-  input  logic [BUCKET_BITS-1:0]     head_bucket,
-  input  logic [ADDR_BITS-1:0]       head_first,
-  input  logic [ADDR_BITS-1:0]       head_last,
-  output logic                       head_pop,
+  input  logic [HEADER_BITS-1:0]     read_header,
 
   output logic                       drn_valid,
   input  logic                       drn_ready,
   output logic [HEADER_BITS-1:0]     drn_header,
   output logic [WORD_BITS-1:0]       drn_data
 );
-
-  logic                                 word_started;
-  logic [ADDR_BITS-1:0]                 word_next;
-  logic [ADDR_BITS-1:0]                 flit_word;
 
   logic [1:0]                           held;
   logic [HEADER_BITS-1:0]               held_header [2];
@@ -50,26 +42,9 @@ module gab_drain_output
   // ---------------------------------------------------------------------------
   // Header
   // ---------------------------------------------------------------------------
-  assign flit_word = word_started ? word_next : head_first;
-  assign head_pop  = read_go && flit_word == head_last;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      word_started <= 1'b0;
-    end else if (read_go) begin
-      word_started <= !head_pop;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (read_go) begin
-      word_next <= flit_word + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_go) begin
-      held_header[read_bank] <= {head_bucket, flit_word};
+      held_header[read_bank] <= read_header;
     end
   end
 
@@ -130,7 +105,9 @@ module gab_drain_output
   older_flit_held: assert property (@(posedge clk) disable iff (reset)
     !(held[!take_bank]) || held[take_bank]);
 
+  // A reset of one cycle clears drn_valid without holding it, so a waiting
+  // flit sampled in reset is left out
   output_held: assert property (@(posedge clk) disable iff (reset)
-    !$past(drn_valid && !drn_ready) || (drn_valid && $stable(drn_header) && $stable(drn_data)));
+    !$past(drn_valid && !drn_ready && !reset) || (drn_valid && $stable(drn_header) && $stable(drn_data)));
 
 endmodule

@@ -14,11 +14,13 @@ module gab_drain_staging
 
   input  logic                       reserve_valid,
   input  logic [1:0]                 reserve_slice,
+  input  logic [HEADER_BITS-1:0]     reserve_header,
   output logic [SLICES-1:0]          reserve_ready,
 
   input  logic                       read_request,
   output logic                       read_go,
   output logic                       read_bank,
+  output logic [HEADER_BITS-1:0]     read_header,
   output logic [1:0][WORD_BITS-1:0]  bank_data,
 
   output logic                       commit_advance
@@ -50,6 +52,7 @@ module gab_drain_staging
   logic [1:0]                                    bank_read;
 
   logic [STAGE_ENTRIES-1:0]                      written;
+  logic [HEADER_BITS-1:0]                        header [STAGE_ENTRIES];
 
   // ---------------------------------------------------------------------------
   // Entry reservation
@@ -99,6 +102,36 @@ module gab_drain_staging
 
     return_has_entry: assert property (@(posedge clk) disable iff (reset)
       !pop || !slot_empty[s]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flit headers
+  // ---------------------------------------------------------------------------
+  // Each entry's header is written at its reservation through a clock gate of
+  // its own, to avoid a hold multiplexer on each of its flops.
+  for (genvar e = 0; e < STAGE_ENTRIES; e++) begin : g_header
+    logic                   header_clk;
+    logic [HEADER_BITS-1:0] value;
+
+    gab_clock_gate u_header_gate (
+      .clk       (clk),
+      .enable    (reserve_valid && reserve_pointer[STAGE_BITS-1:0] == STAGE_BITS'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      value <= reserve_header;
+    end
+
+    assign header[e] = value;
+  end
+
+  always_comb begin
+    read_header = '0;
+    for (int e = 0; e < STAGE_ENTRIES; e++) begin
+      read_header = read_header | (read_pointer[STAGE_BITS-1:0] == STAGE_BITS'(e) ? header[e] : '0);
+    end
   end
 
   // ---------------------------------------------------------------------------

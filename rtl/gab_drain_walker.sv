@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// gab_drain_walker.sv : bucket walk, drain requests and flit descriptors
+// gab_drain_walker.sv : bucket walk, drain requests and completion
 // -----------------------------------------------------------------------------
 module gab_drain_walker
   import gab_pkg::*;
@@ -31,15 +31,11 @@ module gab_drain_walker
   input  logic [SLICES-1:0]                  reserve_ready,
   output logic                               reserve_valid,
   output logic [1:0]                         reserve_slice,
+  output logic [HEADER_BITS-1:0]             reserve_header,
 
   input  logic                               commit_advance,
   output logic                               done_valid,
-  output logic [BUCKET_BITS-1:0]             done_bucket,
-
-  output logic [BUCKET_BITS-1:0]             head_bucket,
-  output logic [ADDR_BITS-1:0]               head_first,
-  output logic [ADDR_BITS-1:0]               head_last,
-  input  logic                               head_pop
+  output logic [BUCKET_BITS-1:0]             done_bucket
 );
 
   localparam int DESCRIPTORS     = 4;
@@ -72,7 +68,6 @@ module gab_drain_walker
   logic [ADDR_BITS-1:0]                        descriptor_last [DESCRIPTORS];
   logic [DESCRIPTOR_BITS:0]                    push_pointer;
   logic [DESCRIPTOR_BITS:0]                    complete_pointer;
-  logic [DESCRIPTOR_BITS:0]                    pop_pointer;
   logic                                        descriptor_full;
 
   logic                                        commit_seen;
@@ -84,7 +79,7 @@ module gab_drain_walker
   // ---------------------------------------------------------------------------
   // Bucket choice
   // ---------------------------------------------------------------------------
-  assign descriptor_full = push_pointer == {~pop_pointer[DESCRIPTOR_BITS], pop_pointer[DESCRIPTOR_BITS-1:0]};
+  assign descriptor_full = push_pointer == {~complete_pointer[DESCRIPTOR_BITS], complete_pointer[DESCRIPTOR_BITS-1:0]};
   assign take_valid      = state == WALK_IDLE && subtract_step == 2'd0 && !descriptor_full && pending != '0;
   assign take_select     = pending & (~pending + 1'b1);
 
@@ -160,8 +155,9 @@ module gab_drain_walker
   // ---------------------------------------------------------------------------
   assign issue_slice   = walk_address[1:0];
   assign issue         = state == WALK_ISSUE && !drq_valid[issue_slice] && reserve_ready[issue_slice];
-  assign reserve_valid = issue;
-  assign reserve_slice = issue_slice;
+  assign reserve_valid  = issue;
+  assign reserve_slice  = issue_slice;
+  assign reserve_header = {bucket_index, walk_address};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -225,8 +221,9 @@ module gab_drain_walker
   // ---------------------------------------------------------------------------
   // Descriptor queue
   // ---------------------------------------------------------------------------
-  // Each walked bucket leaves one descriptor, read twice: by the completion
-  // tracker as its returns reach the staging buffer, and by the flit output.
+  // Each walked bucket leaves one descriptor until its returns have reached
+  // the staging buffer. Flits carry their headers in the staging buffer, so
+  // the walk waits for no flit to leave.
   always_ff @(posedge clk) begin
     if (load_go) begin
       descriptor_bucket[push_pointer[DESCRIPTOR_BITS-1:0]] <= bucket_index;
@@ -238,16 +235,10 @@ module gab_drain_walker
   always_ff @(posedge clk) begin
     if (reset) begin
       push_pointer <= '0;
-      pop_pointer  <= '0;
     end else begin
       push_pointer <= push_pointer + {{DESCRIPTOR_BITS{1'b0}}, load_go};
-      pop_pointer  <= pop_pointer + {{DESCRIPTOR_BITS{1'b0}}, head_pop};
     end
   end
-
-  assign head_bucket = descriptor_bucket[pop_pointer[DESCRIPTOR_BITS-1:0]];
-  assign head_first  = descriptor_first[pop_pointer[DESCRIPTOR_BITS-1:0]];
-  assign head_last   = descriptor_last[pop_pointer[DESCRIPTOR_BITS-1:0]];
 
   // ---------------------------------------------------------------------------
   // Completion
@@ -296,9 +287,6 @@ module gab_drain_walker
 
   completion_has_descriptor: assert property (@(posedge clk) disable iff (reset)
     !commit_seen || complete_pointer != push_pointer);
-
-  pop_has_descriptor: assert property (@(posedge clk) disable iff (reset)
-    !head_pop || pop_pointer != complete_pointer || done_valid);
 
   issue_after_load: assert property (@(posedge clk) disable iff (reset)
     !issue || push_pointer != complete_pointer);

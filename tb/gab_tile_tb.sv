@@ -273,6 +273,7 @@ module gab_tile_tb;
   bit          axi_judge;
   bit          axi_abort;
   int unsigned quiet_edges;
+  int unsigned ar_transfer_high_edges;
 
   // ---------------------------------------------------------------------------
   // Workload
@@ -291,6 +292,8 @@ module gab_tile_tb;
   int unsigned window_flits;
   int unsigned window_idle;
   int unsigned window_stall;
+  bit          beat_in_window [PORTS];
+  int unsigned run_complete_edge;
   int          shared_counter;
   int          shared_slice;
   int          flood_base;
@@ -430,9 +433,15 @@ module gab_tile_tb;
     word = int'(request.address);
     beats_accepted++;
     port_beats[port]++;
-    if (window_start != 0 && cycle > window_start && cycle <= window_end) begin
+
+    // Window count of slice operations. A transfer shows that the port's
+    // previous beat was granted by this cycle, so that beat is counted only
+    // when the next one on its port transfers inside the window.
+    if (beat_in_window[port] && cycle <= window_end) begin
       window_beats++;
     end
+    beat_in_window[port] = window_start != 0 && cycle >= window_start && cycle < window_end;
+
     b = word_bucket[word];
     if (b >= 0) begin
       bucket_credit[b]++;
@@ -578,9 +587,6 @@ module gab_tile_tb;
       flit_first_edge = cycle;
     end
     flit_last_edge = cycle;
-    if (window_start != 0 && cycle > window_start && cycle <= window_end) begin
-      window_flits++;
-    end
 
     // Header and order
     if (run_active) begin
@@ -597,6 +603,7 @@ module gab_tile_tb;
         fail($sformatf("flit header 0x%04h starts bucket %0d at word %0d, not at its first word %0d", header, b, word, bucket_first[b]));
         return;
       end
+      run_complete_edge = bucket_ghost[b] ? 0 : bucket_credit_edge[b];
       if (bucket_ghost[b]) begin
         bucket_ghost[b] = 1'b0;
       end else begin
@@ -617,6 +624,12 @@ module gab_tile_tb;
       run_active = 1'b0;
       bucket_run_end[b] = cycle;
       workload_bucket_done(b);
+    end
+
+    // A drain read comes after the beat that completed its step and before
+    // its flit, so it is counted when both lie in the window.
+    if (window_start != 0 && run_complete_edge >= window_start && cycle <= window_end) begin
+      window_flits++;
     end
 
     // Data
@@ -1009,6 +1022,9 @@ module gab_tile_tb;
     if (axi_clk && core_judge && axi_judge) begin
       check_axi_core_reset();
     end
+    if (axi_clk && s_axi_arvalid && s_axi_arready) begin
+      ar_transfer_high_edges = core_high_edges;
+    end
 
     // Quiet detection
     if (handshake || drn_valid || accepted != 4'h0 || acc_valid != 4'h0) begin
@@ -1321,8 +1337,8 @@ module gab_tile_tb;
       end
       if (s_axi_arvalid && s_axi_arready) begin
         s_axi_arvalid <= 1'b0;
-      end else if (s_axi_arvalid && job.prompt && job_waited == 0) begin
-        fail($sformatf("read of 0x%03h in the first cycle after an AXI reset was not accepted at once", job.address));
+      end else if (s_axi_arvalid && job.prompt && job_waited == 1) begin
+        fail($sformatf("read of 0x%03h offered in the first cycle after an AXI reset was not accepted at the second AXI edge", job.address));
       end
       if (!job_w_sent && job_aw_done && axi_cycle >= job_done_edge + int'(job.delay)) begin
         job_w_sent = 1'b1;
@@ -1675,7 +1691,7 @@ module gab_tile_tb;
     read_expect(12'h400, 32'h0, 32'hFFFFFFFF);
     read_expect(12'h404, 32'h0, 32'hFFFFFFFF);
     rate = real'(window_beats + window_flits) * 8.0 / real'(window_end - window_start);
-    $display("workload: %0d beats and %0d flits in %0d cycles, %0d port cycles idle, %0d stalled",
+    $display("workload: %0d accumulates and %0d drain reads granted in %0d cycles, %0d port cycles idle, %0d stalled",
              window_beats, window_flits, window_end - window_start, window_idle, window_stall);
     // Slice lanes from the RTL package
     $display("FIGURE lanes %0d", gab_pkg::LANES);
@@ -2353,7 +2369,8 @@ module gab_tile_tb;
     write_expect(12'h078, 32'd1, OKAY);
     read_expect(12'h408, 32'h0000_0083, 32'hFFFF_FFFF);
 
-    // Counting stops once the counter is more than 131,072 above the target.
+    // Counting stops once the counter is more than 131,072 above the target
+    // at the start of a cycle.
     // Bucket 12 can't drain, because the walker is held in bucket 11 by the
     // receiver, so its zero beats count up to the stop. The last ones come
     // one per cycle from one port, which gives one exact stop.
@@ -2990,6 +3007,643 @@ module gab_tile_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // AXI4-Lite outputs between AXI edges
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic        arready;
+    logic        awready;
+    logic        wready;
+    logic        bvalid;
+    logic [1:0]  bresp;
+    logic        rvalid;
+    logic [31:0] rdata;
+    logic [1:0]  rresp;
+  } axi_outputs_t;
+
+  localparam int CHANNEL_AR = 0;
+  localparam int CHANNEL_AW = 1;
+  localparam int CHANNEL_W  = 2;
+  localparam int CHANNEL_B  = 3;
+  localparam int CHANNEL_R  = 4;
+
+  axi_outputs_t probe_settled;
+  string        probe_state;
+  int unsigned  probe_steps;
+  bit [4:0]     probe_transfers;
+  logic [1:0]   probe_bresp;
+  logic [1:0]   probe_rresp;
+  logic [31:0]  probe_rdata;
+
+  function automatic axi_outputs_t axi_outputs();
+    axi_outputs_t outputs;
+    outputs.arready = s_axi_arready;
+    outputs.awready = s_axi_awready;
+    outputs.wready = s_axi_wready;
+    outputs.bvalid = s_axi_bvalid;
+    outputs.bresp = s_axi_bresp;
+    outputs.rvalid = s_axi_rvalid;
+    outputs.rdata = s_axi_rdata;
+    outputs.rresp = s_axi_rresp;
+    return outputs;
+  endfunction
+
+  function automatic string output_changes(input axi_outputs_t held, input axi_outputs_t seen);
+    string text;
+    text = "";
+    if (seen.arready !== held.arready) text = {text, $sformatf(" s_axi_arready %b to %b", held.arready, seen.arready)};
+    if (seen.awready !== held.awready) text = {text, $sformatf(" s_axi_awready %b to %b", held.awready, seen.awready)};
+    if (seen.wready !== held.wready) text = {text, $sformatf(" s_axi_wready %b to %b", held.wready, seen.wready)};
+    if (seen.bvalid !== held.bvalid) text = {text, $sformatf(" s_axi_bvalid %b to %b", held.bvalid, seen.bvalid)};
+    if (seen.bresp !== held.bresp) text = {text, $sformatf(" s_axi_bresp %b to %b", held.bresp, seen.bresp)};
+    if (seen.rvalid !== held.rvalid) text = {text, $sformatf(" s_axi_rvalid %b to %b", held.rvalid, seen.rvalid)};
+    if (seen.rdata !== held.rdata) text = {text, $sformatf(" s_axi_rdata 0x%08h to 0x%08h", held.rdata, seen.rdata)};
+    if (seen.rresp !== held.rresp) text = {text, $sformatf(" s_axi_rresp %b to %b", held.rresp, seen.rresp)};
+    return text;
+  endfunction
+
+  task automatic axi_settle();
+    @(posedge axi_clk);
+    #(period_ns / 16.0);
+  endtask
+
+  task automatic probe_check(input string change);
+    axi_outputs_t now;
+    #(period_ns / 16.0);
+    probe_steps++;
+    now = axi_outputs();
+    if (now !== probe_settled) begin
+      fail($sformatf("AXI output changed between AXI edges after %s (%s):%s", change, probe_state,
+                     output_changes(probe_settled, now)));
+    end
+  endtask
+
+  // Starts just after an AXI edge with the inputs as the next edge must see
+  // them, and restores them before that edge. Between edges every input is
+  // changed, alone and together, and no output may follow.
+  task automatic axi_probe_cycle();
+    logic        arvalid;
+    logic        awvalid;
+    logic        wvalid;
+    logic        bready;
+    logic        rready;
+    logic [11:0] araddr;
+    logic [11:0] awaddr;
+    logic [31:0] wdata;
+    logic [3:0]  wstrb;
+    int unsigned start;
+    start = axi_cycle;
+    arvalid = s_axi_arvalid;
+    awvalid = s_axi_awvalid;
+    wvalid = s_axi_wvalid;
+    bready = s_axi_bready;
+    rready = s_axi_rready;
+    araddr = s_axi_araddr;
+    awaddr = s_axi_awaddr;
+    wdata = s_axi_wdata;
+    wstrb = s_axi_wstrb;
+    #(period_ns / 16.0);
+    probe_settled = axi_outputs();
+
+    // Read, then write address, then write data
+    s_axi_arvalid = 1'b1;
+    probe_check("ARVALID rose");
+    s_axi_awvalid = 1'b1;
+    probe_check("AWVALID rose");
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b1;
+    probe_check("AWVALID fell and WVALID rose");
+    s_axi_arvalid = arvalid;
+    s_axi_wvalid = wvalid;
+    probe_check("ARVALID and WVALID restored");
+
+    // Each input alone
+    s_axi_arvalid = !arvalid;
+    probe_check("ARVALID toggled");
+    s_axi_arvalid = arvalid;
+    probe_check("ARVALID restored");
+    s_axi_awvalid = !awvalid;
+    probe_check("AWVALID toggled");
+    s_axi_awvalid = awvalid;
+    probe_check("AWVALID restored");
+    s_axi_wvalid = !wvalid;
+    probe_check("WVALID toggled");
+    s_axi_wvalid = wvalid;
+    probe_check("WVALID restored");
+    s_axi_bready = !bready;
+    probe_check("BREADY toggled");
+    s_axi_bready = bready;
+    probe_check("BREADY restored");
+    s_axi_rready = !rready;
+    probe_check("RREADY toggled");
+    s_axi_rready = rready;
+    probe_check("RREADY restored");
+    s_axi_araddr = araddr ^ 12'(random32() | 32'h4);
+    probe_check("ARADDR changed");
+    s_axi_awaddr = awaddr ^ 12'(random32() | 32'h4);
+    probe_check("AWADDR changed");
+    s_axi_wdata = wdata ^ (random32() | 32'h1);
+    probe_check("WDATA changed");
+    s_axi_wstrb = ~wstrb;
+    probe_check("WSTRB changed");
+
+    // Every valid and ready together
+    s_axi_arvalid = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    probe_check("every valid and ready high");
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    probe_check("every valid and ready low");
+
+    // Values for the next edge
+    s_axi_arvalid = arvalid;
+    s_axi_awvalid = awvalid;
+    s_axi_wvalid = wvalid;
+    s_axi_bready = bready;
+    s_axi_rready = rready;
+    s_axi_araddr = araddr;
+    s_axi_awaddr = awaddr;
+    s_axi_wdata = wdata;
+    s_axi_wstrb = wstrb;
+    probe_check("every input restored");
+    probe_transfers[CHANNEL_AR] = s_axi_arvalid && s_axi_arready;
+    probe_transfers[CHANNEL_AW] = s_axi_awvalid && s_axi_awready;
+    probe_transfers[CHANNEL_W] = s_axi_wvalid && s_axi_wready;
+    probe_transfers[CHANNEL_B] = s_axi_bvalid && s_axi_bready;
+    probe_transfers[CHANNEL_R] = s_axi_rvalid && s_axi_rready;
+    probe_bresp = s_axi_bresp;
+    probe_rresp = s_axi_rresp;
+    probe_rdata = s_axi_rdata;
+    if (axi_cycle != start) begin
+      fail("bench: an AXI probe cycle crossed an AXI edge");
+    end
+  endtask
+
+  task automatic probe_cycles(input int count);
+    repeat (count) begin
+      axi_probe_cycle();
+      axi_settle();
+    end
+  endtask
+
+  // Probes each AXI cycle up to the edge at which the channel transfers
+  task automatic probe_until(input int channel, input int limit);
+    int waited;
+    waited = 0;
+    forever begin
+      axi_probe_cycle();
+      axi_settle();
+      if (probe_transfers[channel]) begin
+        return;
+      end
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("channel %0d did not transfer within %0d AXI cycles (%s)", channel, limit, probe_state));
+        return;
+      end
+    end
+  endtask
+
+  // Probes each AXI cycle until the response valid has been seen
+  task automatic probe_until_response(input int channel, input int limit);
+    int waited;
+    waited = 0;
+    forever begin
+      axi_probe_cycle();
+      axi_settle();
+      if (channel == CHANNEL_B ? probe_settled.bvalid : probe_settled.rvalid) begin
+        return;
+      end
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no response within %0d AXI cycles (%s)", limit, probe_state));
+        return;
+      end
+    end
+  endtask
+
+  task automatic probe_read(input logic [11:0] address, input logic [1:0] response, input logic [31:0] data);
+    probe_state = $sformatf("read of 0x%03h offered", address);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    probe_until(CHANNEL_AR, 8);
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 12'(random32());
+    probe_state = $sformatf("read of 0x%03h waiting for its response", address);
+    probe_until_response(CHANNEL_R, 40);
+    probe_state = $sformatf("response of the read of 0x%03h held", address);
+    probe_cycles(3);
+    s_axi_rready = 1'b1;
+    probe_until(CHANNEL_R, 2);
+    s_axi_rready = 1'b0;
+    if (probe_rresp !== response || probe_rdata !== data) begin
+      fail($sformatf("probed read of 0x%03h answered %b 0x%08h, expected %b 0x%08h", address, probe_rresp, probe_rdata,
+                     response, data));
+    end
+  endtask
+
+  // order 2: AW first, 3: W first
+  task automatic probe_write(input logic [11:0] address, input logic [31:0] data, input int order);
+    int first;
+    int second;
+    first = (order == 2) ? CHANNEL_AW : CHANNEL_W;
+    second = (order == 2) ? CHANNEL_W : CHANNEL_AW;
+    probe_state = $sformatf("write of 0x%03h, %s offered", address, order == 2 ? "AW" : "W");
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b0;
+    if (order == 2) begin
+      s_axi_awvalid = 1'b1;
+    end else begin
+      s_axi_wvalid = 1'b1;
+    end
+    probe_until(first, 8);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    probe_state = $sformatf("write of 0x%03h with one channel taken", address);
+    probe_cycles(3);
+    if (order == 2) begin
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_awvalid = 1'b1;
+    end
+    probe_state = $sformatf("write of 0x%03h, second channel offered", address);
+    probe_until(second, 8);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    probe_state = $sformatf("write of 0x%03h waiting for its response", address);
+    probe_until_response(CHANNEL_B, 40);
+    probe_state = $sformatf("response of the write of 0x%03h held", address);
+    probe_cycles(3);
+    s_axi_bready = 1'b1;
+    probe_until(CHANNEL_B, 2);
+    s_axi_bready = 1'b0;
+    if (probe_bresp !== OKAY) begin
+      fail($sformatf("probed write of 0x%08h to 0x%03h answered %b", data, address, probe_bresp));
+    end
+    shadow_write(address, data);
+  endtask
+
+  task automatic test_axi_registered_outputs();
+    int unsigned b_edge;
+    int unsigned ar_edge;
+    bit          b_done;
+    bit          r_done;
+    axi_wait_all();
+    probe_steps = 0;
+    axi_settle();
+
+    // Slave free, nothing offered at the edges
+    probe_state = "slave free";
+    probe_cycles(4);
+
+    // One access of each kind, every channel held until it transfers
+    probe_read(12'h410, OKAY, 32'h6A42_0001);
+    probe_write(12'h050, 32'h0030_0020, 2);
+    probe_write(12'h054, 32'h0000_0003, 3);
+    probe_read(12'h050, OKAY, 32'h0030_0020);
+    probe_read(12'h05C, OKAY, 32'h0000_0000);
+    probe_read(12'h7F0, SLVERR, 32'h0000_0000);
+
+    // A read offered with a write transfers at the edge after the write response
+    probe_state = "read and write offered together";
+    s_axi_araddr = 12'h054;
+    s_axi_arvalid = 1'b1;
+    s_axi_awaddr = 12'h0F0;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = 32'h0123_0045;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    b_done = 1'b0;
+    r_done = 1'b0;
+    b_edge = 0;
+    ar_edge = 0;
+    for (int waited = 0; waited < 60 && !(b_done && r_done); waited++) begin
+      axi_probe_cycle();
+      axi_settle();
+      if (probe_transfers[CHANNEL_AW]) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (probe_transfers[CHANNEL_W]) begin
+        s_axi_wvalid = 1'b0;
+      end
+      if (probe_transfers[CHANNEL_AR]) begin
+        s_axi_arvalid = 1'b0;
+        ar_edge = axi_cycle;
+      end
+      if (probe_transfers[CHANNEL_B]) begin
+        s_axi_bready = 1'b0;
+        b_done = 1'b1;
+        b_edge = axi_cycle;
+        if (probe_bresp !== OKAY) begin
+          fail($sformatf("probed write of 0x0F0 offered with a read answered %b", probe_bresp));
+        end
+      end
+      if (probe_transfers[CHANNEL_R]) begin
+        s_axi_rready = 1'b0;
+        r_done = 1'b1;
+        if (probe_rresp !== OKAY || probe_rdata !== 32'h0000_0003) begin
+          fail($sformatf("probed read of 0x054 offered with a write answered %b 0x%08h", probe_rresp, probe_rdata));
+        end
+      end
+    end
+    if (!(b_done && r_done)) begin
+      fail("read and write offered together were not both answered");
+    end else if (ar_edge != b_edge + 1) begin
+      fail($sformatf("read offered with a write transferred %0d AXI edges after the write response, expected 1",
+                     int'(ar_edge) - int'(b_edge)));
+    end
+    shadow_write(12'h0F0, 32'h0123_0045);
+    probe_state = "slave free after the accesses";
+    probe_cycles(2);
+    $display("AXI outputs held between edges over %0d input changes", probe_steps);
+    read_expect(12'h0F0, 32'h0123_0045, 32'hFFFF_FFFF);
+    read_expect(12'h054, 32'h0000_0003, 32'hFFFF_FFFF);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Drain walk into a full staging buffer
+  // ---------------------------------------------------------------------------
+  localparam int STAGING_ENTRIES = 128;
+  // Output register and the read outputs of both staging banks
+  localparam int OUTPUT_FLITS    = 3;
+  localparam int WALK_SETTLE     = 600;
+  localparam int ONE_WORD_FIRST  = 200;
+  localparam int ONE_WORD_BUCKET = 32;
+  localparam int ONE_WORD_COUNT  = 32;
+
+  // Integer lanes, exact in FP32, different for every word and step
+  function automatic logic [255:0] walk_value(input int word, input int step);
+    logic [255:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      data[32*lane +: 32] = fp32_from_scaled(((step + 1) << 14) + (word << 3) + lane + 1, 0);
+    end
+    return data;
+  endfunction
+
+  task automatic send_walk_beat(input int word, input int step, input bit expected);
+    request_t request;
+    request = '0;
+    request.raw = 1'b1;
+    request.address = 10'(word);
+    request.data = walk_value(word, step);
+    send(word % PORTS, request);
+    if (expected) begin
+      raw_word.push_back(10'(word));
+      raw_data.push_back(request.data);
+    end
+  endtask
+
+  // The walker spends at least four cycles on a bucket, so one flit per cycle
+  // is checked only where every flit was walked before drn_ready rose.
+  task automatic expect_flits(input int count, input bit one_per_cycle, input string what);
+    run_order.delete();
+    flit_first_edge = 0;
+    drn_mode = DRN_HIGH;
+    wait_flits(count, 20 * count);
+    if (one_per_cycle && flit_last_edge - flit_first_edge + 1 != count) begin
+      fail($sformatf("%s: %0d flits took %0d cycles with drn_ready high, expected one per cycle", what, count,
+                     flit_last_edge - flit_first_edge + 1));
+    end
+    if (raw_word.size() != 0) begin
+      fail($sformatf("%s: %0d flits never left", what, raw_word.size()));
+    end
+  endtask
+
+  task automatic test_walk_deep();
+    int          expected_order [$];
+    int          completed;
+    int          draining;
+    logic [31:0] data;
+    logic [1:0]  response;
+    raw_mode = 1'b1;
+    drn_mode = DRN_LOW;
+
+    // Ten buckets of four words, one beat each, with the receiver stalled
+    for (int b = 0; b < 10; b++) begin
+      configure(b, 20 * b, 20 * b + 3, 1);
+    end
+    for (int b = 0; b < 10; b++) begin
+      for (int w = 20 * b; w <= 20 * b + 3; w++) begin
+        send_walk_beat(w, 0, 1'b1);
+      end
+    end
+    wait_ports_idle(200);
+    wait_core(WALK_SETTLE);
+    for (int b = 0; b < 10; b++) begin
+      read_expect(12'(16*b + 12), 32'h0, 32'hFFFF_FFFF);
+    end
+    if (!drn_valid) begin
+      fail("no flit waits with drn_ready low after ten buckets were walked");
+    end
+
+    // Next step of bucket 9 after its window closed
+    send_walk_beat(180, 1, 1'b0);
+    wait_ports_idle(100);
+    wait_core(30);
+    read_expect(12'h09C, 32'h0000_0001, 32'hFFFF_FFFF);
+    read_expect(12'h400, 32'h0, 32'hFFFF_FFFF);
+    expect_flits(40, 1'b1, "ten walked buckets");
+    for (int b = 0; b < 10; b++) begin
+      expected_order.push_back(b);
+    end
+    if (run_order != expected_order) begin
+      fail($sformatf("buckets drained in order %p, expected %p", run_order, expected_order));
+    end
+    raw_word.push_back(10'd180);
+    raw_data.push_back(walk_value(180, 1));
+    for (int w = 181; w <= 183; w++) begin
+      send_walk_beat(w, 1, 1'b1);
+    end
+    wait_ports_idle(100);
+    wait_flits(4, 200);
+    read_expect(12'h09C, 32'h0, 32'hFFFF_FFFF);
+    for (int b = 0; b < 10; b++) begin
+      disable_bucket(b);
+    end
+
+    // One-word buckets walked again and again until every entry is reserved
+    for (int index = 0; index < ONE_WORD_COUNT; index++) begin
+      configure(ONE_WORD_BUCKET + index, ONE_WORD_FIRST + index, ONE_WORD_FIRST + index, 1);
+    end
+    drn_mode = DRN_LOW;
+    for (int step = 0; step < STAGING_ENTRIES / ONE_WORD_COUNT; step++) begin
+      for (int index = 0; index < ONE_WORD_COUNT; index++) begin
+        send_walk_beat(ONE_WORD_FIRST + index, step, 1'b1);
+      end
+      wait_ports_idle(200);
+      wait_core(WALK_SETTLE);
+      for (int index = 0; index < ONE_WORD_COUNT; index++) begin
+        read_expect(12'(16 * (ONE_WORD_BUCKET + index) + 12), 32'h0, 32'hFFFF_FFFF);
+      end
+    end
+
+    // The walk stops with every entry reserved and the output flits full
+    for (int index = 0; index < ONE_WORD_COUNT; index++) begin
+      send_walk_beat(ONE_WORD_FIRST + index, STAGING_ENTRIES / ONE_WORD_COUNT, 1'b1);
+    end
+    wait_ports_idle(200);
+    wait_core(WALK_SETTLE);
+    if (!drn_valid) begin
+      fail("no flit waits with drn_ready low and the staging buffer full");
+    end
+    completed = 0;
+    draining = 0;
+    for (int index = 0; index < ONE_WORD_COUNT; index++) begin
+      axi_read(12'(16 * (ONE_WORD_BUCKET + index) + 12), data, response);
+      if (response !== OKAY) begin
+        fail($sformatf("STATUS read of bucket %0d refused", ONE_WORD_BUCKET + index));
+      end else if (data == 32'h0 && completed == index) begin
+        completed++;
+      end else if (data == 32'h4000_0000 && completed == index && draining == 0) begin
+        draining++;
+      end else if (data != 32'h8000_0001) begin
+        fail($sformatf("bucket %0d STATUS 0x%08h with the staging buffer full, after %0d buckets walked and %0d draining",
+                       ONE_WORD_BUCKET + index, data, completed, draining));
+      end
+    end
+    $display("walk stopped after %0d one-word walks with drn_ready low, %0d more taken", STAGING_ENTRIES + completed, draining);
+    if (completed != OUTPUT_FLITS) begin
+      fail($sformatf("walk stopped after %0d words with drn_ready low, expected %0d staging entries and %0d flits outside them",
+                     STAGING_ENTRIES + completed, STAGING_ENTRIES, OUTPUT_FLITS));
+    end
+    read_expect(12'h400, 32'h0, 32'hFFFF_FFFF);
+    read_expect(12'h404, 32'h0, 32'hFFFF_FFFF);
+
+    // Every step in order once the receiver takes flits
+    expect_flits(STAGING_ENTRIES + ONE_WORD_COUNT, 1'b0, "one-word buckets");
+    expected_order.delete();
+    for (int step = 0; step <= STAGING_ENTRIES / ONE_WORD_COUNT; step++) begin
+      for (int index = 0; index < ONE_WORD_COUNT; index++) begin
+        expected_order.push_back(ONE_WORD_BUCKET + index);
+      end
+    end
+    if (run_order != expected_order) begin
+      fail($sformatf("one-word buckets drained in order %p, expected %p", run_order, expected_order));
+    end
+    for (int index = 0; index < ONE_WORD_COUNT; index++) begin
+      read_expect(12'(16 * (ONE_WORD_BUCKET + index) + 12), 32'h0, 32'hFFFF_FFFF);
+      disable_bucket(ONE_WORD_BUCKET + index);
+    end
+    raw_mode = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core resets of one cycle
+  // ---------------------------------------------------------------------------
+  // Called at edge F. Every port offers a beat from the cycle after the
+  // reset, and a read is offered from the first AXI edge after edge F + 2, so
+  // that it can't transfer at H. It waits while the readys are low and must
+  // then be performed normally.
+  task automatic after_short_reset(input string what, input bit forbid_flits);
+    gen_mode = GEN_OFF;
+    for (int q = 0; q < PORTS; q++) begin
+      port_queue[q].delete();
+      send_value(q, 900 + q, FLAG_MUST);
+    end
+    wait_core(2);
+    ar_transfer_high_edges = 0;
+    queue_expect(JOB_READ, 12'h410, 32'h6A42_0001, OKAY, 32'hFFFF_FFFF);
+    wait_core(2);
+    flits_forbidden = forbid_flits;
+    axi_wait_all();
+    if (ar_transfer_high_edges != 7 && ar_transfer_high_edges != 8) begin
+      fail($sformatf("%s: first read after a one-cycle core reset transferred %0d cycles after it, expected 6 or 7",
+                     what, int'(ar_transfer_high_edges) - 1));
+    end
+    wait_open(OPEN_CYCLES + 40);
+    if (open_accepted != 4'hF) begin
+      fail($sformatf("%s: ports 0x%h did not take the beat offered in the first ready cycle", what, ~open_accepted));
+    end
+    read_expect(12'h408, 32'h0, 32'hFFFF_FFFF);
+    read_expect(12'h40C, 32'h0, 32'hFFFF_FFFF);
+    read_expect(12'h400, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // A bucket enabled after the reset drains only the beats that follow it
+  task automatic drain_after_reset(input int first, input int last);
+    int runs_before;
+    runs_before = bucket_runs[5];
+    drn_mode = DRN_HIGH;
+    configure(5, first, last, 1);
+    fill_range(first, last, FLAG_MUST);
+    wait_ports_idle(2000);
+    wait_quiet(64, 4000);
+    if (bucket_runs[5] != runs_before + 1) begin
+      fail($sformatf("bucket 5 over words %0d to %0d did not drain after a one-cycle core reset", first, last));
+    end
+    disable_bucket(5);
+  endtask
+
+  task automatic test_reset_one_cycle();
+    timing_check = 1'b0;
+
+    // A flit waits for the receiver, at both AXI phases
+    for (int phase = 0; phase < 2; phase++) begin
+      configure(1, 0, 7, 1);
+      drn_mode = DRN_LOW;
+      fill_range(0, 7, FLAG_MUST);
+      wait_ports_idle(100);
+      wait_core(60 + phase);
+      if (!drn_valid) begin
+        fail("no flit waits with drn_ready low");
+      end
+      core_reset(1);
+      after_short_reset($sformatf("flit waiting, phase %0d", phase), 1'b1);
+      wait_core(200);
+      read_expect(12'h010, 32'h0, 32'hFFFF_FFFF);
+      read_expect(12'h01C, 32'h0, 32'hFFFF_FFFF);
+      flits_forbidden = 1'b0;
+      drain_after_reset(0, 7);
+    end
+
+    // Walk in progress, flits leaving and waiting, at both AXI phases
+    for (int offset = 0; offset < 6; offset++) begin
+      configure(2, 0, 255, 1);
+      drn_mode = DRN_RANDOM;
+      drn_percent = 50;
+      fill_range(0, 255, FLAG_MUST);
+      while (!(run_active && run_bucket == 2)) begin
+        @(posedge core_clk);
+      end
+      wait_core(3 * offset);
+      core_reset(1);
+      after_short_reset($sformatf("walk, offset %0d", offset), 1'b0);
+      read_expect(12'h02C, 32'h0, 32'hFFFF_FFFF);
+      drain_after_reset(0, 255);
+    end
+
+    // Accumulate beats in flight on every port, drains and register reads
+    for (int round = 0; round < 6; round++) begin
+      configure(3, 0, 99, 1);
+      configure(4, 300, 339, 2);
+      gen_low = 0;
+      gen_high = 511;
+      gen_percent = 90;
+      drn_mode = DRN_RANDOM;
+      drn_percent = 60;
+      gen_mode = GEN_RANDOM;
+      wait_core(150 + 17 * round + random_below(40));
+      core_reset(1);
+      after_short_reset($sformatf("traffic, round %0d", round), 1'b0);
+      read_expect(12'h038, 32'h0, 32'hFFFF_FFFF);
+      read_expect(12'h048, 32'h0, 32'hFFFF_FFFF);
+      drn_mode = DRN_HIGH;
+      final_sweep();
+    end
+    drain_after_reset(0, 511);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test list
   // ---------------------------------------------------------------------------
   string       test_list;
@@ -3023,6 +3677,9 @@ module gab_tile_tb;
       "model_traces":  test_model_traces();
       "bucket_edges":  test_bucket_edges();
       "bucket_states": test_bucket_states();
+      "axi_registered_outputs": test_axi_registered_outputs();
+      "walk_deep":     test_walk_deep();
+      "reset_one_cycle": test_reset_one_cycle();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3065,6 +3722,7 @@ module gab_tile_tb;
       trace_first_edge[q] = 0;
       second_accept_edge[q] = 0;
       last_trace_accept_edge[q] = 0;
+      beat_in_window[q] = 1'b0;
     end
     for (int s = 0; s < SLICES; s++) begin
       slice_previous_word[s] = -1;
@@ -3102,6 +3760,7 @@ module gab_tile_tb;
     hold_channel = 1'b0;
     axi_abort = 1'b0;
     quiet_edges = 0;
+    ar_transfer_high_edges = 0;
     flits_forbidden = 1'b0;
     drn_valid_before = 1'b0;
     drn_rise_edge = 0;
@@ -3118,6 +3777,7 @@ module gab_tile_tb;
     window_end = 0;
     window_beats = 0;
     window_flits = 0;
+    run_complete_edge = 0;
     window_idle = 0;
     window_stall = 0;
     workload_closing = 1'b0;

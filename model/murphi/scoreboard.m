@@ -13,7 +13,6 @@ const
   MAX_BATCHES   : 2;
   STAGE_ENTRIES : 3;
   EVENT_DEPTH   : 8;
-  HEADER_DEPTH  : 3;
   MAX_COUNT     : WORDS * MAX_BATCHES * STEPS;
 
 type
@@ -28,7 +27,6 @@ type
   entry_t   : 0..STAGE_ENTRIES-1;
   fill_t    : 0..STAGE_ENTRIES;
   event_n_t : 0..EVENT_DEPTH;
-  header_n_t: 0..HEADER_DEPTH;
 
   -- Copies of each step's contributions held by a word, a return or a flit
   value_t : array [step_t] of copies_t;
@@ -99,8 +97,6 @@ var
   reserve     : array [slice_t] of reserve_fifo_t;
   alloc_ptr   : entry_t;
   read_ptr    : entry_t;
-  headers     : array [0..HEADER_DEPTH-1] of step_t;
-  header_count: header_n_t;
   out_word    : word_t;
 
   -- Receiver record
@@ -219,8 +215,6 @@ ruleset start_batches : batches_t; start_layout : boolean do
     endfor;
     alloc_ptr := 0;
     read_ptr := 0;
-    undefine headers;
-    header_count := 0;
     out_word := 0;
     misstep := false;
   end;
@@ -366,7 +360,7 @@ end;
 -- Walker
 -- -----------------------------------------------------------------------------
 rule "walker takes pending bucket"
-  !walking & !draining & counter >= target() & header_count < HEADER_DEPTH
+  !walking & !draining & counter >= target()
 ==>
 begin
   assert outstanding = 0 "bucket taken again while its last drain has returns outstanding";
@@ -375,8 +369,6 @@ begin
   drains := drains + 1;
   walking := true;
   next_word := 0;
-  headers[header_count] := drains;
-  header_count := header_count + 1;
 end;
 
 rule "walker issues read-and-clear"
@@ -416,9 +408,7 @@ rule "flit leaves"
 var
   step : step_t;
 begin
-  assert header_count > 0 "flit without a header descriptor";
-  step := headers[0];
-  assert stage[read_ptr].step = step "flit of one drain under the header of another";
+  step := stage[read_ptr].step;
   assert stage[read_ptr].word = out_word "flits of a bucket out of address order";
 
   for other : step_t do
@@ -438,15 +428,6 @@ begin
 
   if out_word = WORDS-1 then
     out_word := 0;
-    for index := 0 to HEADER_DEPTH-2 do
-      if index + 1 < header_count then
-        headers[index] := headers[index+1];
-      else
-        undefine headers[index];
-      endif;
-    endfor;
-    undefine headers[HEADER_DEPTH-1];
-    header_count := header_count - 1;
   else
     out_word := out_word + 1;
   endif;
@@ -464,7 +445,7 @@ rule "all steps drained"
   & !walking
   & !draining
   & counter < target()
-  & header_count = 0
+  & forall entry : entry_t do stage[entry].state = FREE endforall
 ==>
 begin
   for word : word_t do
@@ -485,7 +466,8 @@ cover "flit holds another step's contributions"
   misstep;
 
 cover "overrun with every flit exact"
-  overrun & !misstep & drains = STEPS & header_count = 0 & !draining;
+  overrun & !misstep & drains = STEPS & !draining
+  & forall entry : entry_t do stage[entry].state = FREE endforall;
 
 cover "later word returns first"
   two_slices & event_count > 0

@@ -52,7 +52,7 @@ stopped. The table below is release 1.0's.
 | Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.019 FP32 per cycle (ratio 1.0006) | release tile sign-off, bench `workload` |
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | release slice sign-off (`synth_cells`) |
-| Drain engine cells | 31,921 planned (`doc/spec.rst` section 9.3), ceiling 36,000 | 32,531 synthesized, with the third ABC round | release drain engine sign-off (`synth_cells`) |
+| Drain engine cells | about 18,000; 31,921 planned after synthesis (1.8 times), ceiling 36,000 | 32,531 synthesized, with the third ABC round | release drain engine sign-off (`synth_cells`) |
 | Top-level cells | about 12,000, ceiling 24,000 | 7,984 synthesized; 7,184 placed without buffers and ties | release tile sign-off (`synth_cells`, size check) |
 | SLVT share | at most 32% per level | slice 0.0% of 21,581 cells, drain engine 5.6% of 39,686, tile 0.0% of 19,875, routed | release `make targets` |
 | Starting utilization | slice 54%, drain 52% | slice 54.2%, drain engine 52.1% (55.3% and 56.8% routed; tile 46.7%) | release `make targets` |
