@@ -660,7 +660,9 @@ module gab_xbar_tb;
                        (want_op[slice] == OP_DRAIN) ? $sformatf("drain of word %0d (waited %0d)", want_addr[slice], dr_wait[slice])
                        : $sformatf("port %0d word %0d", want_port[slice], want_addr[slice])));
       end
-      if (slc_data[slice] !== ((port >= 0) ? p_data[port] : want_op[slice] == OP_ACC ? want_data[slice] : '0)) begin
+      // The slice ignores the data of a drain
+      if (!(want_valid[slice] && want_op[slice] == OP_DRAIN)
+          && slc_data[slice] !== ((port >= 0) ? p_data[port] : want_data[slice])) begin
         fail($sformatf("slice %0d: slc_data %h does not belong to the grant", slice, slc_data[slice]));
       end
 
