@@ -8,7 +8,7 @@ PYTHON     ?= /usr/bin/python3
 SIGNOFF_J  ?= 8
 # SIGNOFF_J_<level> gives one level's whole sign-off run another core count.
 
-.PHONY: all test test-model test-stamps test-budget-view ci ci-lanes ci-lane-slice ci-lane-others ci-bench ci-early \
+.PHONY: all test test-model test-stamps test-budget-view test-flat-budget ci ci-lanes ci-lane-slice ci-lane-others ci-bench ci-early \
         $(addprefix ci-early-,gab_slice gab_drain gab_tile) signoff clean $(addprefix signoff-,gab_slice gab_drain gab_tile)
 
 all: place-gab_tile
@@ -40,7 +40,7 @@ include flow/docs.mk
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
-test: test-model test-stamps test-budget-view same-abstract-broken test-units xcheck xcheck-broken targets-broken ir-report-broken pin-tables-broken
+test: test-model test-stamps test-budget-view test-flat-budget same-abstract-broken test-units xcheck xcheck-broken targets-broken ir-report-broken pin-tables-broken
 
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -50,6 +50,9 @@ test-stamps:
 
 test-budget-view:
 	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_budget_view.py
+
+test-flat-budget:
+	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_flat_budget.py
 
 # -----------------------------------------------------------------------------
 # Continuous integration
