@@ -44,6 +44,10 @@ to fail on their mutant.
   ``drain_corner`` run streams other words of slice 0 on one port while a bucket drains, and each of
   the 32 reads must cost that port exactly one cycle.
 
+On the RTL and bench of commit d5c71fb (a CI run from a clean clone, ``make ci``) the figures are the
+same: lines 100.0 %, branches 99.7 %, 29 of 30 mutants and 18 of 20 control mutants caught, with the
+same three survivors, numbered 5, 91 and 108.
+
 Three survivors remain. Each changes no output of the tile in any cycle, for the reasons below, which
 were worked through the RTL and not proved by a tool.
 
@@ -55,7 +59,7 @@ were worked through the RTL and not proved by a tool.
   ``ret_valid`` in the return merge and by the forced zero of the adder during the clear. At the
   slice's own ports ``ret_data`` can differ while ``ret_valid`` is low, so these mutants would be
   visible at that level.
-- Mutant 107 leaves one DR's registered drain request flag out of the crossbar's reset. It differs
+- Mutant 107 (108 on the RTL of commit d5c71fb) leaves one DR's registered drain request flag out of the crossbar's reset. It differs
   only at the first reset edge, where it can choose a drain for slice 3 for one cycle. Slice 3 is in
   its own reset in that cycle and ignores the operation, and the leftover address reaches only the
   commit address, which the drain engine ignores without its valid bit.

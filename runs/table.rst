@@ -655,3 +655,39 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - n/a
      - ``release_2.rst`` section 2.5; FLAT PASS; budget table with 3 outside figures below zero (slices' ``in_data`` setup, down to -19.9 ps)
+   * - gab_slice
+     - layout after the design repairs: final stage
+     - 23.1
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 2,542.2
+     - ``repair_layout.rst`` section 2.2; the second release run's layout, rebuilt; SIGNOFF PASS, 28 checks
+   * - gab_drain
+     - layout after the design repairs: placement, 126.144 um die
+     - 18.6
+     - 0
+     - 9.0
+     - n/a
+     - n/a
+     - 6,027.2
+     - ``repair_layout.rst`` section 2.2; 37,297 synthesized cells with the staging entries' headers
+   * - gab_drain
+     - layout after the design repairs: clock tree
+     - 11.4
+     - 0
+     - 10.5
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.2
+   * - gab_tile
+     - layout after the design repairs: placement, 451.008 um die
+     - 34.0
+     - 0
+     - 8.5
+     - n/a
+     - n/a
+     - 1,703.1
+     - ``repair_layout.rst`` section 2.2; early views of the partitions

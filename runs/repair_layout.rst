@@ -1,0 +1,150 @@
+.. -----------------------------------------------------------------------------
+.. repair_layout.rst : layout of the drain engine and tile after the design repairs
+.. -----------------------------------------------------------------------------
+
+=================================
+Layout after the design repairs
+=================================
+
+1. Changes and how the build is run
+===================================
+
+Three faults of the RTL were mended after the second release run (commit 6fb9128), each with a test
+of the top testbench that failed on the RTL before the mend and passes after it:
+
+- ``s_axi_arready`` followed ``s_axi_awvalid`` and ``s_axi_wvalid`` within a cycle. A read now takes
+  its turn at the AXI edge at which it is valid and no write channel is valid or taken, so every
+  ready of the slave comes from registers (test ``axi_registered_outputs``).
+- The drain walk stopped after four buckets while ``drn_ready`` was low, because the walker kept a
+  descriptor per walked bucket until the flit output had read its last word, in a queue of four. Each
+  staging entry now holds its flit's header, written when the entry is reserved, and the walker's
+  descriptors are freed when the bucket's returns are in the staging buffer (test ``walk_deep``).
+- The flit output's assertion ``output_held`` fired after a core reset of one cycle while a flit
+  waited, since its past sample fell in the drain engine's registered reset (test
+  ``reset_one_cycle``). It changes no netlist.
+
+The crossbar's data select to each slice also leaves out the drain choice (commit 5327aa2), since the
+slice ignores the data of a drain. It is the cause of the three ``in_data`` rows below zero in the
+second release run's budget table (``runs/release_2.rst`` section 3).
+
+The build runs on a new machine, in a folder that began empty on 25 December 2026, with the thread
+counts of the release runs (6 for the partitions' routing stages, 8 for the drain engine's ECO and
+final stages, 9 for the tile). It is made in parts, not by one ``make signoff``:
+
+- The slice was built first, from commit d216421 with the corrected comment of its functional SDC
+  (07:37 to 08:35 UTC), while the RTL was mended. Its synthesized netlist from the mended RTL is the
+  same file (MD5 ``b6476cdd5fc4462ac42fad00b3cd68a6`` of ``1_yosys.v`` from both), so its later
+  stages were kept and their dates put back in their order after the RTL's.
+- The drain engine from the mended RTL (synthesis at 08:12 UTC, floorplan and on from 08:20 UTC),
+  with ``make -j 2 build/gab_drain/6_final.gds build/gab_drain/views/gab_drain_fast.lib
+  build/gab_drain/views_groute/gab_drain_fast.lib``.
+- The tile's floorplan and placement once the drain engine's clock tree stage had ended (08:57 UTC),
+  and its clock tree, global and detailed route once the drain engine's global route views are
+  written.
+
+2. Figures
+==========
+
+2.1 Synthesis and outlines
+--------------------------
+
+The drain engine's synthesis (``build/gab_drain/reports/synth_cells.txt``) and the floorplans give the
+following figures. The release figures are those of ``runs/release.rst`` section 2.17.
+
+=================================== ====================== ======================
+Figure                              Release                After the repairs
+=================================== ====================== ======================
+Drain engine standard cells         32,531                 37,297
+Drain engine flops, clock gates     4,806, 131             6,841, 259
+Drain engine cells at floorplan     4,634.9 um2            5,738.7 um2
+Drain engine die                    110.592 x 139.860 um   126.144 x 139.860 um
+Drain engine starting utilization   51.9 %                 51.8 %
+Tile die                            435.456 x 272.160 um   451.008 x 281.880 um
+Tile die area                       118,513.7 um2          127,130.1 um2
+=================================== ====================== ======================
+
+The 2,048 header flops, their 128 clock gates and the 128-way select of the header add 4,766 cells.
+A first version of the select as an indexed read gave 39,185 cells, 1,888 more than the AND-OR form
+that was kept. The die areas of both levels miss their goals and the drain engine's cell count its
+ceiling, each listed in ``signoff/pending``.
+
+2.2 Stages
+----------
+
+=========================== =========== =========== ================= ==========
+Level and stage             WNS (ps)    TNS (ps)    Hold SS, FF (ps)  Time (s)
+=========================== =========== =========== ================= ==========
+slice, final                +23.1       0.0         +19.6, +7.5       125
+drain engine, placement     +18.6       0.0         +9.0              828
+drain engine, clock tree    +11.4       0.0         +29.6, +10.5      1,265
+tile, placement             +34.0       0.0         +8.5              634
+=========================== =========== =========== ================= ==========
+
+The slice's stages took 187 s (placement), 164 s (clock tree), 226 s (global route), 1,868 s (detailed
+route), 85 s (ECO) and 125 s (final), and its figures are those of the second release run. Its whole
+sign-off run (``make signoff-gab_slice``, 4 processes, commit 412556b) gave SIGNOFF PASS with 28
+checks: setup +20.74 ps, hold +7.35 ps, 2,542.2 um2 of cells, 149,821 um of wire and 54.06 mW, the
+figures of ``runs/signoff.csv``.
+
+The drain engine's placement filled 53.5 % of its core (6,027.2 um2 of cells and 3,112.2 um2 of
+memories). Its clock tree stage ended with setup +11.4 ps after legalization, where the second release
+run ended at -33.2 ps.
+
+2.3 The drain engine's global route
+-----------------------------------
+
+The global route started at setup -35.8 ps (TNS -6,403.1 ps) with 1,014 endpoints within the stage's
+setup margin of 30 ps. Its first setup repair reached -1.3 ps after 157 moves and then tried every
+other endpoint within the margin, with many moves undone, before it reached +5.2 ps at move 1,680 after
+about 70 minutes:
+
+::
+
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst  
+             | Buffers |  Gates  | Buffers  |  Gates | Swaps |          |          |            |            | Endpts | St/EnPt 
+   ------------------------------------------------------------------------------------------------------------------------------
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -35.798 |    -1649.4 |    -6403.1 |   1014 | u_scoreboard.overrun\[31\]_reg/D
+        157* |       0 |     115 |       15 |      8 |    22 |    +0.0% |   -1.299 |    -1404.4 |       -7.4 |   1014 | u_scoreboard.overrun\[44\]_reg/D
+       1680+ |       0 |     321 |       33 |     16 |    53 |    +0.1% |    5.206 |    -1401.2 |        0.0 |    488 | u_scoreboard.overrun\[44\]_reg/D
+
+A trial beside it from the same clock tree database, with a margin of 10 ps (739 endpoints), followed
+the same first moves more slowly and was stopped after 14 minutes at move 30.
+
+3. Tests and checks
+===================
+
+The top testbench's runs (``signoff run signoff/gab_tile.toml --only lock,design,bench``) passed 16 of
+16 items on the mended RTL. The three new tests were run on the RTL of commit d216421 and failed:
+
+=========================== =====================================================================
+Test                        Failure on the RTL before the mend
+=========================== =====================================================================
+axi_registered_outputs      ``s_axi_arready 1 to 0`` after ``AWVALID`` rose between AXI edges
+walk_deep                   STATUS of bucket 4 read PENDING (``0x80000004``) after 600 cycles
+reset_one_cycle             ``output_held`` failed in ``gab_drain_output`` and stopped the run
+=========================== =====================================================================
+
+The workload's throughput now counts the operations granted to the slices in its window: 10,663
+accumulates and 1,280 drain reads in 3,000 cycles, 31.848 FP32 per cycle (ratio 0.995), where the
+count of port transfers gave 32.019. The existing test ``axi_reset`` expected a read offered in the
+first cycle after an AXI reset to transfer at once. It failed on the mended slave and now expects the
+second AXI edge after the reset, as interface section 5.9 gives. The crossbar's bench failed all 12
+runs on the new data select, since it required zero data on a drain, and now leaves a drain's data
+unchecked (commit d5c71fb).
+
+A CI run from a clean clone of commit d5c71fb passed in 11 minutes, with lines 100.0 %, branches
+99.7 %, 29 of 30 mutants and 18 of 20 control mutants caught (``runs/mutants.rst``). The Murphi
+models passed (``make model``: scoreboard 465,948 states, pipeline 544,831 states).
+
+The budget table now fails on any margin below zero (commit f3568b8). Its unit test
+(``flow/test_flat_budget.py``) passes on small sessions with positive margins and fails on an output
+budget of 1,200 ps, and its new broken case tightens the slice's result outputs in the same way
+(commit 412556b). The table has not yet run on this layout.
+
+4. Not run
+==========
+
+The drain engine's detailed route, ECO and final stages, its views and sign-off run, the tile from
+its clock tree stage on, the tile's sign-off run and the project's scripts after them (targets, flat
+timing, the budget table, the IR split, the hand-off boundary and the scan shift simulation) had not
+run when this record was written.

@@ -11,59 +11,47 @@ partitions of the top level `gab_tile`.
 
 ## Targets and results
 
-Release 1.0 is the commit tagged `v1.0`. Its release run (`runs/release.rst`) is one `make signoff`
-in a folder that began empty on 23 December 2026. It ran in 19 starts, as working sessions ended
-and as the flow was mended, and each start redid only the stages whose inputs' content had changed (`flow/content_stamps.py`); section 2 of its record lists every start with its
-commit and figures. Its last two starts ran at commit b0219f7 and ended on 24 December 2026 at
-08:44 UTC, and every figure below comes from them. The commits from b0219f7 to `v1.0` change only
-this README, `doc/`, `runs/` and `signoff/pending`. No stage of the build reads them; the sign-off
-runs read `signoff/pending`, from which only rows under which nothing failed were removed.
+The design is not signed off. Release 1.0 (tag `v1.0`, `runs/release.rst`) gave SIGNOFF PASS at every
+level, but its RTL had three faults, which are now mended, each with a test of the top testbench
+that failed before the mend: `s_axi_arready` followed `s_axi_awvalid` and `s_axi_wvalid` within a
+cycle, the drain walk stopped after four buckets while `drn_ready` was low, and the flit output's
+assertion `output_held` fired after a one-cycle core reset. The crossbar's data select to each slice
+now also leaves out the drain choice, which held the slices' `in_data` figures of the budget table
+below zero in the second release run (`runs/release_2.rst`).
 
-Every level gave SIGNOFF PASS in its whole sign-off run (`gab_slice` 28 checks, `gab_drain` 28,
-`gab_tile` 30) and again with `signoff run --release` (29, 29 and 31). The project's own checks all
-passed: the targets script on every level, flat timing of both levels together in both modes at SS
-and FF, the budget table, the IR split, the hand-off read-back and boundary, and the scan shift
-simulation of every routed netlist, each with its broken cases. One item is not closed: the budget
-table leaves 22 figures on the tile's side of the partitions' budgets below zero while flat timing
-passes (`flat-budget` in `signoff/pending`, see Status). Release 1.0 is therefore not signed off in
-full: `signoff` gives SIGNOFF PASS at every level, but the partition budget set that the
-specification asks for as a deliverable does not yet hold in every placement.
+The drain engine and the tile are laid out again from the mended RTL (`runs/repair_layout.rst`, a
+build begun on 25 December 2026 on a new machine). The slice's synthesized netlist is unchanged, and
+its layout gave SIGNOFF PASS again (28 checks, setup +20.74 ps, hold +7.35 ps). The drain engine now
+holds the header of each of its 128 staging entries in flops, which grows it to 37,297 cells and
+126.144 x 139.860 um, and the tile to 451.008 x 281.880 um: both die-area goals and the drain engine's
+cell ceiling are missed (`signoff/pending`). When this README was written the drain engine had
+reached its global route and the tile its placement. The drain engine's and the tile's later stages,
+their sign-off runs and the project's scripts after them (targets, flat timing, the budget table,
+which now fails on any margin below zero, the IR split, the hand-off boundary and the scan shift
+simulation) have not run on this layout.
 
-A second release run (`runs/release_2.rst`) began on 24 December 2026 at commit c939f11, after the
-partitions' budgets moved (slice `in_data` 950 to 980 ps, drain engine `drn_*` outputs 560 to
-600 ps, `drn_ready` 560 to 580 ps with a minimum of -50 ps). At commit 945f26c the tile's clock tree
-and global route stages time the partitions by views from their global route databases. In that
-run:
-
-- both partitions gave SIGNOFF PASS (28 checks each): slice setup +20.74 ps and hold +7.35 ps,
-  drain engine +17.78 ps and +13.19 ps;
-- the tile's final stage read setup +9.2 ps and hold +21.1 ps at FF;
-- flat timing passed (setup +12.5 ps at SS, hold +12.8 ps at FF);
-- the budget table leaves 3 outside figures below zero, against 22 in release 1.0. All three are
-  the slices' `in_data` setup, down to -19.9 ps.
-
-The tile's sign-off run and the project's scripts after it had not ended when the working session
-stopped. The table below is release 1.0's.
+In the table below, figures marked (release 1.0) come from the release run of the earlier RTL and
+have not been measured on the mended design.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, extracted | 0 ps | slice +53.9 ps, drain engine +11.2 ps, tile +4.4 ps (`acc0_addr[3]` to `u_xbar.drain_register[0].open_any_reg`); flat +13.9 ps (within the drain engine) | release sign-off runs; release `make flat-timing` |
-| Hold at SS and FF, extracted | 0 ps | slice +6.4 ps, drain engine +4.3 ps, tile +20.6 ps, each at FF; flat +28.1 ps at SS and +5.3 ps at FF | release sign-off runs; release `make flat-timing` |
-| Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 32.019 FP32 per cycle (ratio 1.0006) | release tile sign-off, bench `workload` |
+| Setup at SS, extracted | 0 ps | slice +20.74 ps; drain engine and tile not yet routed; (release 1.0) drain engine +11.2 ps, tile +4.4 ps, flat +13.9 ps | slice sign-off of `runs/repair_layout.rst`; release sign-off runs and `make flat-timing` |
+| Hold at SS and FF, extracted | 0 ps | slice +7.35 ps at FF; (release 1.0) drain engine +4.3 ps, tile +20.6 ps at FF, flat +28.1 ps at SS and +5.3 ps at FF | as above |
+| Throughput on the workload run | at least 0.95 of 32 FP32 per cycle | 31.848 FP32 per cycle (ratio 0.995), operations granted to the slices in the window | top bench `workload`, `runs/repair_layout.rst` section 3 |
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
-| Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | release slice sign-off (`synth_cells`) |
-| Drain engine cells | about 18,000; 31,921 planned after synthesis (1.8 times), ceiling 36,000 | 32,531 synthesized, with the third ABC round | release drain engine sign-off (`synth_cells`) |
-| Top-level cells | about 12,000, ceiling 24,000 | 7,984 synthesized; 7,184 placed without buffers and ties | release tile sign-off (`synth_cells`, size check) |
-| SLVT share | at most 32% per level | slice 0.0% of 21,581 cells, drain engine 5.6% of 39,686, tile 0.0% of 19,875, routed | release `make targets` |
-| Starting utilization | slice 54%, drain 52% | slice 54.2%, drain engine 52.1% (55.3% and 56.8% routed; tile 46.7%) | release `make targets` |
-| Outline | about 1.6:1, die area at most 9,183.8, 15,467.4 and 118,514 um2 | slice 9,183.8 um2, drain engine 15,467 um2, tile 435.456 x 272.160 um (1.60:1), 118,513.7 um2 | release sign-off runs (`die_area_um2`), `doc/spec.rst` section 9.3 |
-| Plain channels | at most 12 um | 10.368 um between each pair of partitions, without rows; no cell and no M1 to M4 shape in the keep-out | release `make targets` |
-| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.65%/0.82%, drain engine 0.22%/0.23%, tile 1.17%/1.28% (VDD/VSS); slice and tile together 1.81%/2.10%, drain engine and tile 1.39%/1.51% | release sign-off runs and `make targets` |
-| Clock at the top's port registers | within 62.5 ps of the mean, clock pin slew at most 60 ps at TT | 52.5, 42.3 and 36.7 ps at SS, TT and FF (`core_clk`); slew 42.0 ps | release tile sign-off |
-| Power on the workload run | reported | tile 236.2 mW at TT, with 54.07 mW per slice and 14.37 mW in the drain engine from their own runs | release sign-off runs |
-| Line and branch coverage | 90% each | tile bench 100% and 99.7%; slice 100% and 98.5%; drain engine 100% and 100% | release sign-off runs |
-| Mutants | 85% of all, 70% of control | tile 29 of 30 and 18 of 20, slice 27 of 30 and 17 of 20, drain engine 29 of 30 and 20 of 20 | release sign-off runs; survivors in `runs/mutants.rst` |
-| Scan chains, routed netlists | every flop on a chain | slice 4 chains and 1,315 flops, drain engine 4 chains and 4,806 flops, tile 24 chains and 11,720 flops, every flop on a chain, each chain shifts | release `make scan-sim` |
+| Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | slice sign-off (`synth_cells`) |
+| Drain engine cells | about 18,000; 31,921 planned after synthesis (1.8 times), ceiling 36,000 | 37,297 synthesized, over the ceiling (`signoff/pending`) | `build/gab_drain/reports/synth_cells.txt`, `runs/repair_layout.rst` section 2.1 |
+| Top-level cells | about 12,000, ceiling 24,000 | 9,902 placed; (release 1.0) 7,984 synthesized | tile placement, `runs/repair_layout.rst` |
+| SLVT share | at most 32% per level | slice 0.0% of 21,581 cells routed; drain engine 0.4% and tile 0.1% placed | slice release `make targets`; placement logs |
+| Starting utilization | slice 54%, drain 52% | slice 54.2%, drain engine 51.8% at the floorplan | floorplan logs, `runs/repair_layout.rst` section 2.1 |
+| Outline | about 1.6:1, die area at most 9,183.8, 15,467.4 and 118,514 um2 | slice 9,183.8 um2; drain engine 126.144 x 139.860 um, 17,642.5 um2; tile 451.008 x 281.880 um (1.60:1), 127,130.1 um2; both over their goals (`signoff/pending`) | floorplans, `doc/spec.rst` section 9.3 |
+| Plain channels | at most 12 um | 10.368 um between each pair of partitions, without rows, at the floorplan | `flow/floorplan_gab_tile.tcl`, tile floorplan |
+| Static IR drop | 3% (top 2%, partitions 1%) | slice 0.72%; (release 1.0) drain engine 0.22%/0.23%, tile 1.17%/1.28% (VDD/VSS) | slice sign-off (`ir_drop_pct`); release sign-off runs |
+| Clock at the top's port registers | within 62.5 ps of the mean, clock pin slew at most 60 ps at TT | (release 1.0) 52.5, 42.3 and 36.7 ps at SS, TT and FF (`core_clk`); slew 42.0 ps | release tile sign-off |
+| Power on the workload run | reported | slice 54.06 mW; (release 1.0) tile 236.2 mW at TT, drain engine 14.37 mW | slice sign-off; release sign-off runs |
+| Line and branch coverage | 90% each | tile bench 100% and 99.7%; slice 100% and 98.5% | CI run of commit d5c71fb; slice sign-off |
+| Mutants | 85% of all, 70% of control | tile 29 of 30 and 18 of 20, slice 27 of 30 and 17 of 20 | CI run of commit d5c71fb; slice sign-off; survivors in `runs/mutants.rst` |
+| Scan chains, routed netlists | every flop on a chain | (release 1.0) slice 4 chains and 1,315 flops, drain engine 4 chains and 4,806 flops, tile 24 chains and 11,720 flops, each chain shifts | release `make scan-sim` |
 
 Every timing figure rests on the memories' typical-only Liberty views and is an estimate.
 
@@ -80,7 +68,7 @@ Every timing figure rests on the memories' typical-only Liberty views and is an 
 | `doc/` | specification, interface, design review, model checking |
 | `runs/` | run table, run records, layout pictures, sign-off figures |
 | `tests/` | the project's own test inputs (`cases/`) and outside files (`fixtures/`) |
-| `eco/` | engineering change scripts and patches |
+| `eco/` | engineering change scripts for tile databases built before commits 7eac223 (delay net names) and bb18933 (partial vias), run at those commits; the flow has done both itself since, so no build or CI step runs them |
 
 ## Tools
 
@@ -134,10 +122,10 @@ copies what that changes.
 
 ## Status
 
-Closed: the RTL at full size and frozen, the benches, the reference model, the Murphi models, the
-flow from synthesis to GDS and views for every level, the hand-off views (`make handoff`,
-`runs/handoff.rst` section 8), the integration notes (`doc/integration.rst`) with pin tables generated
-from the layouts, and the partition budget table from flat timing. The own checks are written and
+Closed: the RTL at full size with the repairs of `runs/repair_layout.rst` section 1, the benches,
+the reference model, the Murphi models, the flow from synthesis to GDS and views for every level, and
+the integration notes (`doc/integration.rst`). The hand-off views (`make handoff`, `runs/handoff.rst`
+section 8) and the pin tables were generated from release 1.0's layouts. The own checks are written and
 each fails on its broken cases: the targets check, the scan shift simulation, the four-state reset
 check, flat timing, the budget table, the IR split and map, the pin tables and the hand-off
 read-back. In the release run every level gave SIGNOFF PASS, in its whole sign-off run and with
@@ -152,39 +140,22 @@ The release run needed two changes, each recorded with its cause in `runs/releas
   limit; the delay cells are now barred from its repair_design, and a net that repair_design leaves
   over a limit gets a buffer at its driver (`flow/slew_drivers.tcl`, commits 14f8995 and b0219f7).
 
-Open, with its figures in `signoff/pending` and `runs/release.rst` section 3:
+Open, with its figures in `signoff/pending`:
 
-- `flat-budget`: the release run's budget table leaves 22 of its 50 groups' outside figures below
-  zero, while flat timing passes and every figure on the partitions' side is positive. Setup:
-  -14.8 ps on slice 0's `in_data` and -16.8 ps on the drain engine's `drn_*` outputs at SS. Hold:
-  on partition outputs into tile registers down to -97.4 ps (drain engine `reg_err`) and -83.5 ps
-  (slice 3 `ret_data`) at SS and -75.6 ps at FF, and on inputs down to -34.0 ps. The worst hold rows
-  end at the south band's registers (the return merge, the AXI4-Lite bridge's responses), whose
-  clock arrives 129 to 155 ps after the partitions' launching registers at SS, with no shared clock
-  path but the port, and the release's tile repaired hold on the partitions' real outputs, not on
-  their minimum budgets.
+- The layout after the design repairs (`runs/repair_layout.rst`) is not finished: the drain engine
+  from its global route on, the tile from its clock tree stage on, the sign-off runs of both, and
+  the project's scripts after them.
+- `flat-budget`: the budget table fails on any margin below zero, outside or inside. In the second
+  release run it left the slices' `in_data` setup at SS below zero (slice 0 -8.1 ps, slice 1
+  -19.9 ps, slice 3 -7.1 ps), where the crossbar's data select waited for the drain choice. The
+  select now leaves the drain choice out. The table has not run on the new layout.
+- `cells-gab_drain`: 37,297 synthesized cells against the ceiling of 36,000, from the 2,048 flops,
+  128 clock gates and select of the staging entries' headers. No script of the project judges it.
+- `gab_drain:goals:die_area_um2` and `gab_tile:goals:die_area_um2`: the outlines derived from the
+  grown drain engine, 17,642.5 um2 and 127,130.1 um2, exceed the goals of 15,467.4 um2 and
+  118,514 um2.
 
-  The commits after `v1.0` make the tile's flow repair hold against the minimum budgets too
-  (`runs/route_gab_tile.rst` section 16.6): the budget copies of the partitions' fast views lower
-  each output's clock to output delay to its minimum budget and raise each input's hold check to
-  its own, and the clock tree stage puts delay cells on the partitions' output nets. The tile
-  rebuilt with it from its clock tree stage on the release partitions gives a budget table with 5
-  outside figures below zero (`runs/flat_budget.rst` section 8): `drn_ready` (hold -41.7 ps at SS),
-  whose port budget and drain engine budget leave the wire a window 22.9 ps short, slice 0's
-  `in_data` (setup -19.1 ps) and the drain engine's `drn_*` outputs (setup -20.3 ps). Each needs a
-  budget move, which rebuilds both partitions and the tile. That tile has not been through a whole
-  `make signoff`. Its own sign-off run, without `--record`, passed 30 checks (setup +4.15 ps at SS,
-  hold +19.69 ps at FF, worst slew 319.0 ps against 320 ps) and failed `record`, since its cell
-  area and wire length lie more than 2% from the release's recorded figures
-  (`runs/route_gab_tile.rst` section 16.6).
-
-  The budgets then moved, and the second release run (`runs/release_2.rst` section 2.5) gives a
-  table with 3 outside figures below zero. They are the slices' `in_data` setup at SS: -8.1 ps on
-  slice 0, -19.9 ps on slice 1 and -7.1 ps on slice 3. The tile's grant to data select path in the
-  crossbar takes up to 999.9 ps of the 980 ps budget there, and the slices keep at least +29.5 ps
-  inside. The `drn_ready` and `drn_*` rows and every hold row are positive.
-
-Weaknesses, from the same run:
+Weaknesses, from release 1.0's run unless stated:
 
 - The tile's setup margin at SS is thin (+4.4 ps), and its worst slew is 314.5 ps against 320 ps.
 - The tile's Liberty view is optimistic against its netlist: by 49.9 ps of setup at SS on the
@@ -192,3 +163,8 @@ Weaknesses, from the same run:
 - Every timing figure rests on the memories' typical-only Liberty views and is an estimate.
 - The whole build takes about four hours and a half on 15 cores; the tile's ECO stage alone took
   4,694 s with three detailed routes.
+- The drain engine's global route on the new layout spent about 70 minutes in its first setup repair
+  round, most of it undoing moves on the 1,014 endpoints within its 30 ps margin
+  (`runs/repair_layout.rst` section 2.3).
+- The one-cycle reset test, the deep walk test and the registered-readys test run inside existing
+  bench runs (as comma lists), since `signoff` takes at most 12 runs.
