@@ -7,7 +7,7 @@ the slices and streams it as flits to the reduce-scatter engine. An AXI4-Lite sl
 buckets. The slice (`gab_slice`, placed four times) and the drain engine (`gab_drain`) are hardened
 partitions of the top level `gab_tile`.
 
-![Tile floorplan](runs/gab_tile_readme.png)
+![Tile placement after the design repairs: four slices and the drain engine in one row, keep-out in red](runs/gab_tile_placed.png)
 
 ## Targets and results
 
