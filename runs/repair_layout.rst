@@ -107,8 +107,55 @@ about 70 minutes:
         157* |       0 |     115 |       15 |      8 |    22 |    +0.0% |   -1.299 |    -1404.4 |       -7.4 |   1014 | u_scoreboard.overrun\[44\]_reg/D
        1680+ |       0 |     321 |       33 |     16 |    53 |    +0.1% |    5.206 |    -1401.2 |        0.0 |    488 | u_scoreboard.overrun\[44\]_reg/D
 
+The stage took 5,281 s in all and ended well inside its gate, with no overflow:
+
+::
+
+   GRT global route             WNS   -35.8 ps  TNS   -6403.1 ps  hold SS    30.2 ps  FF     2.1 ps
+   GRT repair round 1           WNS     9.9 ps  TNS       0.0 ps  hold SS    35.2 ps  FF     7.3 ps
+   GRT repair round 2           WNS    30.5 ps  TNS       0.0 ps  hold SS    35.7 ps  FF    14.8 ps
+   GRT electrical repair with scan enable free and a margin of 20%
+   GRT electrical repair        WNS    30.5 ps  TNS       0.0 ps  hold SS    30.3 ps  FF     8.8 ps
+
 A trial beside it from the same clock tree database, with a margin of 10 ps (739 endpoints), followed
 the same first moves more slowly and was stopped after 14 minutes at move 30.
+
+2.4 The tile's clock tree and global route
+------------------------------------------
+
+The tile's clock tree stage took 2,457 s on the partitions' global route views and ended at setup
+-7.1 ps, where the second release run ended at +5.6 ps:
+
+::
+
+   CTS tree built               WNS  -127.9 ps  TNS    -706.7 ps  hold SS   -88.0 ps  FF   -71.1 ps
+   CTS setup repaired           WNS    -5.3 ps  TNS      -5.3 ps  hold SS   -88.0 ps  FF   -71.1 ps
+   CTS hold repaired            WNS    -5.7 ps  TNS     -17.6 ps  hold SS    31.2 ps  FF    25.0 ps
+   CTS legalized                WNS    -7.1 ps  TNS      -8.3 ps  hold SS    23.3 ps  FF    17.5 ps
+   CTS repaired tree            SS registers: insertion  614.9 ps  skew  94.1 ps  farthest from mean  49.1 ps
+   CTS repaired tree            FF registers: insertion  368.6 ps  skew  50.0 ps  farthest from mean  35.8 ps
+
+Its global route stage failed the detailed route's gate (setup -25 ps):
+
+::
+
+   GRT hold uncertainty 70 ps from axi_clk to core_clk
+   GRT global route             WNS   -37.1 ps  TNS    -357.2 ps  hold SS   -24.3 ps  FF   -58.1 ps
+   GRT repair round 1           WNS  -104.8 ps  TNS   -2584.6 ps  hold SS    38.7 ps  FF    14.1 ps
+   GRT electrical repair        WNS  -104.8 ps  TNS   -1709.6 ps  hold SS    35.4 ps  FF    -8.2 ps
+   GRT hold repair after the electrical round WNS  -105.1 ps  TNS   -1721.6 ps  hold SS    38.7 ps  FF    24.8 ps
+   DRT-ERROR setup slack at global route is -105.1 ps, below -25 ps
+
+The first setup repair round reached +3.6 ps, but its final state read -94.9 ps on the gating check
+of ``u_xbar.port_register[2].u_gate.u_icg`` from ``acc2_valid``. On that path the stage's database
+holds three delay cells, each HB2xp67: ``rebuffer15232``, named as the setup repair names its buffers, which drives eight
+loads (124.0 ps at 191.7 ps of slew), although the delay cells are barred from the setup repair, and
+``hold11985`` and ``hold11986`` at the port and after its input buffer, which were BUFx2 hold buffers
+in the clock tree database. Their 249 ps take the path from port to gate, which has 296 ps between the
+port's arrival and the gate's early clock, to -105.1 ps. The hold repair that followed (507 endpoints
+at up to -67.2 ps, most of them the return merge's ``ret_data`` and the AXI4-Lite bridge's write
+registers in the south band) put in about 2,000 buffers and left setup as it was. The cause of the
+delay cells in the setup repair's final state is not yet known, and the tile stops here.
 
 3. Tests and checks
 ===================
@@ -144,7 +191,7 @@ budget of 1,200 ps, and its new broken case tightens the slice's result outputs 
 4. Not run
 ==========
 
-The drain engine's detailed route, ECO and final stages, its views and sign-off run, the tile from
-its clock tree stage on, the tile's sign-off run and the project's scripts after them (targets, flat
+The drain engine's stages after its detailed route, its views and sign-off run, the tile from its
+detailed route on, the tile's sign-off run and the project's scripts after them (targets, flat
 timing, the budget table, the IR split, the hand-off boundary and the scan shift simulation) had not
 run when this record was written.

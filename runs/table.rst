@@ -691,3 +691,30 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - 1,703.1
      - ``repair_layout.rst`` section 2.2; early views of the partitions
+   * - gab_drain
+     - layout after the design repairs: global route
+     - 30.5
+     - 0
+     - 8.8
+     - 0
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.3; 5,281 s, the first setup round about 70 minutes
+   * - gab_tile
+     - layout after the design repairs: clock tree
+     - -7.1
+     - -8.3
+     - 17.5
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.4; partitions' global route views
+   * - gab_tile
+     - layout after the design repairs: global route
+     - -105.1
+     - -1,721.6
+     - 24.8
+     - 0
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.4; failed the detailed route's gate, delay cells on the ``acc2_valid`` to port gate path

@@ -24,8 +24,9 @@ build begun on 25 December 2026 on a new machine). The slice's synthesized netli
 its layout gave SIGNOFF PASS again (28 checks, setup +20.74 ps, hold +7.35 ps). The drain engine now
 holds the header of each of its 128 staging entries in flops, which grows it to 37,297 cells and
 126.144 x 139.860 um, and the tile to 451.008 x 281.880 um: both die-area goals and the drain engine's
-cell ceiling are missed (`signoff/pending`). When this README was written the drain engine had
-reached its global route and the tile its placement. The drain engine's and the tile's later stages,
+cell ceiling are missed (`signoff/pending`). When this README was written the drain engine was in
+its detailed route, after a global route at +30.5 ps, and the tile's global route had ended at
+-105.1 ps, below the detailed route's gate (`runs/repair_layout.rst` section 2.4). The drain engine's and the tile's later stages,
 their sign-off runs and the project's scripts after them (targets, flat timing, the budget table,
 which now fails on any margin below zero, the IR split, the hand-off boundary and the scan shift
 simulation) have not run on this layout.
@@ -143,8 +144,11 @@ The release run needed two changes, each recorded with its cause in `runs/releas
 Open, with its figures in `signoff/pending`:
 
 - The layout after the design repairs (`runs/repair_layout.rst`) is not finished: the drain engine
-  from its global route on, the tile from its clock tree stage on, the sign-off runs of both, and
+  from its detailed route on, the tile from its global route on, the sign-off runs of both, and
   the project's scripts after them.
+- The tile's global route ends at -105.1 ps, on the gating check of the accumulate port 2 register's
+  clock gate from `acc2_valid`, where three HB2xp67 delay cells stand in the setup repair's final
+  state although the delay cells are barred from it (`runs/repair_layout.rst` section 2.4).
 - `flat-budget`: the budget table fails on any margin below zero, outside or inside. In the second
   release run it left the slices' `in_data` setup at SS below zero (slice 0 -8.1 ps, slice 1
   -19.9 ps, slice 3 -7.1 ps), where the crossbar's data select waited for the drain choice. The
