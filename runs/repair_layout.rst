@@ -154,8 +154,24 @@ loads (124.0 ps at 191.7 ps of slew), although the delay cells are barred from t
 in the clock tree database. Their 249 ps take the path from port to gate, which has 296 ps between the
 port's arrival and the gate's early clock, to -105.1 ps. The hold repair that followed (507 endpoints
 at up to -67.2 ps, most of them the return merge's ``ret_data`` and the AXI4-Lite bridge's write
-registers in the south band) put in about 2,000 buffers and left setup as it was. The cause of the
-delay cells in the setup repair's final state is not yet known, and the tile stops here.
+registers in the south band) put in about 2,000 buffers and left setup as it was. A probe ran the stage again from the same clock tree database with the same thread count, in a folder
+of its own, up to the end of the first setup repair (a copy of ``flow/6_groute.tcl`` that prints
+the cells and exits there). It found the two hold buffers still BUFx2 before the repair and all three
+cells HB2xp67 after it, with setup at -94.9 ps, although the stage sets the delay cells dont_use for
+that repair:
+
+::
+
+   PROBE before hold11985 BUFx2_ASAP7_75t_R
+   PROBE before hold11986 BUFx2_ASAP7_75t_R
+   PROBE after rebuffer15232 HB2xp67_ASAP7_75t_L
+   PROBE after hold11985 HB2xp67_ASAP7_75t_L
+   PROBE after hold11986 HB2xp67_ASAP7_75t_L
+   PROBE HB cells by name: port_hold_ 4478 partition_hold_ 1158 hold 7 rebuffer 3
+   GRT probe after setup repair WNS   -94.9 ps  TNS   -1524.0 ps  hold SS   -24.3 ps  FF   -67.2 ps
+
+The setup repair therefore swapped BUFx2 buffers for delay cells and made a new one, against the
+dont_use setting, and the tile stops here until the stage keeps them out.
 
 3. Tests and checks
 ===================
