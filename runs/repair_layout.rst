@@ -171,7 +171,28 @@ that repair:
    GRT probe after setup repair WNS   -94.9 ps  TNS   -1524.0 ps  hold SS   -24.3 ps  FF   -67.2 ps
 
 The setup repair therefore swapped BUFx2 buffers for delay cells and made a new one, against the
-dont_use setting, and the tile stops here until the stage keeps them out.
+dont_use setting.
+
+A second trial ran the whole stage with a guard after that repair, in a copy of the script outside the
+repository: every cell that the repair had turned into a delay cell got its former cell back, and
+every new delay cell became a BUFx2. It took out 10 delay cells and kept the repair's +3.6 ps, and the
+stage ended at -35.0 ps, still below the gate:
+
+::
+
+   GRT hold uncertainty 70 ps from axi_clk to core_clk
+   GRT global route             WNS   -37.1 ps  TNS    -357.2 ps  hold SS   -24.3 ps  FF   -58.1 ps
+   GUARD delay cells taken back out of the setup repair: 10
+   GRT setup repair with the delay cells taken out WNS     3.6 ps  TNS       0.0 ps  hold SS   -24.3 ps  FF   -67.2 ps
+   GRT repair round 1           WNS   -35.1 ps  TNS    -396.0 ps  hold SS    38.5 ps  FF    12.5 ps
+   GRT electrical repair        WNS   -35.1 ps  TNS    -445.5 ps  hold SS    38.5 ps  FF   -14.9 ps
+   GRT hold repair after the electrical round WNS   -35.0 ps  TNS    -439.8 ps  hold SS    38.2 ps  FF    23.4 ps
+
+The hold repair of the round costs 38.7 ps of setup there. The worst path then runs from the AXI4-Lite
+bridge's ``reset_history[0]_reg`` in the south band to the drain engine's ``drq2_ready`` pin on its
+north edge, with 99.9 ps on one wire of 33.2 fF whose far end has 301.6 ps of slew. The taller south
+band of the new outline (95.04 um, 77.76 um before) lengthens such paths. Neither the guard nor a
+cure for this path is in the flow yet, and the tile stops at its global route.
 
 3. Tests and checks
 ===================
@@ -206,6 +227,9 @@ budget of 1,200 ps, and its new broken case tightens the slice's result outputs 
 
 4. Not run
 ==========
+
+The drain engine's detailed route (6 threads, from 10:28 UTC) ended its first pass with 20,016
+violations and was in its second when the work stopped, which ends it.
 
 The drain engine's stages after its detailed route, its views and sign-off run, the tile from its
 detailed route on, the tile's sign-off run and the project's scripts after them (targets, flat
