@@ -148,7 +148,9 @@ Open, with its figures in `signoff/pending`:
   the project's scripts after them.
 - The tile's global route ends at -105.1 ps, on the gating check of the accumulate port 2 register's
   clock gate from `acc2_valid`, where three HB2xp67 delay cells stand in the setup repair's final
-  state although the delay cells are barred from it (`runs/repair_layout.rst` section 2.4).
+  state although the delay cells are barred from it. A trial that takes them back out ends the stage
+  at -35.0 ps, on a south-band path from the AXI4-Lite bridge to the drain engine's `drq2_ready`
+  (`runs/repair_layout.rst` section 2.4).
 - `flat-budget`: the budget table fails on any margin below zero, outside or inside. In the second
   release run it left the slices' `in_data` setup at SS below zero (slice 0 -8.1 ps, slice 1
   -19.9 ps, slice 3 -7.1 ps), where the crossbar's data select waited for the drain choice. The
