@@ -229,7 +229,7 @@ define route_stage
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(or $(HOLD_MARGIN_PS_$(1)),$(HOLD_MARGIN_PS)) HOLD_ECO_BELOW_PS=$(or $(HOLD_ECO_BELOW_PS_$(1)),$(HOLD_ECO_BELOW_PS)) CROSSING_HOLD="$(CROSSING_HOLD_$(1))" REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) SCAN_EN_REPAIR_MARGIN_PCT="$(SCAN_EN_REPAIR_MARGIN_PCT_$(1))" GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" GRT_REPAIR_ROUNDS=$(or $(GRT_REPAIR_ROUNDS_$(1)),$(GRT_REPAIR_ROUNDS)) DROUTE_MAX_WNS_PS=$(DROUTE_MAX_WNS_PS) ECO_SETUP_SKIP="$(or $(ECO_SETUP_SKIP_$(1)),$(ECO_SETUP_SKIP))" DROUTE_MIN_HOLD_PS=$(or $(DROUTE_MIN_HOLD_PS_$(1)),$(DROUTE_MIN_HOLD_PS)) ECO_HOLD_CELLS="$(ECO_HOLD_CELLS) $(HOLD_DELAY_CELLS_$(1))" ECO_SLEW_CELL=$(ECO_SLEW_CELL) DROUTE_END_ITER="$(DROUTE_END_ITER)" \
 	FILL_CELLS="$(FINAL_FILL_CELLS)" KLAYOUT_TECH="$(KLAYOUT_TECH)" PYTHON_EXE=$(PYTHON_EXE) \
 	SC_GDS="$(SC_GDS)" MACRO_GDS="$(ROUTE_MACRO_GDS_$(1))" OPENROAD=$(OPENROAD) $(3) \
-	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2)$(4).log 2>&1 \
+	$(OPENROAD) -no_init -no_splash -exit flow/$(or $(STAGE_SCRIPT_$(1)_$(2)),$(2)).tcl > $(BUILD_DIR)/$(1)/logs/$(2)$(4).log 2>&1 \
 	  || { tail -n 40 $(BUILD_DIR)/$(1)/logs/$(2)$(4).log; exit 1; }; \
 	echo "$(2)$(4) $(1): $$(( $$(date +%s) - start )) s"
 endef
@@ -317,6 +317,10 @@ $(foreach level,$(PARTITIONS),$(eval $(call views_groute_rule,$(level))))
 # early views, from its ECO stage on with their final views, once the two
 # abstracts of each partition are found the same.
 $(BUILD_DIR)/gab_tile/5_cts.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views_groute/$(level)_fast.lib) flow/5_cts_top.tcl
+# The tile's global route stage runs flow/6_groute.tcl through
+# flow/6_groute_top.tcl, which changes its timing repair (see there).
+STAGE_SCRIPT_gab_tile_6_groute := 6_groute_top
+$(BUILD_DIR)/gab_tile/6_groute.odb: flow/6_groute_top.tcl
 $(BUILD_DIR)/gab_tile/7_eco.odb: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_fast.lib) \
                                  $(BUILD_DIR)/gab_tile/reports/same_abstracts.txt
 

@@ -31,8 +31,9 @@ module gab_axi_bridge (
   // Core hold
   // ---------------------------------------------------------------------------
   // The hold lasts two cycles past the reset so that at least one axi_clk
-  // edge sees even a one-cycle reset pulse.
-  always_ff @(posedge clk) begin
+  // edge sees even a one-cycle reset pulse. keep: see the crossbar's rst_n_prev,
+  // which has the same input as reset_history[0].
+  (* keep *) always_ff @(posedge clk) begin
     reset_history <= {reset_history[0], rst_n};
     core_hold     <= !rst_n || !(&reset_history);
   end

@@ -84,7 +84,12 @@ module gab_xbar
 
   // The slices register the reset once more, so their ready falls a cycle after
   // ours. A one-cycle reset would otherwise leave a stale ready for one cycle.
-  always_ff @(posedge clk) begin
+  // keep: synthesis would merge this register with the AXI4-Lite bridge's
+  // first reset stage, which has the same input, and the one register would
+  // then serve the drain engine's drq*_ready from the bridge's side of the
+  // tile. The bridge's stage carries keep too, since two kept registers are
+  // never merged.
+  (* keep *) always_ff @(posedge clk) begin
     rst_n_prev <= rst_n;
   end
 
