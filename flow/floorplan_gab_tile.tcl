@@ -89,7 +89,7 @@ set accumulate_pins {}
 foreach port {0 1 2 3} {
   lappend accumulate_pins {*}[ports_of acc${port}_valid acc${port}_ready acc${port}_addr acc${port}_data]
 }
-set accumulate_span [expr {2.2 * 0.048 * [llength $accumulate_pins]}]
+set accumulate_span [expr {3.0 * 0.048 * [llength $accumulate_pins]}]
 place_pin_row north M5 \
   [expr {($die_width - $accumulate_span) / 2}] [expr {($die_width + $accumulate_span) / 2}] $accumulate_pins
 
