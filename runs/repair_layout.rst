@@ -194,6 +194,115 @@ north edge, with 99.9 ps on one wire of 33.2 fF whose far end has 301.6 ps of sl
 band of the new outline (95.04 um, 77.76 um before) lengthens such paths. Neither the guard nor a
 cure for this path is in the flow yet, and the tile stops at its global route.
 
+2.5 The guard in the flow, and the crossbar's reset register
+-------------------------------------------------------------
+
+Commit d871c7f puts the guard into the flow for the tile only: ``flow/6_groute_top.tcl`` wraps
+``repair_timing`` and sources ``flow/6_groute.tcl``, so that the partitions' global route stages and
+their databases stay as they are. Besides the guard, the wrapper gives the stage's hold repair the
+setup margin of its setup repair (30 ps), so that a hold buffer may take a path's setup slack down to
+that margin only. A trial of the wrapper from the same clock tree database (6 threads, 12:53 UTC):
+
+::
+
+   GRT global route             WNS   -37.1 ps  TNS    -357.2 ps  hold SS   -24.3 ps  FF   -58.1 ps
+   GRT delay cells taken back out of the setup repair: 10
+   GRT setup repair without delay cells WNS     3.6 ps  TNS       0.0 ps  hold SS   -24.3 ps  FF   -67.2 ps
+   GRT hold repair keeps 30 ps of setup slack
+   [INFO RSZ-0032] Inserted 31 hold buffers.
+   GRT repair round 1           WNS   -22.4 ps  TNS    -107.1 ps  hold SS    38.0 ps  FF     1.2 ps
+   GRT electrical repair        WNS   -34.2 ps  TNS    -171.8 ps  hold SS    32.8 ps  FF     1.2 ps
+
+The round ended inside the gate, with 31 hold buffers where the trial without the margin had put in
+over a thousand, but the electrical round took the bridge's path to ``drq2_ready`` to -34.2 ps. The
+register at its start is two registers of the RTL: the bridge's first reset stage and the crossbar's
+``rst_n_prev``, which have the same input, and synthesis merged them. The one register was placed in
+the south band beside the bridge (327.9, 88.8 um), and its wire to the four ``drq*_ready`` gates of
+the crossbar crosses the partition row. Both always blocks now carry ``(* keep *)``, which keeps two
+registers apart when both have it (a two-module case merged them with keep on one side only). The
+tile's netlist then has ``u_xbar.rst_n_prev_reg``, placed in the north band at (225.2, 240.6 um) beside
+the crossbar. The partitions' synthesized netlists are unchanged (``1_yosys.v`` MD5
+``95cd1aad7b61b786f616c49553b13eda`` for the drain engine and ``b6476cdd5fc4462ac42fad00b3cd68a6`` for
+the slice, the same as before the change), so their later stages were kept and their dates put back in
+order after the netlists'.
+
+The tile was built again from its synthesis (13:20 UTC, 6 threads beside the drain engine's detailed
+route on 9): placement 630 s at setup +30.1 ps (utilization 44.7 %); clock tree 2,569 s:
+
+::
+
+   CTS tree built               WNS   -97.4 ps  TNS    -990.7 ps  hold SS   -87.7 ps  FF   -61.2 ps
+   CTS setup repaired           WNS    10.0 ps  TNS       0.0 ps  hold SS   -87.7 ps  FF   -61.2 ps
+   CTS hold repaired            WNS     4.9 ps  TNS       0.0 ps  hold SS    32.5 ps  FF     5.8 ps
+   CTS legalized                WNS    -2.3 ps  TNS      -2.9 ps  hold SS   -39.5 ps  FF   -26.5 ps
+
+The global route stage (14:35 to 16:16 UTC) did not reach its repair: the first global route found
+overflow, ran 148 extra iterations in three rounds of up to 50, took the non-default rule off the
+port registers' gated clock nets of ports 1 and 0 (``GRT-0273``), and stopped with ``GRT-0116``
+after about 6,000 s:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1334975        147281           11.03%             1 /  0 / 28
+   M3             1907053        126871            6.65%             0 /  2 / 33
+   M4             1930043        228176           11.82%             2 /  0 / 32
+   M5             2064061         84213            4.08%             0 /  2 / 21
+   M6             1549637        134314            8.67%             1 /  0 / 27
+   M7             1624506         20347            1.25%             0 /  2 / 23
+   Total         10410275        741202            7.12%             4 /  6 / 164
+
+All 140 congested tiles of the report lie in 35 x 15 um at the north edge (x from 175 to 210 um, y
+from 270 um up), over the pins of ``acc0`` and the west half of ``acc1``. Of the 3,090 net names
+listed over them, 870 are the port hold chains that the clock tree stage puts between the accumulate
+pins and the port registers (``port_hold_net_*``), 301 are ``acc0_data`` and ``acc1_data`` and 1,035
+are nets that the flow named ``net*``. A probe of the clock tree database counted the area of the
+cells whose lower edge lies in the top 20 um of the band, in 5 um columns: 66 to 79 % of the row area from x = 180 to 215 um,
+against 18 to 42 % over the pins of ``acc2`` and ``acc3`` (x = 225 to 280 um); 4,464 port hold cells
+stand in the band, up to 378 in one column. The 1,072 accumulate pins sit on M5 at 2.2 tracks
+(0.106 um) over 114 um in the north centre. The tile's clock tree database of section 2.4, whose
+port hold cells were as many and as dense there (749 um2 of cells against 710 um2 with their lower
+edge in x = 170 to 215 um, y from 255 um), routed
+without overflow, so the margin is small either way.
+
+2.6 The accumulate pins spread out
+----------------------------------
+
+Commit 00b721e sets the accumulate pins 3.0 M5 tracks apart (155 um, still centred and in quadrant
+order), and the tile was built again from its floorplan (16:31 UTC, 6 threads beside the drain
+engine's detailed route on 9): placement 632 s at setup +32.6 ps, clock tree 2,522 s with 4,323
+port hold cells and 1,171 after partition outputs:
+
+::
+
+   CTS tree built               WNS   -61.9 ps  TNS    -746.5 ps  hold SS   -88.6 ps  FF   -56.0 ps
+   CTS setup repaired           WNS   -11.8 ps  TNS     -11.8 ps  hold SS   -88.6 ps  FF   -56.0 ps
+   CTS hold repaired            WNS   -11.8 ps  TNS     -21.1 ps  hold SS    34.4 ps  FF    25.0 ps
+   CTS legalized                WNS   -15.9 ps  TNS     -36.6 ps  hold SS    35.6 ps  FF    20.6 ps
+
+The first global route removed its overflow in 7 extra iterations and ended with none (M2 10.3 %,
+M3 5.5 %, M4 11.6 % of their resources). The stage then failed the detailed route's gate:
+
+::
+
+   GRT global route             WNS   -70.6 ps  TNS    -373.4 ps  hold SS   -21.2 ps  FF   -55.2 ps
+   GRT delay cells taken back out of the setup repair: 0
+   GRT setup repair without delay cells WNS    16.7 ps  TNS       0.0 ps  hold SS   -21.2 ps  FF   -58.5 ps
+   GRT hold repair keeps 30 ps of setup slack
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   GRT repair round 1           WNS   -30.3 ps  TNS     -97.4 ps  hold SS    29.5 ps  FF     4.8 ps
+   GRT electrical repair        WNS   -64.4 ps  TNS    -148.1 ps  hold SS    29.5 ps  FF     4.8 ps
+
+The hold repair put in 2 buffers, so the loss from +16.7 to -30.3 ps comes from legalization and the
+incremental global route after the setup repair, and the electrical round took another 34 ps. The
+worst path is now a port hold chain, ``acc1_data[3]`` to ``u_xbar.port_register[1].data[3]_reg``:
+after the input buffer, four HB2xp67 cells take 420.3 ps, two of them driving 9.1 and 10.1 fF at
+172.4 and 190.9 ps of slew, so the cells of the chain stand well apart. Next on the list are the
+return merge's ``ret_data`` registers from slices 0 and 1 (-32.3 to -15.8 ps) and
+``u_xbar.drain_register[3].take_reg`` from the drain engine (-7.4 ps). The port hold chains are the
+next cause to work on: the clock tree stage builds them from the weakest delay cell, and
+legalization spreads their cells where the band is full.
+
 3. Tests and checks
 ===================
 
@@ -228,10 +337,11 @@ budget of 1,200 ps, and its new broken case tightens the slice's result outputs 
 4. Not run
 ==========
 
-The drain engine's detailed route (6 threads, from 10:28 UTC) ended its first pass with 20,016
-violations and was in its second when the work stopped, which ends it.
+The drain engine's detailed route from its global route database (9 threads, from 12:51 UTC) took
+3,959 s for its first pass (20,016 violations after it) and was in its fourth pass with 2,617
+violations at 18:00 UTC; the stages after it wait for it.
 
-The drain engine's stages after its detailed route, its views and sign-off run, the tile from its
-detailed route on, the tile's sign-off run and the project's scripts after them (targets, flat
-timing, the budget table, the IR split, the hand-off boundary and the scan shift simulation) had not
-run when this record was written.
+The tile from its detailed route on, since its global route fails the gate (section 2.6); the sign-off
+runs of the drain engine and the tile, the slice's at the new commits, and the project's scripts
+after them (targets, flat timing, the budget table, the IR split, the hand-off boundary and the scan
+shift simulation) had not run when this record was written.

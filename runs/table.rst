@@ -718,3 +718,48 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - n/a
      - ``repair_layout.rst`` section 2.4; failed the detailed route's gate, delay cells on the ``acc2_valid`` to port gate path
+   * - gab_tile
+     - layout after the design repairs: global route trial with the wrapper of ``flow/6_groute_top.tcl``
+     - -34.2
+     - -171.8
+     - 1.2
+     - 0
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.5; clock tree database of section 2.4; round 1 ended at -22.4 ps
+   * - gab_tile
+     - layout after the design repairs, crossbar reset register kept: clock tree
+     - -2.3
+     - -2.9
+     - -26.5
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.5; 2,569 s on 6 threads
+   * - gab_tile
+     - layout after the design repairs, crossbar reset register kept: global route
+     - n/a
+     - n/a
+     - n/a
+     - 164
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.5; stopped with GRT-0116 at the accumulate pins of ports 0 and 1
+   * - gab_tile
+     - accumulate pins 3.0 tracks apart: clock tree
+     - -15.9
+     - -36.6
+     - 20.6
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.6; 2,522 s on 6 threads
+   * - gab_tile
+     - accumulate pins 3.0 tracks apart: global route
+     - -64.4
+     - -148.1
+     - 4.8
+     - 0
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.6; failed the detailed route's gate on a port hold chain

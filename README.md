@@ -144,13 +144,16 @@ The release run needed two changes, each recorded with its cause in `runs/releas
 Open, with its figures in `signoff/pending`:
 
 - The layout after the design repairs (`runs/repair_layout.rst`) is not finished: the drain engine
-  from its detailed route on, the tile from its global route on, the sign-off runs of both, and
-  the project's scripts after them.
-- The tile's global route ends at -105.1 ps, on the gating check of the accumulate port 2 register's
-  clock gate from `acc2_valid`, where three HB2xp67 delay cells stand in the setup repair's final
-  state although the delay cells are barred from it. A trial that takes them back out ends the stage
-  at -35.0 ps, on a south-band path from the AXI4-Lite bridge to the drain engine's `drq2_ready`
-  (`runs/repair_layout.rst` section 2.4).
+  from its detailed route on (in its fourth pass, 2,617 violations, when this was written), the tile
+  from its detailed route on, the sign-off runs of both, and the project's scripts after them.
+- The tile's global route fails the detailed route's gate (-25 ps) at -64.4 ps (section 2.6 of that
+  record). Its stage now runs through `flow/6_groute_top.tcl`, which takes back the delay cells that
+  the setup repair made against its dont_use setting and gives the hold repair the setup margin; the
+  crossbar's reset register is no longer merged with the AXI4-Lite bridge's; the accumulate pins
+  stand 3.0 M5 tracks apart, since at 2.2 the global route overflowed at the pins of ports 0 and 1.
+  Setup after the setup repair is +16.7 ps, and legalization with the incremental global route and
+  the electrical round then lose 81 ps, the worst path a port hold chain of four HB2xp67 cells from
+  `acc1_data[3]` with 420 ps in the chain.
 - `flat-budget`: the budget table fails on any margin below zero, outside or inside. In the second
   release run it left the slices' `in_data` setup at SS below zero (slice 0 -8.1 ps, slice 1
   -19.9 ps, slice 3 -7.1 ps), where the crossbar's data select waited for the drain choice. The
