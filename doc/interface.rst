@@ -725,10 +725,9 @@ order of section 4.2.
 5.7 Register accesses
 ---------------------
 
-A write and a read presented in one cycle are performed write first. The read transfers at the first
-AXI edge at which the slave is free that follows an edge at which the read was valid and no AW or W
-was valid or taken, so a master that keeps presenting writes holds its reads back. When a notice sets an OVERRUN bit in the cycle in which a write
-clears it, the bit stays set.
+A write and a read presented in one cycle are performed write first. A read transfers only in a
+cycle that section 2.3 gives to it, so a master that keeps presenting writes holds its reads back.
+When a notice sets an OVERRUN bit in the cycle in which a write clears it, the bit stays set.
 
 5.8 Core reset alone
 --------------------
