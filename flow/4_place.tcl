@@ -83,6 +83,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
+
+# Partitions whose flops stand dense keep PLACE_PAD_SITES free sites on each
+# side of every standard cell, so that the detailed router finds pin access
+# on M1 to M3 (flow/pnr.mk).
+if {$::env(PLACE_PAD_SITES) > 0} {
+  set_placement_padding -global -left $::env(PLACE_PAD_SITES) -right $::env(PLACE_PAD_SITES)
+}
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -120,7 +127,8 @@ buffer_ports -inputs -outputs
 # Global placement
 # -----------------------------------------------------------------------------
 # In a partition the target density sits ten points above the share of free
-# rows that the cells take, so that spreading keeps room for repair buffers.
+# rows that the cells take with their padding, so that spreading keeps room
+# for repair buffers.
 # The top's cells fill a small share of wide bands, and a density of 0.6
 # keeps them in clusters next to the pins and partitions that they serve.
 set block      [ord::get_db_block]
@@ -129,7 +137,8 @@ set cell_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && ![$inst isFixed]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set width [expr {[$master getWidth] + ($::env(PLACE_PAD_SITES) > 0 ? 2 * $::env(PLACE_PAD_SITES) * [[$master getSite] getWidth] : 0)}]
+    set cell_area [expr {$cell_area + double($width) * [$master getHeight] / $dbu / $dbu}]
   }
 }
 set row_area 0.0
@@ -147,10 +156,14 @@ puts [format "PLACE cell area %.1f um2 in %.1f um2 of rows, target density %.2f"
 # The partitions' abstracts block M1 to M6 over 44% of the top, and the
 # congestion estimate overflows there whatever the cells do, so routability
 # mode never settles. The top is placed by timing and wire length alone.
+set pad_args {}
+if {$::env(PLACE_PAD_SITES) > 0} {
+  set pad_args [list -pad_left $::env(PLACE_PAD_SITES) -pad_right $::env(PLACE_PAD_SITES)]
+}
 if {$partition} {
-  global_placement -timing_driven -routability_driven -density $density
+  global_placement -timing_driven -routability_driven -density $density {*}$pad_args
 } else {
-  global_placement -timing_driven -density $density
+  global_placement -timing_driven -density $density {*}$pad_args
 }
 
 # -----------------------------------------------------------------------------

@@ -166,6 +166,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
+
+# Partitions whose flops stand dense keep PLACE_PAD_SITES free sites on each
+# side of every standard cell, so that the detailed router finds pin access
+# on M1 to M3 (flow/pnr.mk).
+if {$::env(PLACE_PAD_SITES) > 0} {
+  set_placement_padding -global -left $::env(PLACE_PAD_SITES) -right $::env(PLACE_PAD_SITES)
+}
 define_corners slow fast
 foreach lib $::env(LIBS_SLOW) {
   read_liberty -corner slow $lib

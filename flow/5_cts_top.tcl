@@ -512,16 +512,20 @@ proc balance_secondary_clocks {} {
 # setup: three hold buffers on each acc*_addr stem left 9.3 ps of setup
 # missing at the first tile's sign-off. Here a delay cell goes in front of
 # each late endpoint's own data pin instead, one a round, where its setup
-# can take it, and general repair mends what is left. A cell after which the
-# endpoint's setup misses its margin is made the smallest delay cell, and
-# taken out if that misses too: an HB4 (77 ps at SS) put in on a setup
-# reserve of 40 ps left 25.8 ps of setup missing.
+# can take it, and general repair mends what is left. Each round puts in the
+# largest delay cell, HB4xp67, which gives 1.9 times the delay of an HB2xp67
+# in 1.4 times its width: with HB2xp67 cells the tile took 4,323 of them,
+# four to most accumulate inputs, in rows of the north band that they filled
+# to 79 %, and legalization set the cells of a chain so far apart that two
+# of one chain drove 9 to 10 fF at 172 to 191 ps of slew. A cell after which
+# the endpoint's setup misses its margin steps down to the next smaller
+# delay cell, and is taken out if the smallest misses too: an HB4 (77 ps at
+# SS) put in on a setup reserve of 40 ps left 25.8 ps of setup missing.
 set hold_parasitics -placement
 
 proc repair_port_hold_at_endpoints {margin setup_reserve setup_margin} {
-  set cells [lsort -dictionary $::env(HOLD_DELAY_CELLS)]
-  set small [lindex $cells 0]
-  set cell  [lindex $cells 1]
+  set ladder [lreverse [lsort -dictionary $::env(HOLD_DELAY_CELLS)]]
+  set cell   [lindex $ladder 0]
   set added 0
   set taken 0
   for {set round 0} {$round < 4} {incr round} {
@@ -562,32 +566,39 @@ proc repair_port_hold_at_endpoints {margin setup_reserve setup_margin} {
     }
     estimate_parasitics $::hold_parasitics
 
-    # Setup check of each new cell
-    set resized {}
-    foreach pair $inserted {
-      lassign $pair name pin
-      if {[endpoint_setup $pin] < $setup_margin} {
-        replace_cell [get_cells $name] $small
-        lappend resized $pair
-      }
-    }
-    if {$resized ne ""} {
-      estimate_parasitics $::hold_parasitics
-      set removed {}
-      foreach pair $resized {
+    # Setup check of each new cell, down the ladder of delay cells
+    set short   $inserted
+    set stepped 0
+    foreach smaller [lrange $ladder 1 end] {
+      set still {}
+      foreach pair $short {
         lassign $pair name pin
         if {[endpoint_setup $pin] < $setup_margin} {
-          lappend removed $name
+          replace_cell [get_cells $name] $smaller
+          lappend still $pair
         }
       }
-      if {$removed ne ""} {
-        remove_buffers {*}$removed
-        incr taken [llength $removed]
-        estimate_parasitics $::hold_parasitics
+      set short $still
+      if {$short eq ""} {
+        break
+      }
+      incr stepped [llength $short]
+      estimate_parasitics $::hold_parasitics
+    }
+    set removed {}
+    foreach pair $short {
+      lassign $pair name pin
+      if {[endpoint_setup $pin] < $setup_margin} {
+        lappend removed $name
       }
     }
-    puts [format "CTS port hold round %d: %d endpoints delayed, %d made %s, worst hold %.1f ps, setup %.1f ps" \
-      $round [llength $pins] [llength $resized] $small [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
+    if {$removed ne ""} {
+      remove_buffers {*}$removed
+      incr taken [llength $removed]
+      estimate_parasitics $::hold_parasitics
+    }
+    puts [format "CTS port hold round %d: %d endpoints delayed with %s, %d steps to a smaller cell, %d taken out, worst hold %.1f ps, setup %.1f ps" \
+      $round [llength $pins] $cell $stepped [llength $removed] [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
   }
   puts "CTS port hold: [expr {$added - $taken}] delay cells at endpoints, $taken taken out again"
 }

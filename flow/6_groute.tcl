@@ -35,6 +35,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
+
+# Partitions whose flops stand dense keep PLACE_PAD_SITES free sites on each
+# side of every standard cell, so that the detailed router finds pin access
+# on M1 to M3 (flow/pnr.mk).
+if {$::env(PLACE_PAD_SITES) > 0} {
+  set_placement_padding -global -left $::env(PLACE_PAD_SITES) -right $::env(PLACE_PAD_SITES)
+}
 define_corners slow fast
 foreach lib $::env(LIBS_SLOW) {
   read_liberty -corner slow $lib
@@ -163,6 +170,30 @@ if {$::env(GRT_REPAIR_ROUNDS) > 0 && ($::env(REPAIR_MARGIN_PCT) > 0 || $scan_en_
   global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt
   estimate_parasitics -global_routing
   set figures [report_slack "electrical repair"]
+}
+
+# Where GRT_LAST_SETUP_ROUND is 1 (flow/route.mk), a setup round follows the
+# electrical round when setup is below zero: on the tile the electrical round
+# took setup from -30.3 to -64.4 ps, below the detailed route's gate, and
+# nothing after it repaired setup. Unset, it counts as 0.
+set last_setup_round [expr {[info exists ::env(GRT_LAST_SETUP_ROUND)] ? $::env(GRT_LAST_SETUP_ROUND) : 0}]
+if {$last_setup_round ni {0 1}} {
+  fail "GRT_LAST_SETUP_ROUND is neither 0 nor 1: $last_setup_round"
+}
+if {$last_setup_round && [lindex $figures 0] < 0} {
+  global_route -start_incremental
+  foreach cell $delay_cells {
+    set_dont_use $cell
+  }
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+  foreach cell $delay_cells {
+    unset_dont_use $cell
+  }
+  detailed_placement {*}$legalize_args
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  set figures [report_slack "setup repair after the electrical round"]
 }
 
 # The electrical round can take hold below zero again: in the release run

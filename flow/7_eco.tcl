@@ -21,6 +21,10 @@ proc fail {message} {
 # -----------------------------------------------------------------------------
 read_db $out_dir/7_droute.odb
 set block [ord::get_db_block]
+# The padding of the earlier stages (flow/4_place.tcl)
+if {$::env(PLACE_PAD_SITES) > 0} {
+  set_placement_padding -global -left $::env(PLACE_PAD_SITES) -right $::env(PLACE_PAD_SITES)
+}
 define_corners slow fast
 foreach lib $::env(LIBS_SLOW) {
   read_liberty -corner slow $lib
