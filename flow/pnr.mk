@@ -27,9 +27,16 @@ PNR_MACRO_LIBS_gab_tile  := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/
 # The drain engine's staging headers put 6,841 flops in its core. Its detailed
 # route after the design repairs left 20,016 violations after the first pass
 # and 2,617 in the fourth, twice the release layout's, so its cells keep one
-# free site on each side from placement on (flow/4_place.tcl).
-PLACE_PAD_SITES_gab_drain := 1
-place_pad_sites = $(or $(PLACE_PAD_SITES_$(1)),0)
+# free site on each side through placement and the clock tree stage
+# (flow/4_place.tcl). Global route and the ECO stage legalize their few new
+# and resized cells without it: with it, global route's legalization failed
+# on 33 cells among the staging headers' flops and hold buffers (DPL-0036).
+# LEVEL STAGE: the padding of one stage; PLACE_PAD_SITES_<level>_<stage>
+# overrides the level's.
+PLACE_PAD_SITES_gab_drain            := 1
+PLACE_PAD_SITES_gab_drain_6_groute   := 0
+PLACE_PAD_SITES_gab_drain_7_eco      := 0
+place_pad_sites = $(or $(PLACE_PAD_SITES_$(1)_$(2)),$(PLACE_PAD_SITES_$(1)),0)
 
 # -----------------------------------------------------------------------------
 # One OpenROAD stage: level, script
@@ -44,7 +51,7 @@ define pnr_stage
 	TRACKS_TCL="$(TRACKS_TCL)" RC_TCL="$(RC_TCL)" PLACE_SITE="$(PLACE_SITE)" TAP_CELL="$(TAP_CELL)" \
 	TIEHI_CELL="$(TIEHI_CELL)" TIELO_CELL="$(TIELO_CELL)" DONT_USE="$(DONT_USE_CELLS)" \
 	SCAN_STITCH_TCL="$(SCAN_STITCH_TCL)" SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUFFER=$(BUF_CELL) OPENROAD=$(OPENROAD) \
-	SLVT_MAX_PCT=$(SLVT_MAX_PCT) REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) PLACE_PAD_SITES=$(call place_pad_sites,$(1)) \
+	SLVT_MAX_PCT=$(SLVT_MAX_PCT) REPAIR_MARGIN_PCT=$(call repair_margin_pct,$(1)) PLACE_PAD_SITES=$(call place_pad_sites,$(1),$(2)) \
 	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 40 $(BUILD_DIR)/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $(1): $$(( $$(date +%s) - start )) s"
