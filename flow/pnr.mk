@@ -24,18 +24,16 @@ PNR_MACRO_LIBS_gab_slice := $(MACRO_LIB_REGFILE)
 PNR_MACRO_LIBS_gab_drain := $(MACRO_LIB_STAGE)
 PNR_MACRO_LIBS_gab_tile  := $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/views_early/$(level)_slow.lib)
 
-# The drain engine's staging headers put 6,841 flops in its core. Its detailed
-# route after the design repairs left 20,016 violations after the first pass
-# and 2,617 in the fourth, twice the release layout's, so its cells keep one
-# free site on each side through placement and the clock tree stage
-# (flow/4_place.tcl). Global route and the ECO stage legalize their few new
-# and resized cells without it: with it, global route's legalization failed
-# on 33 cells among the staging headers' flops and hold buffers (DPL-0036).
-# LEVEL STAGE: the padding of one stage; PLACE_PAD_SITES_<level>_<stage>
-# overrides the level's.
-PLACE_PAD_SITES_gab_drain            := 1
-PLACE_PAD_SITES_gab_drain_6_groute   := 0
-PLACE_PAD_SITES_gab_drain_7_eco      := 0
+# PLACE_PAD_SITES_<level> keeps that many free sites on each side of every
+# standard cell through placement and the clock tree stage (flow/4_place.tcl),
+# and PLACE_PAD_SITES_<level>_<stage> sets one stage's. No level uses it. A
+# trial on the drain engine with one site, against its slow detailed route,
+# ended at -35.7 ps of setup after the clock tree stage (+11.4 ps without)
+# and -90.1 ps on the first global routes (-35.8 ps without); global route's
+# legalization with the padding failed on 33 cells among the staging
+# headers, and without it the first repair round fell to -66.6 ps of setup
+# and -106.8 ps of hold at FF before the incremental route stopped with
+# GRT-0183 on a header clock net.
 place_pad_sites = $(or $(PLACE_PAD_SITES_$(1)_$(2)),$(PLACE_PAD_SITES_$(1)),0)
 
 # -----------------------------------------------------------------------------
