@@ -50,7 +50,7 @@ on the RTL of commit 1d29912, named by the letter of the run table in section 4.
      - serious
      - One DR per slice. A drain uses idle and barred cycles, and after 4 cycles may take the grant of a
        beat in its first cycle in P, so each beat loses at most one cycle. At most one drain per cycle.
-     - top bench ``workload``, 32.019 FP32 per cycle with drains (T), pipeline model (M)
+     - top bench ``workload``, 31.848 FP32 per cycle of operations granted to the slices, with drains (T), pipeline model (M)
    * - 5
      - With ``drn_ready`` only registered, a flit is dropped or sent twice when ready falls, or the
        drain runs at half rate.
@@ -182,11 +182,13 @@ given in the following table with the run of its last pass (section 4).
 4. Runs of the last passes
 ==========================
 
-The runs named by the letters in the tables above are given in the following table. Their bench,
-gate-level and four-state runs read the RTL of commit 1d29912, which ``rtl/`` still holds. Runs T, D,
-S and P are those of the release run at commit b0219f7, in which the whole sign-off run of every
-level gave SIGNOFF PASS, with its bench, gate-level, coverage and mutant checks among the checks
-that passed.
+The runs named by the letters in the tables above are given in the following table. Runs D and P
+are those of the release run at commit b0219f7, on the RTL of commit 1d29912, in which the whole
+sign-off run of every level gave SIGNOFF PASS; the drain engine's RTL has changed since (the staging
+headers and the walker's descriptors), and neither run has been made on the RTL that ``rtl/`` holds.
+Run T's bench runs read the RTL that ``rtl/`` holds; its gate-level runs are the release run's. Run S
+is the slice's whole sign-off run on the RTL that ``rtl/`` holds, whose synthesized netlist is the
+release's.
 
 .. list-table::
    :header-rows: 1
@@ -197,19 +199,21 @@ that passed.
      - What passed
      - Record
    * - T
-     - 2026-12-24
-     - The tile's whole sign-off run: the twelve top bench runs on the RTL, and on the synthesized and
-       final netlists from three random starts and from all ones
-     - Release run, section 2.17
+     - 2026-12-25
+     - The twelve top bench runs on the RTL, three of them with a new test each (``signoff run
+       signoff/gab_tile.toml --only lock,design,bench``); the release run's on the synthesized and
+       final netlists from three random starts and from all ones (2026-12-24)
+     - Layout after the design repairs, section 3; release run, section 2.17
    * - D
      - 2026-12-24
      - The drain engine's whole sign-off run: the top bench with ``bucket_edges`` and
        ``bucket_states`` added to two of its runs, on the RTL and on the drain engine's netlists
      - Release run, section 2.17
    * - S
-     - 2026-12-24
-     - The slice's whole sign-off run: the eight slice bench runs on the RTL and on its netlists
-     - Release run, section 2.17
+     - 2026-12-25
+     - The slice's whole sign-off run at commit 47a738d, SIGNOFF PASS: the eight slice bench runs on
+       the RTL and on its netlists
+     - Layout after the design repairs, section 2.7
    * - U
      - 2026-12-22
      - ``make test-units``: the eight slice bench runs and the eight crossbar bench runs, each from

@@ -303,6 +303,131 @@ return merge's ``ret_data`` registers from slices 0 and 1 (-32.3 to -15.8 ps) an
 next cause to work on: the clock tree stage builds them from the weakest delay cell, and
 legalization spreads their cells where the band is full.
 
+2.7 A new build, a padding trial on the drain engine and the tile's port hold cells
+-----------------------------------------------------------------------------------
+
+The build folder was empty again on 25 December 2026 at 19:02 UTC (a new machine), and every level
+was built again from its synthesis. The synthesized netlists are the files of section 2.5 (MD5 of
+``1_yosys.v`` the same for the drain engine and the slice).
+
+The slice took 184 s (placement), 180 s (clock tree), 258 s (global route), 1,762 s (detailed route),
+96 s (ECO) and 113 s (final) on 6 threads. Its whole sign-off run (``make signoff-gab_slice
+SIGNOFF_J=6``, commit 47a738d) gave SIGNOFF PASS with 28 checks and the figures already in
+``runs/signoff.csv``: setup +20.74 ps, hold +7.35 ps, 2,542.2 um2 of cells, 149,821 um of wire and
+54.06 mW.
+
+**Padding trial.** Against the drain engine's slow detailed route (section 4), commit 47a738d kept one
+free site on each side of every cell of the drain engine from placement on (``PLACE_PAD_SITES`` in
+``flow/pnr.mk``), which raised the target density from the cells' share to 0.60:
+
+::
+
+   PLACE placed                 WNS    22.5 ps  TNS       0.0 ps  hold      7.6 ps
+   CTS legalized                WNS   -35.7 ps  TNS     -35.7 ps  hold SS    26.9 ps  FF     9.6 ps
+   GRT global route             WNS   -90.1 ps  TNS  -18144.8 ps  hold SS     0.7 ps  FF   -29.5 ps
+
+The first global routes used 59.8 % of M2 and 66.8 % of M3 (55.5 % and 60.5 % in the release run).
+The stage's legalization with the padding then failed on 33 cells among the staging headers' flops
+and hold buffers (``DPL-0036``). Without the padding in global route (commit c48f614) the first repair
+round ended at -66.6 ps of setup and -106.8 ps of hold at FF, and the incremental route of the second
+stopped with ``GRT-0183`` (heap underflow in 3D maze routing) on the clock net
+``clknet_0_u_staging.g_header[34].header_clk``. Commit dc0d6bf takes the padding off, and the knob
+stays unused. The drain engine was built again from its placement without it (20:40 UTC, 8 threads
+for placement, 10 for the routing stages): placement 725 s at +18.6 ps, clock tree 1,085 s, ending at
++11.4 ps with hold at +29.6 ps at SS and +10.5 ps at FF, the figures of section 2.2.
+
+**Hold buffers on scan links.** The drain engine's clock tree stage puts in 7,508 hold buffers (4,243
+endpoints short), against 3,835 in the release layout. Of the 618 endpoints that the repair's
+progress lines name, 601 are scan inputs (``SI``): the chains, stitched by placement, link neighbouring
+flops under different clock gates, and the skew between the gates' branches sets the hold that each
+link needs. The staging headers' 2,048 flops stand under 128 clock gates. Two trials of the drain
+engine's placement and clock tree stages, with a copy of ``flow/scan_stitch.tcl`` outside the
+repository, threaded each chain group by group, the groups in a serpentine of their centres and the
+flops of each group in a serpentine of their own:
+
+=============================================== ============ ============ ============= ==========
+Stitch                                          Chain wire   Hold short   Hold buffers  CTS WNS
+=============================================== ============ ============ ============= ==========
+By placement (the flow's)                       10,581 um    4,243        7,508         +11.4 ps
+Grouped by the flop's clock driver              36,852 um    2,147        3,281         -0.2 ps
+Grouped by clock driver and 10 um square        19,218 um    3,399        5,673         +12.0 ps
+=============================================== ============ ============ ============= ==========
+
+The first global route of the driver-grouped trial needed 556,688 um of wire, with 58.7 % of M2 and
+64.9 % of M3, against 532,198 um, 56.2 % and 61.6 % for the flow's stitch: its long chain wires
+outweigh the buffers it saves, and its global route was stopped there. Of the driver-grouped trial's
+258 listed endpoints 229 were still scan inputs, since the 2,424 flops on the ungated clock fall on
+different leaves of the tree. Neither stitch went into the flow.
+
+**Tile port hold cells.** Commit 47a738d builds the port hold chains from HB4xp67 cells, stepping down
+to smaller delay cells where setup misses its margin, and repairs setup once more after the global
+route's electrical round when setup is below zero. A trial of the tile's clock tree and global route
+stages (from 20:42 UTC, 5 threads) ran with the drain engine's views from the padded trial's clock
+tree database standing in for its global route views, since the drain engine's global route had not
+ended:
+
+::
+
+   CTS port hold round 0: 1162 endpoints delayed with HB4xp67_ASAP7_75t_L, 13 steps to a smaller cell, 0 taken out
+   CTS port hold round 1: 1031 endpoints delayed with HB4xp67_ASAP7_75t_L, 1 steps to a smaller cell, 0 taken out
+   CTS port hold round 2: 816 endpoints delayed with HB4xp67_ASAP7_75t_L, 0 steps to a smaller cell, 0 taken out
+   CTS port hold: 3009 delay cells at endpoints, 0 taken out again
+   CTS partition output hold: 1132 delay cells after partition outputs, 23 taken out again
+   [INFO RSZ-0032] Inserted 3433 hold buffers.
+   CTS legalized                WNS   -11.3 ps  TNS     -11.9 ps  hold SS    21.3 ps  FF    15.0 ps
+   GRT global route             WNS   -41.6 ps  TNS    -390.5 ps  hold SS    -5.1 ps  FF   -50.9 ps
+   GRT setup repair without delay cells WNS   -12.2 ps  TNS     -12.2 ps  hold SS    -5.1 ps  FF   -50.9 ps
+   [INFO RSZ-0032] Inserted 60 hold buffers.
+   GRT repair round 1           WNS   -18.7 ps  TNS    -111.8 ps  hold SS    22.5 ps  FF     0.9 ps
+   GRT electrical repair        WNS   -18.7 ps  TNS    -127.9 ps  hold SS    22.5 ps  FF     0.9 ps
+   GRT setup repair after the electrical round WNS   -18.7 ps  TNS     -18.7 ps  hold SS    22.5 ps  FF     0.9 ps
+
+The clock tree stage took 727 s (2,522 s with the HB2xp67 chains of section 2.6) and the global route
+stage 1,521 s; the global route found no overflow. The stage ends inside the detailed route's gate.
+The worst path runs from the port ``drn_ready`` through its BUFx12f input buffer to the drain engine's
+pin: 500 ps of outside budget after the port clock's 671.7 ps, against the drain engine's clock pin at
+337.1 ps and the budget view's setup of 300.1 ps, so no cell on it can be repaired. The general hold
+repair's 3,433 buffers go mostly to the port registers' scan inputs (249 of the 254 endpoints that its
+progress lines name), as in the drain engine.
+
+2.8 The tile on the drain engine's global route views
+-----------------------------------------------------
+
+The drain engine's global route stage (21:11 to 22:24 UTC, 4,420 s) gave the figures of section 2.3:
+-35.8 ps on the first global routes (56.2 % of M2 and 61.6 % of M3, 532,198 um of wire) and +30.5 ps
+with hold at +30.3 ps at SS and +8.8 ps at FF at the end. Its detailed route started at 22:24 UTC on
+10 threads, and its first pass left 14,987 violations after about 70 minutes.
+
+The tile was then built from its clock tree stage at commit dc0d6bf (5 threads, beside the drain
+engine's detailed route and the trials above; the stage took 3,102 s):
+
+::
+
+   CTS port hold: 2958 delay cells at endpoints, 0 taken out again
+   CTS partition output hold: 1171 delay cells after partition outputs, 30 taken out again
+   [INFO RSZ-0032] Inserted 2259 hold buffers.
+   CTS legalized                WNS   -15.9 ps  TNS     -36.3 ps  hold SS    32.2 ps  FF    20.1 ps
+
+and its global route stage (1,665 s), which found no overflow:
+
+::
+
+   GRT global route             WNS   -79.9 ps  TNS    -388.8 ps  hold SS   -17.0 ps  FF   -55.6 ps
+   GRT setup repair without delay cells WNS    16.8 ps  TNS       0.0 ps  hold SS   -17.0 ps  FF   -63.5 ps
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   GRT repair round 1           WNS   -11.4 ps  TNS     -18.2 ps  hold SS    14.9 ps  FF    -3.1 ps
+   GRT electrical repair        WNS   -11.4 ps  TNS     -18.2 ps  hold SS    14.9 ps  FF    -3.1 ps
+   GRT setup repair after the electrical round WNS    18.6 ps  TNS       0.0 ps  hold SS    14.9 ps  FF    -3.1 ps
+   [INFO RSZ-0032] Inserted 190 hold buffers.
+   GRT hold repair after the electrical round WNS     7.7 ps  TNS       0.0 ps  hold SS    31.0 ps  FF    15.6 ps
+
+With the HB4xp67 chains round 1 loses 28 ps after the setup repair, where the HB2xp67 chains of
+section 2.6 lost 47 ps, and the electrical round loses nothing (34 ps before). The last setup round
+brings setup back to +18.6 ps, and the stage ends at +7.7 ps, inside the detailed route's gate of
+-25 ps and its hold floor of -5 ps. The placement picture (``runs/gab_tile_placed.png``, ``make
+picture-gab_tile``) came out the same file as that of section 2.6. The tile's detailed route started
+at 23:50 UTC on 5 threads.
+
 3. Tests and checks
 ===================
 
@@ -337,11 +462,15 @@ budget of 1,200 ps, and its new broken case tightens the slice's result outputs 
 4. Not run
 ==========
 
-The drain engine's detailed route from its global route database (9 threads, from 12:51 UTC) took
-3,959 s for its first pass (20,016 violations after it) and was in its fourth pass with 2,617
-violations at 18:00 UTC; the stages after it wait for it.
+The drain engine's detailed route of the build before (9 threads, from 12:51 UTC on the old machine)
+took 3,959 s for its first pass (20,016 violations after it) and was in its fourth pass with 2,617
+violations at 18:00 UTC, when the machine stopped. In this build the drain engine's detailed route
+(10 threads, from 22:24 UTC) left 14,987 violations after its first pass, and the tile's (5 threads,
+from 23:50 UTC) was in its first pass when this record was written; the stages after them wait for
+them. The trial of the tile's detailed route on the trial's global route database (section 2.7, 6
+threads, 21:20 to 22:45 UTC) left 8,725, 3,218 and 3,295 violations after its first three passes
+and was then stopped, to free its threads.
 
-The tile from its detailed route on, since its global route fails the gate (section 2.6); the sign-off
-runs of the drain engine and the tile, the slice's at the new commits, and the project's scripts
-after them (targets, flat timing, the budget table, the IR split, the hand-off boundary and the scan
-shift simulation) had not run when this record was written.
+The sign-off runs of the drain engine and the tile and the project's scripts after them (targets,
+flat timing, the budget table, the IR split, the hand-off boundary and the scan shift simulation)
+have not run on this layout.

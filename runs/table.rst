@@ -763,3 +763,75 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - n/a
      - ``repair_layout.rst`` section 2.6; failed the detailed route's gate on a port hold chain
+   * - gab_drain
+     - new machine, one site of padding: clock tree
+     - -35.7
+     - -35.7
+     - 9.6
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.7; 7,492 hold buffers
+   * - gab_drain
+     - new machine, one site of padding: global route
+     - -66.6
+     - -7,102.0
+     - -106.8
+     - 0
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.7; first repair round, then GRT-0183 in the second
+   * - gab_drain
+     - new machine, no padding: placement
+     - 18.6
+     - 0
+     - 9.0
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.7; 725 s on 8 threads
+   * - gab_drain
+     - new machine, no padding: clock tree
+     - 11.4
+     - 0
+     - 10.5
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.7; 7,508 hold buffers, 1,085 s on 10 threads
+   * - gab_drain
+     - new machine, no padding: global route
+     - 30.5
+     - 0
+     - 8.8
+     - 0
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.8; 4,420 s on 10 threads
+   * - gab_tile
+     - HB4xp67 port hold chains, trial on the padded drain engine's views: global route
+     - -18.7
+     - -18.7
+     - 0.9
+     - 0
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.7; 1,521 s on 5 threads
+   * - gab_tile
+     - HB4xp67 port hold chains: clock tree
+     - -15.9
+     - -36.3
+     - 20.1
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.8; 3,102 s on 5 threads
+   * - gab_tile
+     - HB4xp67 port hold chains, last setup round: global route
+     - 7.7
+     - 0
+     - 15.6
+     - 0
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.8; 1,665 s on 5 threads

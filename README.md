@@ -23,11 +23,11 @@ The drain engine and the tile are laid out again from the mended RTL (`runs/repa
 build begun on 25 December 2026 on a new machine). The slice's synthesized netlist is unchanged, and
 its layout gave SIGNOFF PASS again (28 checks, setup +20.74 ps, hold +7.35 ps). The drain engine now
 holds the header of each of its 128 staging entries in flops, which grows it to 37,297 cells and
-126.144 x 139.860 um, and the tile to 451.008 x 281.880 um: both die-area goals and the drain engine's
-cell ceiling are missed (`signoff/pending`). When this README was written the drain engine was in
-its detailed route, after a global route at +30.5 ps, and the tile's global route had ended at
--105.1 ps, below the detailed route's gate (`runs/repair_layout.rst` section 2.4). The drain engine's and the tile's later stages,
-their sign-off runs and the project's scripts after them (targets, flat timing, the budget table,
+126.144 x 139.860 um, and the tile to 451.008 x 281.880 um, the outlines of the specification's
+section 9.3; the drain engine's cell ceiling is missed (`signoff/pending`). When this README was
+written the drain engine and the tile were in their detailed routes, after global routes that ended
+at +30.5 ps and +7.7 ps (`runs/repair_layout.rst` section 2.8). The drain engine's and the tile's
+later stages, their sign-off runs and the project's scripts after them (targets, flat timing, the budget table,
 which now fails on any margin below zero, the IR split, the hand-off boundary and the scan shift
 simulation) have not run on this layout.
 
@@ -42,8 +42,8 @@ have not been measured on the mended design.
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | slice sign-off (`synth_cells`) |
 | Drain engine cells | about 18,000; 31,921 planned after synthesis (1.8 times), ceiling 36,000 | 37,297 synthesized, over the ceiling (`signoff/pending`) | `build/gab_drain/reports/synth_cells.txt`, `runs/repair_layout.rst` section 2.1 |
-| Top-level cells | about 12,000, ceiling 24,000 | 9,902 placed; (release 1.0) 7,984 synthesized | tile placement, `runs/repair_layout.rst` |
-| SLVT share | at most 32% per level | slice 0.0% of 21,581 cells routed; drain engine 0.4% and tile 0.1% placed | slice release `make targets`; placement logs |
+| Top-level cells | about 12,000, ceiling 24,000 | 10,254 placed; (release 1.0) 7,984 synthesized | tile placement log, `runs/repair_layout.rst` section 2.8 |
+| SLVT share | at most 32% per level | slice 0.0% of 21,581 cells routed; drain engine 0.4% and tile 0.0% placed | slice release `make targets`; placement logs |
 | Starting utilization | slice 54%, drain 52% | slice 54.2%, drain engine 51.8% at the floorplan | floorplan logs, `runs/repair_layout.rst` section 2.1 |
 | Outline | about 1.6:1, die area at most 9,183.8, 17,642.5 and 127,130.2 um2 | slice 9,183.8 um2; drain engine 126.144 x 139.860 um, 17,642.5 um2; tile 451.008 x 281.880 um (1.60:1), 127,130.1 um2 | floorplans, `doc/spec.rst` section 9.3 |
 | Plain channels | at most 12 um | 10.368 um between each pair of partitions, without rows, at the floorplan | `flow/floorplan_gab_tile.tcl`, tile floorplan |
@@ -143,17 +143,19 @@ The release run needed two changes, each recorded with its cause in `runs/releas
 
 Open, with its figures in `signoff/pending`:
 
-- The layout after the design repairs (`runs/repair_layout.rst`) is not finished: the drain engine
-  from its detailed route on (in its fourth pass, 2,617 violations, when this was written), the tile
-  from its detailed route on, the sign-off runs of both, and the project's scripts after them.
-- The tile's global route fails the detailed route's gate (-25 ps) at -64.4 ps (section 2.6 of that
-  record). Its stage now runs through `flow/6_groute_top.tcl`, which takes back the delay cells that
-  the setup repair made against its dont_use setting and gives the hold repair the setup margin; the
-  crossbar's reset register is no longer merged with the AXI4-Lite bridge's; the accumulate pins
-  stand 3.0 M5 tracks apart, since at 2.2 the global route overflowed at the pins of ports 0 and 1.
-  Setup after the setup repair is +16.7 ps, and legalization with the incremental global route and
-  the electrical round then lose 81 ps, the worst path a port hold chain of four HB2xp67 cells from
-  `acc1_data[3]` with 420 ps in the chain.
+- The layout after the design repairs (`runs/repair_layout.rst`) is not finished. Every level was
+  built again from its synthesis on a new machine (sections 2.7 and 2.8 of that record): the slice
+  gave SIGNOFF PASS in its whole sign-off run at commit 47a738d; the drain engine and the tile are in
+  their detailed routes; the sign-off runs of both and the project's scripts after them have not run.
+- The tile's global route now ends at +7.7 ps of setup, with hold at +31.0 ps at SS and +15.6 ps at
+  FF, inside the detailed route's gate. Its port hold chains are built from HB4xp67 cells (2,958 of
+  them, against 4,323 HB2xp67 cells), and its global route stage repairs setup once more after the
+  electrical round.
+- The drain engine's detailed route is the longest stage: 14,987 violations after its first pass of
+  about 70 minutes on 10 threads; in the build before, it was still at 2,617 violations in its
+  fourth pass after five hours on 9 threads. Its clock tree stage puts in 7,508 hold buffers, most of
+  them on scan links between flops of different clock gates. A padding of one site around every cell
+  and two chain orders grouped by clock gate were tried and left out (section 2.7 of that record).
 - `flat-budget`: the budget table fails on any margin below zero, outside or inside. In the second
   release run it left the slices' `in_data` setup at SS below zero (slice 0 -8.1 ps, slice 1
   -19.9 ps, slice 3 -7.1 ps), where the crossbar's data select waited for the drain choice. The
@@ -167,8 +169,9 @@ Weaknesses, from release 1.0's run unless stated:
 - The tile's Liberty view is optimistic against its netlist: by 49.9 ps of setup at SS on the
   `acc*` inputs and by 267.2 ps of hold on the `acc*` outputs (`runs/handoff.rst` section 8).
 - Every timing figure rests on the memories' typical-only Liberty views and is an estimate.
-- The whole build takes about four hours and a half on 15 cores; the tile's ECO stage alone took
-  4,694 s with three detailed routes.
+- The whole build took about four hours and a half on 15 cores for release 1.0, and takes more since
+  the design repairs: the drain engine's detailed route alone runs for more than five hours; the
+  tile's ECO stage took 4,694 s with three detailed routes in release 1.0.
 - The drain engine's global route on the new layout spent about 70 minutes in its first setup repair
   round, most of it undoing moves on the 1,014 endpoints within its 30 ps margin
   (`runs/repair_layout.rst` section 2.3).
