@@ -465,9 +465,9 @@ budget of 1,200 ps, and its new broken case tightens the slice's result outputs 
 The drain engine's detailed route of the build before (9 threads, from 12:51 UTC on the old machine)
 took 3,959 s for its first pass (20,016 violations after it) and was in its fourth pass with 2,617
 violations at 18:00 UTC, when the machine stopped. In this build the drain engine's detailed route
-(10 threads, from 22:24 UTC) left 14,987 violations after its first pass, and the tile's (5 threads,
-from 23:50 UTC) was in its first pass when this record was written; the stages after them wait for
-them. The trial of the tile's detailed route on the trial's global route database (section 2.7, 6
+(10 threads, from 22:24 UTC) left 14,987 violations after its first pass and was in its second at
+00:34 UTC; the tile's (5 threads, from 23:50 UTC) left 8,413 after its first pass and was in its
+second. The stages after them wait for them. The trial of the tile's detailed route on the trial's global route database (section 2.7, 6
 threads, 21:20 to 22:45 UTC) left 8,725, 3,218 and 3,295 violations after its first three passes
 and was then stopped, to free its threads.
 
