@@ -210,7 +210,13 @@ set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-$::env(ROUTE_TOP
 # A clock gate's enable must arrive a gate and two buffers ahead of its
 # registers' clock, so each gate sits at the centre of its registers and
 # takes the clock buffers' flavour, whose enable setup is 45 ps against 67.
+# Gates of at most CTS_COLLAPSE_SINKS registers, which come to drive them
+# directly (small gated branches, below), are left to the tree builder, which
+# moves each gate next to its registers by itself. In the drain engine that
+# ended the stage at +12.4 ps of setup slack, against +5.3 ps with those
+# gates centred here as well.
 set block [ord::get_db_block]
+set collapse_sinks [expr {[info exists ::env(CTS_COLLAPSE_SINKS)] ? $::env(CTS_COLLAPSE_SINKS) : 0}]
 foreach gate [get_cells -filter "is_clock_gate == 1"] {
   set inst   [sta::sta_to_db_inst $gate]
   set master [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$inst getMaster] getName] _$::env(CLOCK_VT)]]
@@ -222,6 +228,9 @@ foreach gate [get_cells -filter "is_clock_gate == 1"] {
     if {[$iterm isInputSignal]} {
       lappend sinks [[$iterm getInst] getBBox]
     }
+  }
+  if {[llength $sinks] <= $collapse_sinks} {
+    continue
   }
   set x [expr {[tcl::mathop::+ {*}[lmap box $sinks {$box xMin}]] / [llength $sinks]}]
   set y [expr {[tcl::mathop::+ {*}[lmap box $sinks {$box yMin}]] / [llength $sinks]}]
@@ -343,6 +352,95 @@ clock_tree_synthesis {*}$cts_args
 if {[llength $partitions]} {
   detailed_placement {*}$legalize_args
   repair_clock_nets -max_wire_length 60
+  detailed_placement {*}$legalize_args
+}
+
+# -----------------------------------------------------------------------------
+# Small gated branches
+# -----------------------------------------------------------------------------
+# The tree builder gives every gated net a root buffer and a level of branch
+# buffers below it, so a gate of 8 or 16 registers drove three BUFx12f. In the drain engine the 128 staging header gates (16
+# registers each) and the 64 batch count gates (8) stand with their
+# registers in a band of a few 10 um squares, where those buffers took a
+# fifth of the area: after the clock tree stage the fullest squares were 86
+# to 98 % full against 56 % after placement, and the detailed route spent
+# hours there. A gate of at most CTS_COLLAPSE_SINKS registers whose root
+# buffer drives only buffers, which drive only register clock pins, takes
+# the registers itself, sized up to CTS_COLLAPSE_GATE, and its buffers go.
+# 0 leaves every tree as built.
+proc buffer_inst {inst} {
+  return [get_property [get_property [get_cells [$inst getName]] liberty_cell] is_buffer]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc collapse_small_gated_branches {limit gate_cell} {
+  set gate_master [[ord::get_db] findMaster $gate_cell]
+  if {$gate_master eq "NULL"} {
+    fail "no master $gate_cell for CTS_COLLAPSE_GATE"
+  }
+  set gates   0
+  set removed 0
+  foreach gate [get_cells -filter "is_clock_gate == 1"] {
+    set inst     [sta::sta_to_db_inst $gate]
+    set gate_net [[$inst findITerm GCLK] getNet]
+    set roots    [input_loads $gate_net]
+    if {[llength $roots] != 1 || ![buffer_inst [[lindex $roots 0] getInst]]} {
+      continue
+    }
+    set root     [[lindex $roots 0] getInst]
+    set root_net [[$root findITerm Y] getNet]
+    set branches [lmap iterm [input_loads $root_net] {$iterm getInst}]
+    set sinks    {}
+    foreach branch $branches {
+      if {![buffer_inst $branch]} {
+        set sinks {}
+        break
+      }
+      foreach leaf [input_loads [[$branch findITerm Y] getNet]] {
+        lappend sinks $leaf
+      }
+    }
+    if {[llength $sinks] == 0 || [llength $sinks] > $limit} {
+      continue
+    }
+    set registers 1
+    foreach leaf $sinks {
+      if {![get_property [get_pins "[[$leaf getInst] getName]/[[$leaf getMTerm] getName]"] is_register_clock]} {
+        set registers 0
+      }
+    }
+    if {!$registers} {
+      continue
+    }
+    foreach leaf $sinks {
+      $leaf disconnect
+      $leaf connect $gate_net
+    }
+    foreach branch $branches {
+      set net [[$branch findITerm Y] getNet]
+      odb::dbInst_destroy $branch
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    incr removed
+    $inst swapMaster $gate_master
+    incr gates
+  }
+  puts "CTS small gated branches: $gates gates drive their registers, $removed buffers taken out"
+}
+if {$collapse_sinks > 0} {
+  collapse_small_gated_branches $collapse_sinks $::env(CTS_COLLAPSE_GATE)
   detailed_placement {*}$legalize_args
 }
 

@@ -155,6 +155,16 @@ HOLD_DELAY_CELLS_gab_drain   := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_
 HOLD_MAX_BUFFER_PCT          := 20
 HOLD_MAX_BUFFER_PCT_gab_tile := 100
 
+# Clock gates of at most this many registers drive them without the tree
+# builder's buffers, sized up to CTS_COLLAPSE_GATE (flow/5_cts.tcl): in the
+# drain engine the 128 staging header gates and 64 batch count gates, whose
+# three BUFx12f each, with the gates moved to their registers' centres, left
+# its fullest 10 um square 98.1 % full after the clock tree stage, and five
+# over 80 %; driven by the gates, the fullest held 86.8 % and no other passed
+# 80 % (make density-gab_drain-5_cts).
+CTS_COLLAPSE_SINKS_gab_drain := 16
+CTS_COLLAPSE_GATE            := ICGx3_ASAP7_75t_L
+
 # Global route's last electrical round frees scan enable and repairs with at
 # least this margin, where the level's scan enable net needs it: the drain
 # engine's broke the 320 ps slew limit after detailed routing (373 ps at 29
@@ -236,6 +246,7 @@ define route_stage
 	SDC_FILES="$(SDC_DIR)/$(1).func.sdc" RC_TCL="$(RC_TCL)" RCX_RULES="$(RCX_RULES)" \
 	DONT_USE="$(DONT_USE_CELLS)" MEMORY_CELLS="$(MEMORY_CELLS)" ROUTE_TOP_LAYER=$(ROUTE_TOP_$(1)) \
 	CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) \
+	CTS_COLLAPSE_SINKS=$(or $(CTS_COLLAPSE_SINKS_$(1)),0) CTS_COLLAPSE_GATE=$(CTS_COLLAPSE_GATE) \
 	CLOCK_VT=$(CLOCK_VT) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	MEMORY_CLOCK_BUFFER=$(MEMORY_CLOCK_BUFFER) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
 	HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS_$(1))" PARTITION_OUTPUT_HOLD_EXTRA_PS="$(PARTITION_OUTPUT_HOLD_EXTRA_PS_$(1))" HOLD_MAX_BUFFER_PCT=$(or $(HOLD_MAX_BUFFER_PCT_$(1)),$(HOLD_MAX_BUFFER_PCT)) \
@@ -379,3 +390,19 @@ picture-readme:
 	  --partition-def $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/6_final.def) \
 	  --lef $(TECH_LEF) $(SC_LEFS) $(ROUTE_MACRO_LEFS_gab_tile) $(MACRO_LEF_REGFILE) $(MACRO_LEF_STAGE) \
 	  --png $(README_PICTURE)
+
+# -----------------------------------------------------------------------------
+# Cell density of a stage's database
+# -----------------------------------------------------------------------------
+# make density-<level>-<stage> writes build/<level>/reports/<stage>_density.txt:
+# the fullest 10 um squares and the cells in them (flow/cell_density.tcl).
+# No database is a prerequisite, since make would rebuild an older one, and
+# the script fails on a missing database instead.
+DENSITY_STAGES := 4_place 5_cts 6_groute 7_droute 7_eco 6_final
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(DENSITY_STAGES),density-$(level)-$(stage)))
+$(foreach level,$(LEVELS),$(foreach stage,$(DENSITY_STAGES),$(eval density-$(level)-$(stage): ; \
+	@mkdir -p $(BUILD_DIR)/$(level)/reports $(BUILD_DIR)/$(level)/logs && \
+	DENSITY_ODB=$(BUILD_DIR)/$(level)/$(stage).odb DENSITY_OUT=$(BUILD_DIR)/$(level)/reports/$(stage)_density.txt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/cell_density.tcl > $(BUILD_DIR)/$(level)/logs/$(stage)_density.log 2>&1 \
+	  || { tail -n 5 $(BUILD_DIR)/$(level)/logs/$(stage)_density.log; exit 1; }; \
+	cat $(BUILD_DIR)/$(level)/reports/$(stage)_density.txt)))
