@@ -889,3 +889,48 @@ area with taps, without macros. Each run's record names its commands and the too
      - 0
      - n/a
      - ``repair_layout.rst`` section 2.9; 3,237 s on 6 threads
+   * - gab_drain
+     - fourth build, small gated branches driven by their gates: clock tree
+     - 12.4
+     - 0
+     - 11.6
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.10; 2,264 hold buffers, 445 s on 8 threads
+   * - gab_drain
+     - fourth build, small gated branches driven by their gates: global route
+     - 5.8
+     - 0
+     - 7.6
+     - 0
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.10; 832 s on 8 threads
+   * - gab_tile
+     - fourth build: placement
+     - 46.3
+     - 0
+     - 8.2
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.10; 360 s on 4 threads
+   * - gab_tile
+     - fourth build: clock tree
+     - -17.1
+     - -22.5
+     - 20.8
+     - n/a
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.10; 742 hold buffers, 8,635 s on 4 threads
+   * - gab_tile
+     - fourth build: global route
+     - -9.7
+     - -9.7
+     - 0.7
+     - 0
+     - n/a
+     - n/a
+     - ``repair_layout.rst`` section 2.10; 1,185 s on 4 threads

@@ -20,19 +20,22 @@ now also leaves out the drain choice, which held the slices' `in_data` figures o
 below zero in the second release run (`runs/release_2.rst`).
 
 The drain engine and the tile are laid out again from the mended RTL (`runs/repair_layout.rst`; the
-figures below come from the build begun on 26 December 2026 at commit 4f330f1, section 2.9 of that
-record). The slice's synthesized netlist is unchanged, and its layout gave SIGNOFF PASS again (28
-checks, setup +20.74 ps, hold +7.35 ps). The drain engine now holds the header of each of its 128
-staging entries in flops, which grows it to 37,297 cells and 126.144 x 139.860 um, and the tile to
-451.008 x 281.880 um, the outlines of the specification's section 9.3; the drain engine's cell
-ceiling is missed (`signoff/pending`). The drain engine's hold repair now takes the RVT delay cell
-HB4xp67, and its global route ended at +30.1 ps of setup with hold at +7.8 ps at FF. The tile's
-detailed route ended with 0 violations, after a global route at +19.7 ps. The drain engine's
-detailed route had not ended when this README was written (520 violations after its fifth pass,
-section 4 of that record), so its later stages, the tile's ECO and final stages, the sign-off runs
-of both and the project's scripts after them (targets, flat timing, the budget table, which now
-fails on any margin below zero, the IR split, the hand-off boundary and the scan shift simulation)
-have not run on this layout.
+figures below come from the build of 26 December 2026 at commit a4744c1, section 2.10 of that
+record, and from section 2.9 before it). The slice's synthesized netlist is unchanged, and its layout
+gave SIGNOFF PASS again (28 checks, setup +20.74 ps, hold +7.35 ps). The drain engine now holds the
+header of each of its 128 staging entries in flops, which grows it to 37,297 cells and 126.144 x
+139.860 um, and the tile to 451.008 x 281.880 um, the outlines of the specification's section 9.3;
+the drain engine's cell ceiling is missed (`signoff/pending`). The drain engine's hold repair takes
+the RVT delay cell HB4xp67, and its clock gates of at most 16 registers drive them without the tree
+builder's buffers, which left its fullest 10 um square of cells at 86.8 % after the clock tree
+stage instead of 98.1 %; its global route ended at +5.8 ps of setup with hold at +7.6 ps at FF.
+The tile's global route ended at -9.7 ps, which its ECO stage is to repair. The drain engine's
+detailed route had 535 violations left after its sixth pass when this README was written, 418 of
+them in its one 10 um square over 80 % full, and the tile's 419 after its fourth (section 4 of that
+record), so the drain engine's later stages, the tile's ECO and final stages, the sign-off runs of
+both and the project's scripts after them (targets, flat timing, the budget table, which fails on
+any margin below zero, the workload's count of operations, the IR split, the hand-off boundary and
+the scan shift simulation) have not run on this layout.
 
 In the table below, figures marked (release 1.0) come from the release run of the earlier RTL and
 have not been measured on the mended design.
@@ -45,7 +48,7 @@ have not been measured on the mended design.
 | Accumulate to memory write | at most 10 cycles | granted by P cycle 8, written by cycle 10 | top bench (`longest_grant_cycles`), pipeline model |
 | Slice cells | about 24,000, ceiling 48,000 | 20,652 synthesized | slice sign-off (`synth_cells`) |
 | Drain engine cells | about 18,000; 31,921 planned after synthesis (1.8 times), ceiling 36,000 | 37,297 synthesized, over the ceiling (`signoff/pending`) | `build/gab_drain/reports/synth_cells.txt`, `runs/repair_layout.rst` section 2.1 |
-| Top-level cells | about 12,000, ceiling 24,000 | 10,223 placed; (release 1.0) 7,984 synthesized | tile placement log, `runs/repair_layout.rst` section 2.9 |
+| Top-level cells | about 12,000, ceiling 24,000 | 10,206 placed; (release 1.0) 7,984 synthesized | tile placement log, `runs/repair_layout.rst` section 2.10 |
 | SLVT share | at most 32% per level | slice 0.0% of 21,581 cells routed; drain engine 0.4% and tile 0.1% placed | slice release `make targets`; placement logs of `runs/repair_layout.rst` section 2.9 |
 | Starting utilization | slice 54%, drain 52% | slice 54.2%, drain engine 51.8% at the floorplan | floorplan logs, `runs/repair_layout.rst` section 2.1 |
 | Outline | about 1.6:1, die area at most 9,183.8, 17,642.5 and 127,130.2 um2 | slice 9,183.8 um2; drain engine 126.144 x 139.860 um, 17,642.5 um2; tile 451.008 x 281.880 um (1.60:1), 127,130.1 um2 | floorplans, `doc/spec.rst` section 9.3 |
@@ -100,7 +103,8 @@ table (`make flat-budget`), the IR split and map (`make ir-report`), the boundar
 Liberty view against its netlist (`make handoff-boundary`) and the scan shift simulation of every
 routed netlist (`make scan-sim`), each with its broken cases. It takes hours. Other targets are
 `make test`, `make model` (Murphi, outside CI), `make synth`, `make place-<level>`,
-`make route-<level>`, `make views-<level>`, `make handoff`, `make pin-tables` and
+`make route-<level>`, `make views-<level>`, `make handoff`, `make pin-tables`,
+`make density-<level>-<stage>` (the fullest 10 um squares of a stage's cells) and
 `make picture-readme`. Build output goes to `build/`.
 
 make dates every tracked source by its content before it reads a date (`flow/content_stamps.py`,
@@ -146,25 +150,28 @@ The release run needed two changes, each recorded with its cause in `runs/releas
 
 Open, with its figures in `signoff/pending`:
 
-- The layout after the design repairs (`runs/repair_layout.rst`) is not finished. Every level was
-  built again from its synthesis on a new machine at commit 4f330f1 (section 2.9 of that record):
-  the slice gave SIGNOFF PASS in its whole sign-off run; the tile's detailed route ended with 0
-  violations; the drain engine's detailed route had not ended after five passes and 4 hours; the
-  later stages of both, their sign-off runs and the project's scripts after them have not run.
-- The tile's global route ends at +19.7 ps of setup, with hold at +37.0 ps at SS and +8.7 ps at FF,
-  and its detailed route at 0 violations (3,237 s on 6 threads). Its port hold chains are built from
-  HB4xp67 cells (2,787 of them), and its global route stage repairs setup once more after the
-  electrical round.
-- The drain engine's detailed route is the longest stage: in this build (11 threads) its first
-  five passes left 18,393, 3,532, 2,635, 789 and 520 violations in 4 hours, where the tile's whole
-  detailed route took 3,237 s. After the clock tree stage five 10 um squares of its core are more
-  than 80 % full (98.1 % at most, against 56.1 % after placement), with the staging headers' flops
-  and clock gates, the gated clocks' BUFx12f buffers and hold cells (section 2.9 of that record). A
-  trial with a smaller root buffer in the clock tree left three squares above 80 % and doubled the
-  skew, and was left out; the fix is still open. Its clock tree stage's hold repair puts in 1,434 HB4xp67 RVT hold buffers (4,092 cells) for 4,243 endpoints short, most of
-  them scan links between flops of different clock gates; with BUFx2 it put in 7,508. A padding of
-  one site around every cell and two chain orders grouped by clock gate were tried and left out
-  (section 2.7 of that record).
+- The layout after the design repairs (`runs/repair_layout.rst`) is not finished. The build of
+  section 2.10 of that record (commit a4744c1) reached the drain engine's detailed route (535 violations left after six passes) and the tile's
+  (419 after four) when this README was written; the slice gave SIGNOFF PASS in
+  its whole sign-off run. The later stages of the drain engine and the tile, their sign-off runs and
+  the project's scripts after them have not run.
+- The drain engine's detailed route is the longest stage. With its small gated branches driven by
+  their gates (section 2.10) its passes took 28 to 43 minutes on 10 threads and left 23,380, 4,760,
+  3,995, 1,272 and 730 violations after the first five, against 26 to 61 minutes in the third build
+  (section 2.9). After the sixth pass 418 of the 535 violations left stood in the one 10 um square
+  over 80 % full of cells, where the tree builder had moved 59 of the header gates, and 282 of them
+  name a header clock net; keeping those gates apart at the clock tree stage is the next step, not
+  yet tried. The global route's demand is highest in the core logic left of the
+  staging memories (0.69 of the tracks of M2 to M6 in the fullest 10 um square), not where the cells
+  stand densest. Its clock tree stage's hold repair puts in 2,264 hold buffers for 4,065 endpoints
+  short, most of them scan links between flops of different clock gates. A padding of one site
+  around every cell, two chain orders grouped by clock gate, and a smaller root buffer in the clock
+  tree were tried and left out (sections 2.7 and 2.9 of that record).
+- The tile's global route ends at -9.7 ps of setup (drain engine's `drq3_valid` budget to the
+  crossbar's `take` register) with hold at +0.7 ps at FF; its ECO stage, on the drain engine's final
+  views, is to repair it. Its clock tree stage took 8,635 s on 4 threads, most of it in the hold
+  repair after the partitions' outputs, which put a delay cell after the same 279 outputs and took
+  it out again in each of its six rounds; the loop is not yet mended.
 - `flat-budget`: the budget table fails on any margin below zero, outside or inside. In the second
   release run it left the slices' `in_data` setup at SS below zero (slice 0 -8.1 ps, slice 1
   -19.9 ps, slice 3 -7.1 ps), where the crossbar's data select waited for the drain choice. The
