@@ -160,8 +160,9 @@ Open, with its figures in `signoff/pending`:
   3,995, 1,272 and 730 violations after the first five, against 26 to 61 minutes in the third build
   (section 2.9). After the sixth pass 418 of the 535 violations left stood in the one 10 um square
   over 80 % full of cells, where the tree builder had moved 59 of the header gates, and 282 of them
-  name a header clock net; keeping those gates apart at the clock tree stage is the next step, not
-  yet tried. The global route's demand is highest in the core logic left of the
+  name a header clock net; keeping those gates apart at the clock tree stage is the next step: a
+  trial that padded them by 8 sites in that stage's legalization brought the square to 82.6 %, and
+  is not in the flow. The global route's demand is highest in the core logic left of the
   staging memories (0.69 of the tracks of M2 to M6 in the fullest 10 um square), not where the cells
   stand densest. Its clock tree stage's hold repair puts in 2,264 hold buffers for 4,065 endpoints
   short, most of them scan links between flops of different clock gates. A padding of one site
