@@ -934,3 +934,12 @@ area with taps, without macros. Each run's record names its commands and the too
      - n/a
      - n/a
      - ``repair_layout.rst`` section 2.10; 1,185 s on 4 threads
+   * - gab_tile
+     - fourth build: detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``repair_layout.rst`` section 2.10; 4,042 s on 5 threads

@@ -31,8 +31,8 @@ builder's buffers, which left its fullest 10 um square of cells at 86.8 % after 
 stage instead of 98.1 %; its global route ended at +5.8 ps of setup with hold at +7.6 ps at FF.
 The tile's global route ended at -9.7 ps, which its ECO stage is to repair. The drain engine's
 detailed route had 535 violations left after its sixth pass when this README was written, 418 of
-them in its one 10 um square over 80 % full, and the tile's 419 after its fourth (section 4 of that
-record), so the drain engine's later stages, the tile's ECO and final stages, the sign-off runs of
+them in its one 10 um square over 80 % full, while the tile's detailed route ended with 0 violations
+(section 4 of that record), so the drain engine's later stages, the tile's ECO and final stages, the sign-off runs of
 both and the project's scripts after them (targets, flat timing, the budget table, which fails on
 any margin below zero, the workload's count of operations, the IR split, the hand-off boundary and
 the scan shift simulation) have not run on this layout.
@@ -151,8 +151,8 @@ The release run needed two changes, each recorded with its cause in `runs/releas
 Open, with its figures in `signoff/pending`:
 
 - The layout after the design repairs (`runs/repair_layout.rst`) is not finished. The build of
-  section 2.10 of that record (commit a4744c1) reached the drain engine's detailed route (535 violations left after six passes) and the tile's
-  (419 after four) when this README was written; the slice gave SIGNOFF PASS in
+  section 2.10 of that record (commit a4744c1) reached the drain engine's detailed route (535 violations left after six passes) and the end of
+  the tile's (0 violations) when this README was written; the slice gave SIGNOFF PASS in
   its whole sign-off run. The later stages of the drain engine and the tile, their sign-off runs and
   the project's scripts after them have not run.
 - The drain engine's detailed route is the longest stage. With its small gated branches driven by
