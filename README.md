@@ -162,7 +162,8 @@ Open, with its figures in `signoff/pending`:
   over 80 % full of cells, where the tree builder had moved 59 of the header gates, and 282 of them
   name a header clock net; keeping those gates apart at the clock tree stage is the next step: a
   trial that padded them by 8 sites in that stage's legalization brought the square to 82.6 %, and
-  is not in the flow. The global route's demand is highest in the core logic left of the
+  one site around the header flops as well to 81.5 %, since the flops keep their placed squares;
+  neither is in the flow. The global route's demand is highest in the core logic left of the
   staging memories (0.69 of the tracks of M2 to M6 in the fullest 10 um square), not where the cells
   stand densest. Its clock tree stage's hold repair puts in 2,264 hold buffers for 4,065 endpoints
   short, most of them scan links between flops of different clock gates. A padding of one site
